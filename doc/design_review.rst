@@ -1,0 +1,63 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a case that failed on the plan as it then stood, with the fix that was made and the test or run that covers it. Bench runs are named by their ``+test`` argument. Murphi properties are in the message model (``model/rpc_messages.m``) and the pipeline model (``model/rpc_pipeline.m``).
+
+==== ======== ======================================================= ======================================================= ==========================================
+Id   Severity Failing case                                            Fix                                                     Covered by
+==== ======== ======================================================= ======================================================= ==========================================
+R1   high     A fill is granted in the cycle the scan engine reads    A set is opened in the request compare one cycle        bench ``collide`` (every cycle offset);
+              its set. A move then targets the filled way and one     before its read, and the read waits for every earlier   pipeline model
+              line is lost.                                           request of the set.
+R2   high     With one open set the engine finds 0.29 moves per       Four sets open, sets whose bank is busy passed over.    bench ``workload``
+              cycle against the 0.5 needed.
+R3   high     EXIT and then ENTER before the tag pipeline drops its   ON_REQ is left only after the acknowledges have         bench ``exit_enter``
+              acknowledge. SCAN starts with a store still queued.     fallen.
+R4   medium   Lookups every cycle to one bank stop the scan's read.   Such sets are passed over and taken up again.           bench ``hammer``
+R5   high     The mask is rewritten, or the register block reset,     The sequencer works from its own copy. Mask writes      bench ``reset_cfg``, ``registers``
+              during FLUSH, and a bank with moved lines turns off.    outside RUN get SLVERR.
+R6   high     A core reset while banks are off returns to RUN and     The always-on side holds the mask and finishes its      bench ``reset_core``
+              answers a fill into a bank that is off.                 handshake. After a core reset the sequencer starts in
+                                                                      ON_REQ.
+R7   high     A ready is high from the compare when the core reset    Ready and valid outputs are ANDed with the synchronized bench ``reset_core``, ``reset_cfg``,
+              asserts, and the request is lost.                       reset. Stray read returns are dropped and counted.      ``reset_aon``
+R8   high     An east pin at 22 um is legal in the base outline but   East and west pins lie above 18% of the base edge.      floorplan check in CI
+              not in the reduced one.
+R9   high     A snoop writes back an uncorrectable record with fresh  An update that reads an uncorrectable record writes      bench ``ecc``
+              check bits, and a dirty line's bank is turned off.      nothing. A skipped set turns no bank off.
+R10  high     A grant driven combinationally from the compare misses  The compare runs at the pins in the request's first      placement timing report, path from
+              the west output budget.                                 cycle and the grant is registered.                      ``sn_*``/``fl_*`` into the grant flops
+R11  high     48 moves cover an 80-cycle read latency with no margin. The read latency is taken as 64 cycles, and            bench ``workload``, ``latency``
+                                                                      ``N_MOVES`` is not set below 40.
+R12  high     The outline came to 45.5% utilization and the macros    The outline was restated at about 195 by 130 um in      floorplan check in CI
+              did not fit the height.                                 columns from west to east.
+R13  high     A core reset in OFF_REQ restarts the sequencer in RUN   After every core reset the sequencer starts in ON_REQ   bench ``reset_core``
+              while the always-on side still turns the banks off.     with every way treated as not retained, and leaves
+                                                                      only when the always-on side is idle.
+R14  high     A move commits when its beats are accepted, while the   A port rule: the data array and the fabric order        not testable at the block's ports. The
+              data may still sit in a fabric buffer. A later read of  accepted writes ahead of later reads of the same line.  rule is in the interface document and
+              the line can overtake it.                                                                                       the bench's models keep it
+R15  high     A snoop's data read is still queued when the scan       Every snoop and fill holds a claim on its line until    bench ``collide``; message model
+              engine moves another line into the same way, or when    the tag pipeline's done. A set is read only after its
+              the bank turns off.                                     claims end. ``tp_off_req`` and ``tp_off_ack`` stop
+                                                                      every access to a non-retained way before ``pwr_req``.
+R16  high     A core reset alone leaves the fabric's credits and the  A port rule: the fabric drops partial lines and         bench ``reset_core``
+              block's count out of step.                              restarts its credits with ``rst_core_n``.
+R17  medium   Lookups with a stride of eight sets keep one bank busy  When a record read or buffered write has lost its bank  bench ``hammer``; pipeline model
+              and starve snoops and move commits.                     for 16 cycles in a row, ``lk_ready`` is low for one
+                                                                      cycle.
+R18  high     A commit that reads an uncorrectable record keeps its   A commit or closing update that reads an uncorrectable  bench ``ecc``
+              lock entry, and FLUSH never ends.                       record frees its entry or closes its set and marks the
+                                                                      relocation as skipped.
+M1   high     A snoop and a fill present one line together. The      A grant is a claim. Each channel's compare also checks  pipeline model (``CHECK_PENDING_GRANT``);
+              snoop wins, the fill is presented again in the snoop's  the other channel's pending grant.                      bench ``collide``
+              transfer cycle, sees no claim yet, and is granted too.
+M2   high     A snoop reads its set's record while a fill of another  A record read waits while an earlier update of the same pipeline model (``STALL_READ_AFTER_READ``);
+              way of the same set is between read and write. The      set is between its read and its write.                  bench ``collide``
+              fill's valid bit is lost.
+M3   high     A core reset while the request is in the always-on      After a core reset the sequencer waits until the        message model (``HOLD_REQUEST_THROUGH_RESET``,
+              side's synchronizer. The sequencer sees the handshake   always-on side has reported idle for 256 cycles in a    a different fix, see the plan); bench
+              idle and returns to RUN, then the banks turn off.       row, and treats every way as not retained until then.   ``reset_core``
+==== ======== ======================================================= ======================================================= ==========================================
+
+Cases traced without a fault: a lookup racing a move commit on the same line, back-to-back lookups, single snoops and fills, two moves in one set, the staging-macro schedule, the bank-off handshake in normal use, an always-on reset with banks off, the lock table full while snoops arrive, EXIT during SCAN, and scan shift.

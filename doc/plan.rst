@@ -1,0 +1,153 @@
+Retention partition controller
+==============================
+
+The retention partition controller (RPC) sits in each 1 MiB slice of the system cache, between the tag pipeline on the west, the data-array partition on the south, the fabric on the east and the control and power network on the north. It keeps one 128-bit record for each of the slice's 1,024 sets. The record maps each of the 16 logical ways to the physical way that holds its data and carries the valid and dirty bits of every logical way. The tag pipeline asks the block for the physical way of a line on every access. On low-power entry the block moves each dirty line of a way that is about to lose power into a free retained way of the same set, writes back to the fabric the dirty lines that do not fit, invalidates the clean ones, and then tells the power controller which data banks may turn off.
+
+The ports, registers and the rules at every port are specified in the interface document. This document gives the structure, the pipelines, the clocking, the floorplan and the sizes.
+
+The block is one flat level, ``rpc``. A hardened partition was not chosen, because a boundary would cost a register stage on the lookup path and the block places and routes flat.
+
+Units
+-----
+
+====================== ================================================================ ======================
+Unit                   Function                                                         Memories
+====================== ================================================================ ======================
+``rpc_lookup``         six-stage lookup pipeline, record decode, busy and retained flags
+``rpc_record_bank``    one bank of the record store (8 instances), address register,    2 x fakeram7_128x64
+                       write buffer, bypass of newer writes, its share of the read mux
+``rpc_update``         read-modify-write of records for snoops, fills, scan reads,
+                       closing updates, move commits and error injection
+``rpc_request``        snoop and fill compare, grant, claims and responses
+``rpc_lock``           line lock table of ``N_MOVES`` entries and its compare ports
+``rpc_scan``           scan and placement engine, four open sets
+``rpc_move``           read commands, (72,64) decode and correction, staging,           2 x fakeram7_64x256
+                       re-encode, data-array write and fabric writeback
+``rpc_regs``           AXI4-Lite registers and interrupt (clk_cfg)
+``rpc_seq``            power-state sequencer and status counters (clk_core)
+``rpc_pwr_aon``        four-phase bank-off handshake (clk_aon)
+====================== ================================================================ ======================
+
+The leaf modules are wrappers: ``rpc_sram_128x64`` and ``rpc_sram_64x256`` around the macros, ``rpc_icg`` around the kit's clock-gate cell, ``rpc_sync`` (two-stage synchronizer), ``rpc_reset_sync``, and the encoder, syndrome and correction modules of the two SEC-DED codes.
+
+Lookup pipeline
+---------------
+
+A lookup is answered exactly six cycles after it is taken, whatever else the block is doing, because lookups always win the record bank.
+
+===== =====================================================================================
+Cycle Work
+===== =====================================================================================
+1     west input registers
+2     bank decode, row driven across the block into the bank's address register
+3     SRAM access, lock-table compare of the line in parallel
+4     each bank gates its data, 8:1 OR on the way back west, registered
+5     syndrome, and bypass of record writes newer than the SRAM read
+6     correction, way select, busy and retained flags, west output registers
+===== =====================================================================================
+
+Each record bank keeps one write buffer entry. A record update is written into the buffer and reaches the SRAM in the first cycle with no lookup on that bank. The bank reports, for each read it served, the newest write to the same row that entered or left its buffer after the read, and the lookup and the update pipeline take that record instead of the SRAM's. An update is visible to lookups from the cycle after it enters the buffer.
+
+Requests, lock table and updates
+--------------------------------
+
+The compare of a snoop or fill at the west pins against the lock table, the open scan sets, the claims and the other channel runs in the cycle the request is presented, and its result gates a registered grant. The path from the west request pins through the compare into the grant flops is the block's main critical path. It has the input side's 60% of the period, which leaves about 600 ps after uncertainty and derates for 48 equality compares of 14 bits, an OR tree and the grant logic. Registering the grant costs each channel one request every two cycles.
+
+The update pipeline reads a record, applies one operation, re-encodes and writes the bank's buffer. It issues at most one read and one write per cycle to banks that no lookup uses. Updates to one set are applied in grant and allocation order.
+
+Relocation
+----------
+
+The scan engine walks the sets in bank-interleaved order and holds up to four sets open, so that the read of the next set overlaps the allocations of the current one. A set whose bank stays busy with lookups for 8 cycles is passed over and taken up again. The move data path issues one read command per line and takes both beats, corrects them and writes them into the staging macros, beat 0 into one and beat 1 into the other, at the row given by the move's tag. Each cycle one staging macro is written by the returning beat, so the write-out side reads the other one.
+
+Move round trip and ``N_MOVES``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================================== ==========
+Step                                                     Cycles
+======================================================== ==========
+allocation to read command on the port                   2
+data-array read latency, command to first beat           64
+second beat                                              1
+pin register, syndrome, correction, staging write        4
+write-out: staging read, encode, output register          3
+both beats accepted                                      2
+commit: record read, modify, write buffer                2
+total, with no waiting                                   78
+======================================================== ==========
+
+At one line every two cycles, 78 cycles need 39 moves in flight. ``N_MOVES`` = 48 leaves 18 cycles for waits on the command slot, the write port, fabric credits and the commit, and ``N_MOVES`` is not set below 40. A longer read latency lowers the rate in proportion: with 48 entries and a 128-cycle latency the rate is 48 lines in 142 cycles, about 0.34 lines per cycle.
+
+Clocks, resets and modes
+------------------------
+
+clk_core (937.5 MHz) clocks everything except the AXI4-Lite registers on clk_cfg (468.75 MHz, divided from clk_core outside the block, rising edges aligned) and the bank power handshake on clk_aon (19.2 MHz, asynchronous). clk_core and clk_cfg are timed together. A pulse from clk_core to clk_cfg is held for two clk_core cycles, so exactly one clk_cfg edge sees it, and a clk_cfg pulse is seen by the core side on its rising edge. Only the synchronized request and acknowledge and the held bank mask cross to and from clk_aon.
+
+Each domain has its own reset port, asserted asynchronously and released by ``rpc_reset_sync``. Every other register has a synchronous reset or none, because ASAP7's scan flops have no asynchronous reset. Ready and valid outputs are ANDed with the synchronized reset so that they fall with it.
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock port runs at 100 MHz and ``scan_en`` is 1 by case analysis.
+
+Clock tree
+~~~~~~~~~~
+
+The clk_core tree splits at the root into one clock gate for each unit group: lookup, requests and lock, update, scan, move in and move out. The gates are placed in a cluster at the root so that in idle only the root and the always-on control toggle. Each gate is enabled from its group's registered state and a registered wake-up request. The west input registers stay on the free clock, so the first cycle of a lookup or request is never lost. Wide enable registers get clock gates from synthesis. Each gated subtree is built and then balanced against the others, and the SRAM clock pins join the register tree after the tree is built. clk_cfg gets its own small tree, balanced to the insertion delay of clk_core.
+
+Floorplan
+---------
+
+The core is about 3:2 with the long side on the south, sized so that standard cells fill 51% of the free placement area (the core less the macros and their halos). The block is laid out in columns that follow the data flow from west to east.
+
+=============================== ====================================================================
+Region                          Contents
+=============================== ====================================================================
+west band                       west port registers, request compare and grant, lock table, lookup
+                                input and output stages
+record store, north-west        two column pairs by four rows of record macros. The two macros of a
+                                bank face each other (MY and R0) across an 8 um channel that holds
+                                the bank's registers and its share of the mux
+south-west band                 move decode pipeline above the read-return pins
+centre column                   update pipeline, scan engine, staging write and read, encode and the
+                                write-out registers
+staging column, east            the two staging macros stacked, pins facing west
+north-east corner               AXI4-Lite registers, sequencer, clk_aon island near the ``pwr_`` pins
+southern strip                  no macro
+=============================== ====================================================================
+
+No pin lies in the southern 18% of the east or west edge. East and west pins keep their coordinates in the reduced-outline revision, so they are placed above the strip height plus 15% of the reduced edge.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps as the block's supply pins, which the top's M8 straps feed. Signal routing stays on M2 to M7. Macros get M5 straps over their M4 supply pins. The static drop limit of 3% per rail is shared with the top, whose M8 and M9 straps add their own drop.
+
+Scan
+----
+
+Flops are swapped to scan flops after synthesis and stitched by location after global placement, each chain in one clock domain and none ending on a synchronizer's first stage. About 16 chains of at most 600 flops run on clk_core, one on clk_cfg and one on clk_aon. Clock gates take ``scan_en`` on their test enable.
+
+Protocol models
+---------------
+
+The lock and record-update protocol was model-checked in Murphi before the RTL of the request, lock, update and scan units was written. ``make model`` runs both models. It is not part of CI.
+
+================= ============ ============ ======== ===========================================================
+Model             States       Rules fired  Time     Scope
+================= ============ ============ ======== ===========================================================
+``rpc_messages``  10,371,011   41,191,931   108 s    one set, two logical ways (one retained), one lock entry,
+                                                     one request per channel, at most one core reset and one
+                                                     uncorrectable record, each line written once
+``rpc_pipeline``  4,569,971    19,237,439   149 s    cycle by cycle: two sets in two banks, one lock entry,
+                                                     requests to one set, the write buffers, the update stages,
+                                                     lookups that win the bank, one low-power entry, no errors
+================= ============ ============ ======== ===========================================================
+
+Both check ownership (no line has two claims, or a claim and a lock entry, and no move is allocated on a claimed line), data (every read of a line returns its latest version, and no valid line sits in a bank that is off), order (the updates of one set are applied in grant and allocation order) and deadlock (every request is answered and FLUSH ends). The message model treats a message that its state does not expect as an error. Each model states at its top what it leaves out. Larger sizes ran past five minutes: two writes per line took 8 minutes in the message model, and two lock entries did not finish in the pipeline model.
+
+The models found four faults in the protocol as first written. Each is kept in its model behind a switch, and ``make -C model counterexamples`` shows that each returns when its fix is switched off.
+
+- A request's claim starts at its grant, not at its transfer. Otherwise a fill that loses to a snoop on the same line and is presented again in the snoop's transfer cycle sees no claim and is granted too.
+- A record read waits while an earlier update of the same set lies between its read and its write. Otherwise two updates of one set read the same old record and the second one undoes the first.
+- Lookups that hit one bank in every cycle starve snoop, fill and commit updates for ever. When a record access has lost its bank for 16 cycles in a row, ``lk_ready`` is low for one cycle.
+- A core reset while the bank-off request is on its way into the always-on side's synchronizer lets the sequencer find the handshake idle, return to RUN and grant a fill into a bank that then turns off. The sequencer now waits after a core reset until the always-on side has reported idle for 256 cycles, which is more than four clk_aon periods. The message model checks a different fix (the core-side request flop kept through the core reset), so this fix is covered by the bench alone.
+
+Decisions that the models required are written into the interface document: fills of every kind are retried when the physical way is not retained, mark dirty also when the line is not valid, the retry is decided in the cycle of the record read, updates entering in one cycle are queued as snoop, fill, commit and closing update, and the tag pipeline abandons its outstanding requests when ``rst_core_n`` is asserted.

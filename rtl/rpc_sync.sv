@@ -1,0 +1,29 @@
+module rpc_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stage1 <= '0;
+    else
+      stage1 <= d;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stage2 <= '0;
+    else
+      stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
