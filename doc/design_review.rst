@@ -56,8 +56,9 @@ M2   high     A snoop reads its set's record while a fill of another  A record r
               way of the same set is between read and write. The      set is between its read and its write.                  bench ``collide``
               fill's valid bit is lost.
 M3   high     A core reset while the request is in the always-on      After a core reset the sequencer waits until the        message model (``HOLD_REQUEST_THROUGH_RESET``,
-              side's synchronizer. The sequencer sees the handshake   always-on side has reported idle for 256 cycles in a    a different fix, see the plan); bench
-              idle and returns to RUN, then the banks turn off.       row, and treats every way as not retained until then.   ``reset_core``
+              side's synchronizer. The sequencer finds the handshake  always-on side has reported idle for 256 cycles in a    a different fix, see the plan); bench
+              idle and returns to RUN while a stale handshake starts, row, and treats every way as not retained until then.   ``reset_core``
+              so a later OFF is reported with the banks still on.
 ==== ======== ======================================================= ======================================================= ==========================================
 
 Cases traced without a fault: a lookup racing a move commit on the same line, back-to-back lookups, single snoops and fills, two moves in one set, the staging-macro schedule, the bank-off handshake in normal use, an always-on reset with banks off, the lock table full while snoops arrive, EXIT during SCAN, and scan shift.

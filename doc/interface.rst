@@ -175,7 +175,7 @@ scan_in         18    in   none      scan chain inputs
 scan_out        18    out  none      scan chain outputs
 =============== ===== ==== ========= ================================================
 
-The AXI4-Lite slave handles one write and one read at a time. The write address and data may arrive in either order or together. A register is written only when all four strobes are set. Otherwise the write is ignored with OKAY.
+The AXI4-Lite slave handles one write and one read at a time. The write address and data may arrive in either order or together. The write response comes two clk_cfg edges after both have been taken, and the read data two edges after the read address, and ready stays low until the response is taken. A register is written only when all four strobes are set. Otherwise a write to a mapped address is ignored with OKAY, outside RUN too. Writes to read-only registers are ignored with OKAY. An address whose bits [1:0] are not zero is unmapped. ``cfg_irq`` follows IRQ_STATUS one clk_cfg cycle later.
 
 =========== ============= ======== ==================================================================
 Offset      Name          Access   Content

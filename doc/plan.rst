@@ -148,6 +148,6 @@ The models found four faults in the protocol as first written. Each is kept in i
 - A request's claim starts at its grant, not at its transfer. Otherwise a fill that loses to a snoop on the same line and is presented again in the snoop's transfer cycle sees no claim and is granted too.
 - A record read waits while an earlier update of the same set lies between its read and its write. Otherwise two updates of one set read the same old record and the second one undoes the first.
 - Lookups that hit one bank in every cycle starve snoop, fill and commit updates for ever. When a record access has lost its bank for 16 cycles in a row, ``lk_ready`` is low for one cycle.
-- A core reset while the bank-off request is on its way into the always-on side's synchronizer lets the sequencer find the handshake idle, return to RUN and grant a fill into a bank that then turns off. The sequencer now waits after a core reset until the always-on side has reported idle for 256 cycles, which is more than four clk_aon periods. The message model checks a different fix (the core-side request flop kept through the core reset), so this fix is covered by the bench alone.
+- A core reset while the bank-off request is on its way into the always-on side's synchronizer lets the sequencer find the handshake idle and return to RUN while a stale handshake starts. The sequence and the banks then disagree, and a later OFF can be reported with every bank still on. The sequencer now waits after a core reset until the always-on side has reported idle for 256 cycles, which is more than four clk_aon periods. The message model checks a different fix (the core-side request flop kept through the core reset), so this fix is covered by the bench alone.
 
 Decisions that the models required are written into the interface document: fills of every kind are retried when the physical way is not retained, mark dirty also when the line is not valid, the retry is decided in the cycle of the record read, updates entering in one cycle are queued as snoop, fill, commit and closing update, and the tag pipeline abandons its outstanding requests when ``rst_core_n`` is asserted.
