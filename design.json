@@ -27,28 +27,84 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.066667, "target_ns": 1.066667},
-    {"port": "clk_cfg", "period_ns": 2.133333, "target_ns": 2.133333},
-    {"port": "clk_aon", "period_ns": 52.083333, "target_ns": 52.083333}
+    {
+      "port": "clk_core",
+      "period_ns": 1.066667,
+      "target_ns": 1.066667
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 2.133333,
+      "target_ns": 2.133333
+    },
+    {
+      "port": "clk_aon",
+      "period_ns": 52.083333,
+      "target_ns": 52.083333
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_aon_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_aon_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rpc_tb",
-    "files": ["tb/macros/fakeram7_128x64.sv", "tb/macros/fakeram7_64x256.sv", "tb/rpc_ref.sv", "tb/rpc_tb.sv"],
+    "files": [
+      "tb/macros/fakeram7_128x64.sv",
+      "tb/macros/fakeram7_64x256.sv",
+      "tb/rpc_ref.sv",
+      "tb/rpc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=registers",
+      "+test=latency",
+      "+test=hammer",
+      "+test=stalls",
+      "+test=collide",
+      "+test=ecc",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_aon",
+      "+test=exit_enter"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/rpc_ref.sv",
-  "macros": ["fakeram7_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["flow/rpc_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "flow/rpc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

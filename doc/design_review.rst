@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a case that failed on the plan as it then stood, with the fix that was made and the test or run that covers it. Bench runs are named by their ``+test`` argument. Murphi properties are in the message model (``model/rpc_messages.m``) and the pipeline model (``model/rpc_pipeline.m``).
+The plan was reviewed against the requirements by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a case that failed on the plan as it then stood, with the fix that was made and the test or run that covers it. Rows R are from the first review, M from the protocol models, and C from the review of later changes to the architecture (the pin register on the request channels, the scan read that does the closing update, and updates of one set taken in turn). Bench runs are named by their ``+test`` argument. Murphi properties are in the message model (``model/rpc_messages.m``) and the pipeline model (``model/rpc_pipeline.m``).
 
 ==== ======== ======================================================= ======================================================= ==========================================
 Id   Severity Failing case                                            Fix                                                     Covered by
@@ -25,8 +25,10 @@ R8   high     An east pin at 22 um is legal in the base outline but   East and w
               not in the reduced one.
 R9   high     A snoop writes back an uncorrectable record with fresh  An update that reads an uncorrectable record writes      bench ``ecc``
               check bits, and a dirty line's bank is turned off.      nothing. A skipped set turns no bank off.
-R10  high     A grant driven combinationally from the compare misses  The compare runs at the pins in the request's first      placement timing report, path from
-              the west output budget.                                 cycle and the grant is registered.                      ``sn_*``/``fl_*`` into the grant flops
+R10  high     A grant driven combinationally from the compare misses  The grant is registered. The compare first ran at the     placement timing report, path from
+              the west output budget.                                 pins and missed by 424 ps after placement, so the       ``sn_*``/``fl_*`` into the grant flops
+                                                                      request is now registered at the pins and compared in
+                                                                      the next cycle (row C1).
 R11  high     48 moves cover an 80-cycle read latency with no margin. The read latency is taken as 64 cycles, and            bench ``workload``, ``latency``
                                                                       ``N_MOVES`` is not set below 40.
 R12  high     The outline came to 45.5% utilization and the macros    The outline was restated at about 195 by 130 um in      floorplan check in CI
@@ -46,7 +48,7 @@ R16  high     A core reset alone leaves the fabric's credits and the  A port rul
 R17  medium   Lookups with a stride of eight sets keep one bank busy  When a record read or buffered write has lost its bank  bench ``hammer``; pipeline model
               and starve snoops and move commits.                     for 16 cycles in a row, ``lk_ready`` is low for one
                                                                       cycle.
-R18  high     A commit that reads an uncorrectable record keeps its   A commit or closing update that reads an uncorrectable  bench ``ecc``
+R18  high     A commit that reads an uncorrectable record keeps its   A scan read or commit that reads an uncorrectable      bench ``ecc``
               lock entry, and FLUSH never ends.                       record frees its entry or closes its set and marks the
                                                                       relocation as skipped.
 M1   high     A snoop and a fill present one line together. The      A grant is a claim. Each channel's compare also checks  pipeline model (``CHECK_PENDING_GRANT``);
@@ -59,6 +61,18 @@ M3   high     A core reset while the request is in the always-on      After a co
               side's synchronizer. The sequencer finds the handshake  always-on side has reported idle for 256 cycles in a    a different fix, see the plan); bench
               idle and returns to RUN while a stale handshake starts, row, and treats every way as not retained until then.   ``reset_core``
               so a later OFF is reported with the banks still on.
+C1   high     After placement the compare from the west pins missed   The request is registered at the pins and compared in   placement timing report, path from the
+              by 424 ps. With a pin register alone, 100 loads on each the next cycle. The pin registers are copied so that   pin registers into the grant flops
+              request bit still cost 270 ps of buffering and the      each copy drives a share of the compare.
+              path misses by 50 to 100 ps (review of the change).
+C2   medium   The pipeline model still had the compare at the pins,   The pipeline model was brought up to the pin register,  pipeline model
+              a separate closing update and a fixed queue order, so   the merged scan read, the issue in turn and one update
+              it no longer covered the update pipeline as built.      per bank. Its order property is per line, with
+                                                                      responses in order on each channel.
+C3   low      The closing update was merged into the scan read but    The documents were corrected. The set leaves the open   bench ``collide``
+              the documents still named it, and a set could leave     set compare only after its last lock entry has entered
+              the open-set compare before its last lock entry         the lock compare.
+              entered the lock compare.
 ==== ======== ======================================================= ======================================================= ==========================================
 
 Cases traced without a fault: a lookup racing a move commit on the same line, back-to-back lookups, single snoops and fills, two moves in one set, the staging-macro schedule, the bank-off handshake in normal use, an always-on reset with banks off, the lock table full while snoops arrive, EXIT during SCAN, and scan shift.

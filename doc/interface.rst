@@ -18,13 +18,13 @@ clk_aon    19.2 MHz     port, asynchronous                             bank powe
 Each clock has its own active-low reset port. A reset is asserted asynchronously and released through a two-stage synchronizer, so logic behind it leaves reset two edges of its clock after the port rises. While a domain is in reset, every ready and valid output of that domain is low, and no transfer takes place on its ports.
 
 Core reset alone (``rst_core_n``)
-  All relocation is abandoned. Lock entries, claims, open sets, staged beats and the writeback credit count are cleared, and the credit count restarts at 8. The records are written again with the identity map and every way invalid, which takes 128 cycles, and ``lk_ready``, ``sn_ready`` and ``fl_ready`` stay low until then. The sequencer restarts in ON_REQ with ``tp_drain_req`` and ``tp_off_req`` high, and every way is reported as not retained (so every fill is retried) until it reaches RUN. It leaves ON_REQ once the records are written and the always-on side has reported its handshake idle for 256 cycles in a row, then drops both requests and waits for both acknowledges to fall. The 256 cycles cover a request that was on its way into the always-on side's synchronizer when the reset asserted. The tag pipeline sees ``rst_core_n`` too and abandons its outstanding snoops and fills, so no response or done from before a core reset reaches the block after it. A read return for a tag without a lock entry is dropped and counted. The status counters are cleared. The register block and the always-on side are unaffected, and an always-on handshake that is in progress is finished by the always-on side.
+  All relocation is abandoned. Lock entries, claims, open sets, staged beats and the writeback credit count are cleared, and the credit count restarts at 8. The records are written again with the identity map and every way invalid, which takes 128 cycles, and ``lk_ready``, ``sn_ready`` and ``fl_ready`` stay low until then. The sequencer restarts in ON_REQ with ``tp_drain_req`` and ``tp_off_req`` high, and every way is reported as not retained (so every fill is retried) until it reaches RUN. It leaves ON_REQ once the records are written and the always-on side has reported its handshake idle for 256 cycles in a row, then drops both requests and waits for both acknowledges to fall. The 256 cycles cover a request that was on its way into the always-on side's synchronizer when the reset asserted. The tag pipeline sees ``rst_core_n`` too and abandons its outstanding snoops and fills, so no response or done from before a core reset reaches the block after it. A read return for a tag without a lock entry is dropped and counted. The status counters are cleared. The register block and the always-on side are unaffected. An always-on handshake that is in progress is finished by the always-on side, with the mask that it loaded before the reset.
 
 Configuration reset alone (``rst_cfg_n``)
   The registers return to their reset values (RETAIN to 0xFFFF, IRQ_ENABLE and IRQ_STATUS to 0), ``cfg_irq`` falls, and an AXI4-Lite transfer in progress is lost without a response. The sequencer keeps its own copy of the mask and its state, so a power-off in progress completes with the mask that was copied at ENTER.
 
 Always-on reset alone (``rst_aon_n``)
-  ``pwr_req`` and ``pwr_bank_off`` fall. If the sequencer is in OFF_REQ or OFF it keeps its request high, returns to OFF_REQ, and the always-on side repeats the handshake after its reset, with the same bank mask.
+  ``pwr_req`` falls at once and ``pwr_bank_off`` at the first clk_aon edge in reset. If the sequencer is in OFF_REQ or OFF it keeps its request high, returns to OFF_REQ, and the always-on side repeats the handshake after its reset, with the same bank mask.
 
 The first cycle after a reset
   A lookup, snoop or fill can be presented in the first cycle after ``rst_core_n`` rises. It is held, because ready stays low, until the records are written. An AXI4-Lite request presented in the first clk_cfg cycle after ``rst_cfg_n`` rises is accepted two clk_cfg edges later, when the synchronized reset is released.
@@ -85,7 +85,7 @@ The response reflects every record update that became visible before the lookup'
 Snoops and fills
 ~~~~~~~~~~~~~~~~
 
-Each channel is a valid/ready channel. A request must hold its valid and fields until it is taken. In the cycle that a request is presented, its line (set, logical way) is compared with every lock entry's source and target line, with every set that the scan engine holds open, with every claim of either channel, and with the request of the other channel that is being granted. If nothing matches, ready rises in the next cycle and the request is taken then. After a transfer, ready is low for at least one cycle, so each channel takes at most one request every two cycles. When a snoop and a fill present the same line in the same cycle, the snoop is granted first.
+Each channel is a valid/ready channel. A request must hold its valid and fields until it is taken. The request is registered at the pins in the cycle in which it is presented. In the next cycle its line (set, logical way) is compared with every lock entry's source and target line, with every set that the scan engine holds open, with every claim of either channel, and with the request of the other channel that is being granted. If nothing matches, ready rises in the cycle after the compare and the request is taken then, two cycles after it was first presented. After a transfer, ready is low for at least two cycles, so each channel takes at most one request every three cycles. When a snoop and a fill on the same line are compared in the same cycle, the snoop is granted first.
 
 Every request holds a claim on its line from its grant (the cycle in which its ready is high) until its done pulse. Each channel holds at most four claims and keeps ready low while it holds four. The tag pipeline sends one ``sn_done`` or ``fl_done`` pulse for each response, in response order, once its data access to the way named in the response has finished. For a retry or error response, done follows the response without a data access.
 
@@ -196,9 +196,9 @@ Offset      Name          Access   Content
 0x038       MOVED_FABRIC  RO       lines written back to the fabric
 =========== ============= ======== ==================================================================
 
-The state codes are RUN 0, QUIESCE 1, SCAN 2, FLUSH 3, OFF_REQ 4, OFF 5 and ON_REQ 6. A read of an unmapped address returns 0 with SLVERR, and a write to one is ignored with SLVERR. ENTER is accepted only in RUN and EXIT only in OFF. A CTRL write that sets a bit outside those states, or sets both bits, is refused with SLVERR and has no effect. A write to RETAIN outside RUN is refused with SLVERR and the mask is unchanged. The counters are cleared by the core reset. A lookup and an update that meet errors in the same cycle both count.
+The state codes are RUN 0, QUIESCE 1, SCAN 2, FLUSH 3, OFF_REQ 4, OFF 5 and ON_REQ 6. STATUS bit 4 is cleared at ENTER and set when relocation skips a set. STATUS bits [15:8] are loaded in OFF_REQ and cleared by the core reset. A read of an unmapped address returns 0 with SLVERR, and a write to one is ignored with SLVERR. ENTER is accepted only in RUN and EXIT only in OFF. A CTRL write that sets a bit outside those states, or sets both bits, is refused with SLVERR and has no effect. A write to RETAIN outside RUN is refused with SLVERR and the mask is unchanged. The counters are cleared by the core reset. A lookup and an update that meet errors in the same cycle both count.
 
-A write to INJECT arms an error injection. The next record write to the given set after the write response has record bit 0 flipped after encoding, or bits 0 and 1 when bit 16 is set, and the injection is then disarmed. A later INJECT write replaces an armed one.
+A write to INJECT arms an error injection. The next record write to the given set after the write response has record bit 0 flipped after encoding, or bits 0 and 1 when bit 16 is set, and the injection is then disarmed. A later INJECT write replaces an armed one. A record is written by a snoop that changes the line, by a fill that is not retried, by every move commit, and by a scan read that invalidates a clean line. A probe, or a snoop that changes nothing, does not write. Every update reads its record once, and each lookup reads it once, so REC_CORR and REC_UNCORR count one for each such read that meets an error. A beat with both a corrected and an uncorrectable word counts in BEAT_CORR and in BEAT_UNCORR.
 
 Power-state sequence
 --------------------
@@ -224,9 +224,9 @@ Relocation
 
 In SCAN every set is visited once. For each valid dirty line in a physical way that is not retained, a move is started. Its target is a logical way of the same set whose physical way is retained and which is invalid and not the target of another move, or the fabric if there is none. Valid clean lines in ways that are not retained are invalidated. A move reads the line with one read command, corrects it, and writes it to the target way on ``dw_*`` or to the fabric on ``wb_*``. When both beats have been accepted, the record is updated. For a move into a way, the remap entries of the source and target logical ways are swapped, so the line keeps its logical way and its valid and dirty bits. For a writeback, the line's valid and dirty bits are cleared.
 
-A beat with an uncorrectable word is written out with check bits 0 and 1 of each of its four words inverted, so that its next reader sees an uncorrectable error. A corrected word is written out corrected.
+A beat with an uncorrectable word is written out with check bits 0 and 1 of each of its four words inverted, so that its next reader sees an uncorrectable error. The data bits of an uncorrectable word are written as they were read. A corrected word is written out corrected.
 
-A set whose record read, closing update or commit update finds an uncorrectable record is left unchanged, counted, and marks relocation as skipped, so no bank is turned off.
+A set whose scan read or commit update finds an uncorrectable record is left unchanged, counted, and marks relocation as skipped, so no bank is turned off.
 
 Record and code formats
 -----------------------
@@ -259,7 +259,7 @@ Lookup and a snoop or fill update on the same set    Order is free within the wi
                                                      is taken after the response sees the update.
 Snoop or fill and a move on the same line            The request is not granted until the move's commit is visible.
 Snoop or fill and an open scan set                   The request is not granted until the set is closed.
-Snoop and fill on the same line in one cycle         The snoop is granted first. The fill waits for the snoop's done.
+Snoop and fill on the same line, compared together  The snoop is granted first. The fill waits for the snoop's done.
 Two requests on one line                             The second waits until the first one's done.
 Allocation and a pending grant on the same line      The allocation loses. A set is opened only after every request to it
                                                      that was granted earlier has received its done.

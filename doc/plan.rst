@@ -17,7 +17,7 @@ Unit                   Function                                                 
 ``rpc_record_bank``    one bank of the record store (8 instances), address register,    2 x fakeram7_128x64
                        write buffer, bypass of newer writes, its share of the read mux
 ``rpc_update``         read-modify-write of records for snoops, fills, scan reads,
-                       closing updates, move commits and error injection
+                       move commits and error injection
 ``rpc_request``        snoop and fill compare, grant, claims and responses
 ``rpc_lock``           line lock table of ``N_MOVES`` entries and its compare ports
 ``rpc_scan``           scan and placement engine, four open sets
@@ -51,9 +51,11 @@ Each record bank keeps one write buffer entry. A record update is written into t
 Requests, lock table and updates
 --------------------------------
 
-The compare of a snoop or fill at the west pins against the lock table, the open scan sets, the claims and the other channel runs in the cycle the request is presented, and its result gates a registered grant. The path from the west request pins through the compare into the grant flops is the block's main critical path. It has the input side's 60% of the period, which leaves about 600 ps after uncertainty and derates for 48 equality compares of 14 bits, an OR tree and the grant logic. Registering the grant costs each channel one request every two cycles.
+A snoop or fill is registered at the west pins. In the next cycle it is compared against the lock table, the open scan sets, the claims and the other channel's pending grant, and the result gates a registered grant. The compare was first planned straight from the pins, within the input side's 60% of the period. After placement that path missed by 424 ps: each request bit drives about 100 compare inputs, which took 270 ps of buffering, and the compare and grant logic took 14 gate levels. With the pin registers the compare has a whole cycle. The cost is one cycle of grant latency, and each channel takes one request every three cycles instead of two. The requirements set no snoop or fill rate.
 
-The update pipeline reads a record, applies one operation, re-encodes and writes the bank's buffer. It issues at most one read and one write per cycle to banks that no lookup uses. Updates to one set are applied in grant and allocation order.
+The update pipeline reads a record, applies one operation, re-encodes and writes the bank's buffer. It issues at most one read and one write per cycle to banks that no lookup uses, taking its sources (snoops, fills, commits and scan reads) in turn. A bank has one update in flight at a time, and a record read waits while an earlier update of the same set lies between its read and its write. Updates of one line are applied in grant and allocation order. Updates of different lines of one set may be applied in either order, because each changes only its own line's bits, or swaps the remap entries of a move's source and target lines, which are both locked.
+
+The scan engine's record read is itself a read-modify-write. It invalidates the valid clean lines of the set's non-retained ways, and writes only when there is such a line. The set leaves the open-set compare only after its last lock entry has entered the lock compare, so no request on a moving line can pass in between.
 
 Relocation
 ----------
@@ -150,4 +152,4 @@ The models found four faults in the protocol as first written. Each is kept in i
 - Lookups that hit one bank in every cycle starve snoop, fill and commit updates for ever. When a record access has lost its bank for 16 cycles in a row, ``lk_ready`` is low for one cycle.
 - A core reset while the bank-off request is on its way into the always-on side's synchronizer lets the sequencer find the handshake idle and return to RUN while a stale handshake starts. The sequence and the banks then disagree, and a later OFF can be reported with every bank still on. The sequencer now waits after a core reset until the always-on side has reported idle for 256 cycles, which is more than four clk_aon periods. The message model checks a different fix (the core-side request flop kept through the core reset), so this fix is covered by the bench alone.
 
-Decisions that the models required are written into the interface document: fills of every kind are retried when the physical way is not retained, mark dirty also when the line is not valid, the retry is decided in the cycle of the record read, updates entering in one cycle are queued as snoop, fill, commit and closing update, and the tag pipeline abandons its outstanding requests when ``rst_core_n`` is asserted.
+Decisions that the models required are written into the interface document: fills of every kind are retried when the physical way is not retained, mark dirty also when the line is not valid, the retry is decided in the cycle of the record read, and the tag pipeline abandons its outstanding requests when ``rst_core_n`` is asserted.

@@ -1,0 +1,62 @@
+source flow/setup.tcl
+
+read_db $build_dir/floorplan.odb
+read_sdc flow/rpc_func.sdc
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+# the platform's clock wire figure is an average over M1 to M7, while the tree will run on M5
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+global_placement -timing_driven -density $place_density
+
+source flow/scan_stitch.tcl
+
+# slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# setup at the slow corner
+repair_timing -setup -setup_margin $setup_margin -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/place.odb
+
+# cells and threshold voltages
+set block [ord::get_db_block]
+set counts [dict create L 0 R 0 SL 0]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor
+  dict incr counts $flavor
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+set file [open $build_dir/place_report.txt w]
+puts $file [format "cells              %d" $cells]
+puts $file [format "cell_area_um2      %.1f" $cell_area]
+dict for {flavor count} $counts {
+  puts $file [format "%-18s %.1f" vt_${flavor}_pct [expr {100.0 * $count / $cells}]]
+}
+close $file
+
+# timing at the slow corner
+estimate_parasitics -placement
+set report $build_dir/place_timing.txt
+report_worst_slack -max > $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+
+# snoop and fill requests into the grant flops
+set requests [get_ports {sn_* fl_*} -filter "direction == input"]
+set grants [get_fanin -to [get_ports {sn_ready fl_ready}] -flat -startpoints_only -only_cells]
+report_checks -path_delay max -from $requests -to $grants -fields {slew cap fanout} -digits 1 >> $report
+
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} -display_option {Misc/Instances/Names false} $build_dir/place.png
