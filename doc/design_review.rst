@@ -57,9 +57,9 @@ M1   high     A snoop and a fill present one line together. The      A grant is 
 M2   high     A snoop reads its set's record while a fill of another  A record read waits while an earlier update of the same pipeline model (``STALL_READ_AFTER_READ``);
               way of the same set is between read and write. The      set is between its read and its write.                  bench ``collide``
               fill's valid bit is lost.
-M3   high     A core reset while the request is in the always-on      After a core reset the sequencer waits until the        message model (``HOLD_REQUEST_THROUGH_RESET``,
-              side's synchronizer. The sequencer finds the handshake  always-on side has reported idle for 256 cycles in a    a different fix, see the plan); bench
-              idle and returns to RUN while a stale handshake starts, row, and treats every way as not retained until then.   ``reset_core``
+M3   high     A core reset while the request is in the always-on      After a core reset the sequencer waits until the        message model (``AWAIT_AON_IDLE``); bench
+              side's synchronizer. The sequencer finds the handshake  always-on side has reported idle for 256 cycles in a    ``reset_core``
+              idle and returns to RUN while a stale handshake starts, row, and treats every way as not retained until then.
               so a later OFF is reported with the banks still on.
 C1   high     After placement the compare from the west pins missed   The request is registered at the pins and compared in   placement timing report, path from the
               by 424 ps. With a pin register alone, 100 loads on each the next cycle. The pin registers are copied so that   pin registers into the grant flops

@@ -135,21 +135,25 @@ The lock and record-update protocol was model-checked in Murphi before the RTL o
 ================= ============ ============ ======== ===========================================================
 Model             States       Rules fired  Time     Scope
 ================= ============ ============ ======== ===========================================================
-``rpc_messages``  10,371,011   41,191,931   108 s    one set, two logical ways (one retained), one lock entry,
+``rpc_messages``  13,562,009   58,293,415   180 s    one set, two logical ways (one retained), one lock entry,
                                                      one request per channel, at most one core reset and one
-                                                     uncorrectable record, each line written once
-``rpc_pipeline``  4,569,971    19,237,439   149 s    cycle by cycle: two sets in two banks, one lock entry,
-                                                     requests to one set, the write buffers, the update stages,
-                                                     lookups that win the bank, one low-power entry, no errors
+                                                     uncorrectable record, each line written once, no
+                                                     always-on reset
+``rpc_pipeline``  1,619,135    5,610,649    109 s    cycle by cycle: pin registers and compare, two sets in two
+                                                     banks, two logical ways, one lock entry, requests to one
+                                                     set and one claim per channel, the write buffers, the
+                                                     update stages taken in any order, one update per bank,
+                                                     lookups that win the bank with the bubble after 3 lost
+                                                     cycles, one low-power entry, no record errors
 ================= ============ ============ ======== ===========================================================
 
-Both check ownership (no line has two claims, or a claim and a lock entry, and no move is allocated on a claimed line), data (every read of a line returns its latest version, and no valid line sits in a bank that is off), order (the updates of one set are applied in grant and allocation order) and deadlock (every request is answered and FLUSH ends). The message model treats a message that its state does not expect as an error. Each model states at its top what it leaves out. Larger sizes ran past five minutes: two writes per line took 8 minutes in the message model, and two lock entries did not finish in the pipeline model.
+Both check ownership (no line has two claims or pending grants, or one of them and a lock entry, and no move is allocated on a claimed line), data (every read of a line returns its latest version, and no valid line sits in a bank that is off), order (at most one update of a line between its grant or allocation and its write, no update of a set lost, and responses in grant order on each channel) and deadlock (every request is answered, FLUSH ends, and a record access waits a bounded time for its bank). The times are with six threads. The message model treats a message that its state does not expect as an error. Each model states at its top what it leaves out. Larger sizes ran past five minutes: two writes per line took 8 minutes in the message model, and two lock entries did not finish in the pipeline model.
 
-The models found four faults in the protocol as first written. Each is kept in its model behind a switch, and ``make -C model counterexamples`` shows that each returns when its fix is switched off.
+The models found four faults in the protocol as first written. Each is kept in its model behind a switch (``CHECK_PENDING_GRANT``, ``STALL_READ_AFTER_READ``, ``LOOKUP_BUBBLE`` and ``AWAIT_AON_IDLE``), and ``make -C model counterexamples`` shows that each returns when its fix is switched off. The pipeline model was brought up to the request pin registers, the scan read that also does the closing update, and updates taken in turn, and found no new fault.
 
 - A request's claim starts at its grant, not at its transfer. Otherwise a fill that loses to a snoop on the same line and is presented again in the snoop's transfer cycle sees no claim and is granted too.
 - A record read waits while an earlier update of the same set lies between its read and its write. Otherwise two updates of one set read the same old record and the second one undoes the first.
 - Lookups that hit one bank in every cycle starve snoop, fill and commit updates for ever. When a record access has lost its bank for 16 cycles in a row, ``lk_ready`` is low for one cycle.
-- A core reset while the bank-off request is on its way into the always-on side's synchronizer lets the sequencer find the handshake idle and return to RUN while a stale handshake starts. The sequence and the banks then disagree, and a later OFF can be reported with every bank still on. The sequencer now waits after a core reset until the always-on side has reported idle for 256 cycles, which is more than four clk_aon periods. The message model checks a different fix (the core-side request flop kept through the core reset), so this fix is covered by the bench alone.
+- A core reset while the bank-off request is on its way into the always-on side's synchronizer lets the sequencer find the handshake idle and return to RUN while a stale handshake starts. The sequence and the banks then disagree, and a later OFF can be reported with every bank still on. The sequencer now waits after a core reset until the always-on side has reported idle for 256 cycles, which is more than four clk_aon periods, and treats every way as not retained until RUN. The message model checks this fix, with the 256 cycles abstracted as an empty synchronizer.
 
 Decisions that the models required are written into the interface document: fills of every kind are retried when the physical way is not retained, mark dirty also when the line is not valid, the retry is decided in the cycle of the record read, and the tag pipeline abandons its outstanding requests when ``rst_core_n`` is asserted.

@@ -2,11 +2,13 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 BUILD ?= ../build/model
+THREADS ?= 6
+RUMURFLAGS ?= --deadlock-detection stuck --threads $(THREADS)
 
 MODELS := rpc_messages rpc_pipeline
 
 # each fix, turned off, must bring back its counterexample
-rpc_messages_FIXES := HOLD_REQUEST_THROUGH_RESET
+rpc_messages_FIXES := AWAIT_AON_IDLE
 rpc_pipeline_FIXES := CHECK_PENDING_GRANT STALL_READ_AFTER_READ LOOKUP_BUBBLE
 
 .PHONY: all check-rumur counterexamples clean
@@ -21,7 +23,7 @@ check-rumur:
 
 $(BUILD)/%.c: %.m | check-rumur
 	@mkdir -p $(BUILD)
-	$(RUMUR) --deadlock-detection stuck --output $@ $<
+	$(RUMUR) $(RUMURFLAGS) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
@@ -49,7 +51,7 @@ counterexamples: check-rumur
 	    name=$(BUILD)/$${model}_without_$$fix; \
 	    sed "s/^\(  $$fix:\) true;/\1 false;/" $$model.m > $$name.m; \
 	    grep -q "^  $$fix: false;" $$name.m; \
-	    $(RUMUR) --deadlock-detection stuck --output $$name.c $$name.m; \
+	    $(RUMUR) $(RUMURFLAGS) --output $$name.c $$name.m; \
 	    $(CC) $(CFLAGS) -o $$name $$name.c -lpthread; \
 	    if $$name > $$name.log 2>&1; then \
 	      echo "$$model without $$fix: no counterexample"; exit 1; \

@@ -1,7 +1,9 @@
 -- one set, two logical ways; physical way 0 is not retained, physical way 1 is
 -- each line is written at most once between resets (versions 0 and 1), and a
 -- run has at most one core reset and one uncorrectable record. a second write
--- per line took the run past eight minutes
+-- per line took the run past eight minutes. the 256 idle cycles after a core
+-- reset are taken as the request synchronizer having emptied with the always-on
+-- side idle, and the always-on reset is left out
 
 const
   VERSION_MAX: 1;
@@ -9,10 +11,10 @@ const
   RETAINED_WAY: 1;
   QUEUE_DEPTH: 4;
 
-  -- the request flop keeps its value through rst_core_n and the sequencer
-  -- finishes the handshake after a core reset; false gives the older rule
-  -- that looks only at the synchronized acknowledge
-  HOLD_REQUEST_THROUGH_RESET: true;
+  -- after a core reset the sequencer leaves ON_REQ only once the always-on
+  -- side is idle and the request synchronizer has emptied; false gives the
+  -- older rule that looks only at the synchronized acknowledge
+  AWAIT_AON_IDLE: true;
 
 type
   way_t: 0..1;
@@ -103,6 +105,8 @@ var
   core_req: boolean;
   core_ack: boolean;
   mask_off: boolean;
+  after_reset: boolean;
+  sync_req: boolean;
   aon: aon_t;
   aon_req: boolean;
   aon_mask: boolean;
@@ -110,7 +114,7 @@ var
 
 function retained(w: way_t): boolean;
 begin
-  return seq = RUN | w = RETAINED_WAY;
+  return seq = RUN | (w = RETAINED_WAY & !after_reset);
 end;
 
 function draining(): boolean;
@@ -121,6 +125,11 @@ end;
 function set_open(): boolean;
 begin
   return scan = SET_OPEN | scan = SET_ALLOCATING | scan = SET_CLOSING;
+end;
+
+function aon_quiet(): boolean;
+begin
+  return aon = AON_IDLE & sync_req = core_req & aon_req = core_req;
 end;
 
 function locked(w: way_t): boolean;
@@ -269,22 +278,15 @@ begin
     latest[l] := memory[l];
   end;
 
-  -- sequencer
-  off_req := false;
+  -- sequencer and the core side of the handshake
+  seq := ON_REQ;
+  after_reset := true;
+  drain_req := true;
+  off_req := true;
+  drain_ack := false;
   off_ack := false;
+  core_req := false;
   undefine mask_off;
-  if !HOLD_REQUEST_THROUGH_RESET then
-    core_req := false;
-  end;
-  if core_req | core_ack then
-    seq := ON_REQ;
-    drain_req := true;
-    drain_ack := true;
-  else
-    seq := RUN;
-    drain_req := false;
-    drain_ack := false;
-  end;
 end;
 
 startstate
@@ -322,6 +324,8 @@ begin
   core_req := false;
   core_ack := false;
   undefine mask_off;
+  after_reset := false;
+  sync_req := false;
   aon := AON_IDLE;
   aon_req := false;
   aon_mask := false;
@@ -712,25 +716,26 @@ rule "software sets exit"
 ==>
 begin
   seq := ON_REQ;
-  off_req := false;
 end;
 
 rule "power request lowered"
-  seq = ON_REQ & core_req & (core_ack | !HOLD_REQUEST_THROUGH_RESET)
+  seq = ON_REQ & core_req & core_ack
 ==>
 begin
   core_req := false;
 end;
 
 rule "banks on again"
-  seq = ON_REQ & !core_req & !core_ack & drain_req
+  seq = ON_REQ & !core_req & !core_ack & drain_req &
+  (!after_reset | !AWAIT_AON_IDLE | aon_quiet())
 ==>
 begin
   drain_req := false;
+  off_req := false;
 end;
 
 rule "tag pipeline released"
-  !drain_req & drain_ack
+  !drain_req & (drain_ack | off_ack)
 ==>
 begin
   drain_ack := false;
@@ -738,10 +743,11 @@ begin
 end;
 
 rule "back to run"
-  seq = ON_REQ & !drain_req & !drain_ack
+  seq = ON_REQ & !drain_req & !drain_ack & !off_ack
 ==>
 begin
   seq := RUN;
+  after_reset := false;
   off_req := false;
   undefine mask_off;
   scan := SET_WAITING;
@@ -749,11 +755,18 @@ end;
 
 -- always-on side and power controller
 
-rule "aon samples request"
-  aon_req != core_req
+rule "synchronizer takes request"
+  sync_req != core_req
 ==>
 begin
-  aon_req := core_req;
+  sync_req := core_req;
+end;
+
+rule "aon samples request"
+  aon_req != sync_req
+==>
+begin
+  aon_req := sync_req;
 end;
 
 rule "aon raises pwr_req"

@@ -1,20 +1,27 @@
 -- two sets in two banks and two logical ways, with one lock entry so that the
 -- second move waits for it. requests go to set 0 only, set 1 starts with a
--- dirty line in its non-retained way, each channel has one request in flight,
--- each line is written at most once, there is a single low-power entry and no
--- record error (the message model covers those)
+-- dirty line in its non-retained way, each line is written at most once,
+-- there is a single low-power entry and no record error (the message model
+-- covers those). a channel holds one claim and presents its next request only
+-- after that claim's done, so its responses are in grant order by construction
+-- and only asserted here. a second claim per channel, or a request waiting
+-- behind a claim, did not finish in ten minutes. the lookup bubble comes after 3
+-- lost cycles instead of 16, a scan read is passed over at its first lost
+-- cycle instead of its eighth, and the update pipeline may take any source
+-- that can issue, which covers every round-robin order. lookups only take
+-- their bank, their answers are not checked
 
 const
   SETS: 2;
   MOVES: 1;
-  QUEUE_DEPTH: 6;
+  CLAIMS: 1;
   VERSION_MAX: 1;
   LOST: 2;
   NON_RETAINED: 0;
   RETAINED: 1;
   WAIT_LIMIT: 3;
 
-  -- protocol fixes, each false gives the decided protocol before the fix
+  -- protocol fixes, each false gives the protocol before the fix
   CHECK_PENDING_GRANT: true;
   STALL_READ_AFTER_READ: true;
   LOOKUP_BUBBLE: true;
@@ -23,22 +30,20 @@ type
   set_t: 0..SETS-1;
   way_t: 0..1;
   entry_t: 0..MOVES-1;
-  slot_t: 0..QUEUE_DEPTH-1;
-  count_t: 0..QUEUE_DEPTH;
+  slot_t: 0..CLAIMS-1;
+  count_t: 0..CLAIMS;
   version_t: 0..LOST;
   wait_t: 0..WAIT_LIMIT+1;
 
   phase_t: enum { RUN, SCAN, FLUSH, OFF };
   channel_t: enum { SNOOP, FILL };
   op_t: enum { CLEAN, INVALIDATE, FILL_CLEAN, FILL_DIRTY, MARK_DIRTY };
-  kind_t: enum { REQUEST, COMMIT, CLOSE };
-  scan_t: enum { SET_WAITING, SET_OPEN, SET_ALLOCATING, SET_CLOSING, SET_CLOSED };
-  move_t: enum { MOVE_FREE, MOVE_READ, MOVE_WRITE, MOVE_COMMIT };
+  source_t: enum { NO_SOURCE, SNOOP_SOURCE, FILL_SOURCE, COMMIT_SOURCE, SCAN_SOURCE };
+  scan_t: enum { SET_WAITING, SET_OPEN, SET_READING, SET_ALLOCATING, SET_CLOSED };
+  move_t: enum { MOVE_FREE, MOVE_READ, MOVE_WRITE, MOVE_COMMIT, MOVE_UPDATE };
 
-  -- lookup input: a bank, or none
+  -- a bank taken by a lookup, or SETS for none
   lookup_t: 0..SETS;
-  -- request input: none, or set * 2 + way with an operation
-  present_t: 0..2*SETS;
 
   set_record_t: record
     remap: array [way_t] of way_t;
@@ -61,17 +66,16 @@ type
   end;
 
   claim_t: record
-    valid: boolean;
     set: set_t;
     way: way_t;
     op: op_t;
+    issued: boolean;
     responded: boolean;
     response: response_t;
   end;
 
   update_t: record
-    kind: kind_t;
-    channel: channel_t;
+    source: source_t;
     set: set_t;
     way: way_t;
     op: op_t;
@@ -82,7 +86,9 @@ type
     valid: boolean;
     update: update_t;
     value: set_record_t;
+    changed: boolean;
     draining: boolean;
+    response: response_t;
   end;
 
   lock_entry_t: record
@@ -99,33 +105,31 @@ type
   open_set_t: record
     state: scan_t;
     copy: set_record_t;
-    allocated: boolean;
   end;
 
 var
-  -- record bank, write buffer and the in-order reference
+  -- record banks and write buffers
   bank: array [set_t] of set_record_t;
   buffered: array [set_t] of boolean;
   buffer: array [set_t] of set_record_t;
-  reference: array [set_t] of set_record_t;
+  lost: array [set_t] of wait_t;
 
   -- ghost data
   data: array [set_t] of array [way_t] of version_t;
   memory: array [set_t] of array [way_t] of version_t;
   latest: array [set_t] of array [way_t] of version_t;
 
-  -- request channels and claims
-  request: array [channel_t] of request_t;
-  grant: array [channel_t] of boolean;
-  claim: array [channel_t] of claim_t;
+  -- request channels: pins, pin registers, grants and claims
+  present: array [channel_t] of request_t;
+  registered: array [channel_t] of boolean;
+  ready: array [channel_t] of boolean;
+  claim: array [channel_t] of array [slot_t] of claim_t;
+  claims: array [channel_t] of count_t;
   done: array [channel_t] of boolean;
 
   -- update pipeline
-  queue: array [slot_t] of update_t;
-  queue_count: count_t;
   read_stage: stage_t;
   write_stage: stage_t;
-  read_wait: wait_t;
 
   -- relocation
   phase: phase_t;
@@ -166,7 +170,7 @@ end;
 
 function is_open(s: set_t): boolean;
 begin
-  return scan[s].state = SET_OPEN | scan[s].state = SET_ALLOCATING | scan[s].state = SET_CLOSING;
+  return scan[s].state = SET_OPEN | scan[s].state = SET_READING | scan[s].state = SET_ALLOCATING;
 end;
 
 function locked(s: set_t; l: way_t): boolean;
@@ -183,18 +187,10 @@ end;
 function claimed(s: set_t; l: way_t): boolean;
 begin
   for c: channel_t do
-    if claim[c].valid & claim[c].set = s & claim[c].way = l then
-      return true;
-    end;
-  end;
-  return false;
-end;
-
-function set_claimed(s: set_t): boolean;
-begin
-  for c: channel_t do
-    if claim[c].valid & claim[c].set = s then
-      return true;
+    for i: slot_t do
+      if i < claims[c] & claim[c][i].set = s & claim[c][i].way = l then
+        return true;
+      end;
     end;
   end;
   return false;
@@ -203,27 +199,135 @@ end;
 function grant_pending(s: set_t; l: way_t): boolean;
 begin
   for c: channel_t do
-    if grant[c] & request[c].set = s & request[c].way = l then
+    if ready[c] & present[c].set = s & present[c].way = l then
       return true;
     end;
   end;
   return false;
 end;
 
-function set_in_flight(s: set_t): boolean;
+function set_requested(s: set_t): boolean;
 begin
-  return (read_stage.valid & read_stage.update.set = s) |
-         (write_stage.valid & write_stage.update.set = s);
+  for c: channel_t do
+    for i: slot_t do
+      if i < claims[c] & claim[c][i].set = s then
+        return true;
+      end;
+    end;
+    if CHECK_PENDING_GRANT & ready[c] & present[c].set = s then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
-function line_in_pipeline(s: set_t; l: way_t): boolean;
+function pending_updates(s: set_t; l: way_t): 0..CLAIMS*2+MOVES;
+var
+  n: 0..CLAIMS*2+MOVES;
+begin
+  n := 0;
+  for c: channel_t do
+    for i: slot_t do
+      if i < claims[c] & claim[c][i].set = s & claim[c][i].way = l & !claim[c][i].responded then
+        n := n + 1;
+      end;
+    end;
+  end;
+  for e: entry_t do
+    if lock[e].state != MOVE_FREE & lock[e].set = s &
+       (lock[e].source = l | (!lock[e].to_fabric & lock[e].target = l)) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function in_flight(b: set_t): boolean;
+begin
+  return (read_stage.valid & read_stage.update.set = b) |
+         (write_stage.valid & write_stage.update.set = b);
+end;
+
+-- port order: lookup, buffered write, write from the update pipeline, update read
+function port_free(b: set_t; lookup: lookup_t): boolean;
+begin
+  return lookup != b & !buffered[b] &
+         !(write_stage.valid & write_stage.changed & write_stage.update.set = b) &
+         !(STALL_READ_AFTER_READ & in_flight(b));
+end;
+
+function port_free_but_lookup(b: set_t): boolean;
+begin
+  return port_free(b, SETS);
+end;
+
+function first_unissued(c: channel_t): count_t;
 begin
   for i: slot_t do
-    if i < queue_count & queue[i].set = s & queue[i].kind = REQUEST & queue[i].way = l then
-      return true;
+    if i < claims[c] & !claim[c][i].issued then
+      return i;
     end;
   end;
-  return false;
+  return CLAIMS;
+end;
+
+function scan_ready(t: set_t): boolean;
+begin
+  return scan[t].state = SET_OPEN & !set_requested(t);
+end;
+
+function commit_entry(): entry_t;
+begin
+  for e: entry_t do
+    if lock[e].state = MOVE_COMMIT then
+      return e;
+    end;
+  end;
+  error "no commit waiting";
+end;
+
+function commit_waiting(): boolean;
+begin
+  return exists e: entry_t do lock[e].state = MOVE_COMMIT end;
+end;
+
+-- the bank that a source reads next, or SETS when it has nothing to issue
+function source_bank(k: source_t): lookup_t;
+var
+  i: count_t;
+begin
+  switch k
+  case SNOOP_SOURCE:
+    i := first_unissued(SNOOP);
+    if i < CLAIMS then
+      return claim[SNOOP][i].set;
+    end;
+  case FILL_SOURCE:
+    i := first_unissued(FILL);
+    if i < CLAIMS then
+      return claim[FILL][i].set;
+    end;
+  case COMMIT_SOURCE:
+    if commit_waiting() then
+      return lock[commit_entry()].set;
+    end;
+  case SCAN_SOURCE:
+    for t: set_t do
+      if scan_ready(t) then
+        return t;
+      end;
+    end;
+  else
+  end;
+  return SETS;
+end;
+
+function can_issue(k: source_t; lookup: lookup_t): boolean;
+var
+  b: lookup_t;
+begin
+  b := source_bank(k);
+  return b != SETS & port_free(b, lookup);
 end;
 
 function modify(u: update_t; r: set_record_t; draining: boolean): set_record_t;
@@ -232,8 +336,8 @@ var
   p: way_t;
 begin
   n := r;
-  switch u.kind
-  case REQUEST:
+  switch u.source
+  case SNOOP_SOURCE, FILL_SOURCE:
     switch u.op
     case CLEAN:
       n.dirty[u.way] := false;
@@ -246,11 +350,11 @@ begin
         n.dirty[u.way] := (u.op = FILL_DIRTY);
       end;
     case MARK_DIRTY:
-      if r.valid[u.way] then
+      if !(draining & r.remap[u.way] = NON_RETAINED) & r.valid[u.way] then
         n.dirty[u.way] := true;
       end;
     end;
-  case COMMIT:
+  case COMMIT_SOURCE:
     if lock[u.entry].to_fabric then
       n.valid[lock[u.entry].source] := false;
       n.dirty[lock[u.entry].source] := false;
@@ -259,50 +363,34 @@ begin
       n.remap[lock[u.entry].source] := n.remap[lock[u.entry].target];
       n.remap[lock[u.entry].target] := p;
     end;
-  case CLOSE:
+  case SCAN_SOURCE:
     for l: way_t do
       if r.valid[l] & !r.dirty[l] & r.remap[l] = NON_RETAINED then
         n.valid[l] := false;
       end;
     end;
+  else
   end;
   return n;
 end;
 
-procedure push(u: update_t);
-begin
-  assert queue_count < QUEUE_DEPTH "update queue overflow";
-  queue[queue_count] := u;
-  queue_count := queue_count + 1;
-end;
-
-procedure pop();
-begin
-  for i: slot_t do
-    if i < QUEUE_DEPTH - 1 then
-      queue[i] := queue[i + 1];
-    end;
-  end;
-  undefine queue[QUEUE_DEPTH - 1];
-  queue_count := queue_count - 1;
-end;
-
 procedure clear_request(c: channel_t);
 begin
-  request[c].valid := false;
-  undefine request[c].set;
-  undefine request[c].way;
-  undefine request[c].op;
+  present[c].valid := false;
+  undefine present[c].set;
+  undefine present[c].way;
+  undefine present[c].op;
 end;
 
-procedure clear_claim(c: channel_t);
+procedure pop_claim(c: channel_t);
 begin
-  claim[c].valid := false;
-  undefine claim[c].set;
-  undefine claim[c].way;
-  undefine claim[c].op;
-  claim[c].responded := false;
-  undefine claim[c].response;
+  for i: slot_t do
+    if i < CLAIMS - 1 then
+      claim[c][i] := claim[c][i + 1];
+    end;
+  end;
+  undefine claim[c][CLAIMS - 1];
+  claims[c] := claims[c] - 1;
 end;
 
 procedure clear_stage(var st: stage_t);
@@ -310,7 +398,9 @@ begin
   st.valid := false;
   undefine st.update;
   undefine st.value;
+  undefine st.changed;
   undefine st.draining;
+  undefine st.response;
 end;
 
 procedure clear_entry(e: entry_t);
@@ -332,13 +422,13 @@ var
   l: way_t;
   v: version_t;
 begin
-  r := claim[c].response;
-  s := claim[c].set;
-  l := claim[c].way;
+  r := claim[c][0].response;
+  s := claim[c][0].set;
+  l := claim[c][0].way;
   if r.retry then
     return;
   end;
-  switch claim[c].op
+  switch claim[c][0].op
   case CLEAN, INVALIDATE:
     if r.hit then
       v := data[s][r.physical];
@@ -371,60 +461,58 @@ begin
       bank[s].valid[NON_RETAINED] := true;
       bank[s].dirty[NON_RETAINED] := true;
     end;
-    reference[s] := bank[s];
     buffered[s] := false;
     undefine buffer[s];
+    lost[s] := 0;
     scan[s].state := SET_WAITING;
     undefine scan[s].copy;
-    scan[s].allocated := false;
   end;
   for c: channel_t do
     clear_request(c);
-    grant[c] := false;
-    clear_claim(c);
+    registered[c] := false;
+    ready[c] := false;
+    for i: slot_t do
+      undefine claim[c][i];
+    end;
+    claims[c] := 0;
     done[c] := false;
   end;
-  for i: slot_t do
-    undefine queue[i];
-  end;
-  queue_count := 0;
   clear_stage(read_stage);
   clear_stage(write_stage);
-  read_wait := 0;
   phase := RUN;
   for e: entry_t do
     clear_entry(e);
   end;
 end;
 
--- inputs for the next cycle
+-- tag pipeline inputs for the next cycle
 
 ruleset t: 0..0; l: way_t; op: op_t do
   rule "snoop presented"
-    !request[SNOOP].valid & !claim[SNOOP].valid & (op = CLEAN | op = INVALIDATE)
+    !present[SNOOP].valid & claims[SNOOP] = 0 & (op = CLEAN | op = INVALIDATE)
   ==>
   begin
-    request[SNOOP].valid := true;
-    request[SNOOP].set := t;
-    request[SNOOP].way := l;
-    request[SNOOP].op := op;
+    present[SNOOP].valid := true;
+    present[SNOOP].set := t;
+    present[SNOOP].way := l;
+    present[SNOOP].op := op;
   end;
 
   rule "fill presented"
-    !request[FILL].valid & !claim[FILL].valid &
+    !present[FILL].valid & claims[FILL] = 0 &
     (op = FILL_CLEAN | ((op = FILL_DIRTY | op = MARK_DIRTY) & latest[t][l] < VERSION_MAX))
   ==>
   begin
-    request[FILL].valid := true;
-    request[FILL].set := t;
-    request[FILL].way := l;
-    request[FILL].op := op;
+    present[FILL].valid := true;
+    present[FILL].set := t;
+    present[FILL].way := l;
+    present[FILL].op := op;
   end;
 end;
 
 ruleset c: channel_t do
   rule "done asserted"
-    claim[c].valid & claim[c].responded & !done[c]
+    claims[c] > 0 & claim[c][0].responded & !done[c]
   ==>
   begin
     done[c] := true;
@@ -453,8 +541,6 @@ ruleset e: entry_t do
   rule "target beats accepted"
     lock[e].state = MOVE_WRITE
   ==>
-  var
-    u: update_t;
   begin
     if lock[e].to_fabric then
       memory[lock[e].set][lock[e].source] := lock[e].staged;
@@ -462,210 +548,231 @@ ruleset e: entry_t do
       data[lock[e].set][lock[e].target_physical] := lock[e].staged;
     end;
     lock[e].state := MOVE_COMMIT;
-    u.kind := COMMIT;
-    undefine u.channel;
-    u.set := lock[e].set;
-    undefine u.way;
-    undefine u.op;
-    u.entry := e;
-    push(u);
   end;
 end;
 
--- one clock cycle
+-- one clock cycle: the bank a lookup takes and the source the update pipeline issues
 
-ruleset lookup: lookup_t do
+ruleset lookup: lookup_t; pick: source_t do
 rule "clock"
-  !(LOOKUP_BUBBLE & read_wait >= WAIT_LIMIT & lookup != SETS)
+  !(LOOKUP_BUBBLE & lookup != SETS & exists b: set_t do lost[b] >= WAIT_LIMIT end) &
+  ((pick = NO_SOURCE & forall k: source_t do !can_issue(k, lookup) end) |
+   (pick != NO_SOURCE & can_issue(pick, lookup)))
 ==>
 var
-  busy: array [set_t] of boolean;
-  match: array [channel_t] of boolean;
-  next_grant: array [channel_t] of boolean;
+  grant: array [channel_t] of boolean;
+  wanted: array [set_t] of boolean;
+  taken: array [set_t] of boolean;
+  passed: array [set_t] of boolean;
+  read_bank: lookup_t;
+  old: set_record_t;
   u: update_t;
   s: set_t;
-  l: way_t;
-  n: set_record_t;
+  i: count_t;
   r: response_t;
-  read_issued: boolean;
-  read_blocked: boolean;
   opened: boolean;
-  just_opened: array [set_t] of boolean;
   allocated: boolean;
   all_closed: boolean;
   target_found: boolean;
   free_entry: entry_t;
   entry_found: boolean;
 begin
-  -- lookups win the bank
+  -- the read and the scan reads passed over, from the state at the clock edge
+  read_bank := source_bank(pick);
+  for t: set_t do
+    passed[t] := scan_ready(t) & lookup = t & !(pick = SCAN_SOURCE & read_bank = t);
+  end;
+
+  -- accesses that lose their bank to this cycle's lookup
   for b: set_t do
-    busy[b] := (lookup = b);
+    wanted[b] := buffered[b];
+    taken[b] := (lookup = b);
   end;
-
-  -- scan opens a set, seen by this cycle's compare
-  opened := false;
-  for t: set_t do
-    just_opened[t] := false;
-    if phase = SCAN & !opened & scan[t].state = SET_WAITING then
-      scan[t].state := SET_OPEN;
-      just_opened[t] := true;
-      opened := true;
-    end;
-  end;
-
-  -- request compare
-  for c: channel_t do
-    match[c] := true;
-    if request[c].valid & !grant[c] then
-      s := request[c].set;
-      l := request[c].way;
-      match[c] := locked(s, l) | is_open(s) | claimed(s, l) |
-                  (CHECK_PENDING_GRANT & grant_pending(s, l));
-    end;
-  end;
-  if request[FILL].valid & !grant[FILL] & request[SNOOP].valid & !grant[SNOOP] & !match[SNOOP] &
-     request[SNOOP].set = request[FILL].set & request[SNOOP].way = request[FILL].way then
-    match[FILL] := true;
-  end;
-  for c: channel_t do
-    next_grant[c] := request[c].valid & !grant[c] & !match[c];
-  end;
-
-  -- transfers, snoop ahead of fill
-  for c: channel_t do
-    if grant[c] then
-      claim[c].valid := true;
-      claim[c].set := request[c].set;
-      claim[c].way := request[c].way;
-      claim[c].op := request[c].op;
-      claim[c].responded := false;
-      u.kind := REQUEST;
-      u.channel := c;
-      u.set := request[c].set;
-      u.way := request[c].way;
-      u.op := request[c].op;
-      undefine u.entry;
-      push(u);
-      clear_request(c);
-    end;
-  end;
-  grant := next_grant;
-
-  -- write stage, into the bank or its write buffer
-  if write_stage.valid then
-    u := write_stage.update;
-    s := u.set;
-    reference[s] := modify(u, reference[s], write_stage.draining);
-    assert write_stage.value = reference[s] "updates of one set applied out of order";
-  end;
-
-  -- read stage: modify and respond
-  if read_stage.valid then
-    u := read_stage.update;
-    n := modify(u, read_stage.value, phase != RUN);
-    if u.kind = REQUEST then
-      r.physical := read_stage.value.remap[u.way];
-      r.hit := read_stage.value.valid[u.way];
-      r.dirty := read_stage.value.dirty[u.way];
-      r.retry := ((u.op = FILL_CLEAN | u.op = FILL_DIRTY) & phase != RUN &
-                  r.physical = NON_RETAINED) |
-                 (u.op = MARK_DIRTY & !read_stage.value.valid[u.way]);
-      claim[u.channel].responded := true;
-      claim[u.channel].response := r;
-    end;
-  end;
-
-  -- update read issue
-  read_issued := false;
-  read_blocked := false;
-  if queue_count > 0 then
-    s := queue[0].set;
-    if busy[s] then
-      read_blocked := true;
-    elsif !(STALL_READ_AFTER_READ & set_in_flight(s)) then
-      busy[s] := true;
-      read_issued := true;
-    end;
-  end;
-
-  -- retire the write stage
-  if write_stage.valid then
-    u := write_stage.update;
-    s := u.set;
-    if !busy[s] then
-      bank[s] := write_stage.value;
-      busy[s] := true;
-      buffered[s] := false;
-      undefine buffer[s];
-    else
-      buffered[s] := true;
-      buffer[s] := write_stage.value;
-    end;
-    switch u.kind
-    case COMMIT:
-      clear_entry(u.entry);
-    case CLOSE:
-      scan[s].state := SET_CLOSED;
-      undefine scan[s].copy;
-      scan[s].allocated := false;
-    else
-    end;
-  end;
-
-  -- advance the pipeline
-  if read_stage.valid then
-    write_stage.valid := true;
-    write_stage.update := read_stage.update;
-    write_stage.value := modify(read_stage.update, read_stage.value, phase != RUN);
-    write_stage.draining := (phase != RUN);
-  else
-    clear_stage(write_stage);
-  end;
-  if read_issued then
-    read_stage.valid := true;
-    read_stage.update := queue[0];
-    read_stage.value := visible(queue[0].set);
-    pop();
-  else
-    clear_stage(read_stage);
-  end;
-
-  -- scan read, or pass the set over when its bank is taken
-  for t: set_t do
-    if !read_issued & scan[t].state = SET_OPEN & !just_opened[t] & !set_claimed(t) then
-      if busy[t] then
-        read_blocked := true;
-        scan[t].state := SET_WAITING;
-      else
-        busy[t] := true;
-        read_issued := true;
-        scan[t].copy := visible(t);
-        scan[t].allocated := false;
-        scan[t].state := SET_ALLOCATING;
+  for k: source_t do
+    if k != NO_SOURCE & source_bank(k) != SETS then
+      if port_free_but_lookup(source_bank(k)) then
+        wanted[source_bank(k)] := true;
       end;
     end;
   end;
 
-  -- drain write buffers into idle banks
+  -- scan opens a set, seen by this cycle's compare and read from the next
+  opened := false;
   for t: set_t do
-    if buffered[t] & !busy[t] then
-      bank[t] := buffer[t];
-      buffered[t] := false;
-      undefine buffer[t];
-      busy[t] := true;
+    if phase = SCAN & !opened & scan[t].state = SET_WAITING then
+      scan[t].state := SET_OPEN;
+      opened := true;
     end;
   end;
 
-  if read_issued then
-    read_wait := 0;
-  elsif read_blocked & lookup != SETS & read_wait <= WAIT_LIMIT then
-    read_wait := read_wait + 1;
+  -- compare on the pin registers, a pending grant counts as a claim
+  for c: channel_t do
+    grant[c] := false;
+    if registered[c] & !ready[c] & claims[c] < CLAIMS then
+      s := present[c].set;
+      grant[c] := !locked(s, present[c].way) & !is_open(s) & !claimed(s, present[c].way);
+      if CHECK_PENDING_GRANT & c = FILL & ready[SNOOP] &
+         present[SNOOP].set = s & present[SNOOP].way = present[FILL].way then
+        grant[c] := false;
+      end;
+      if CHECK_PENDING_GRANT & c = SNOOP & ready[FILL] &
+         present[FILL].set = s & present[FILL].way = present[SNOOP].way then
+        grant[c] := false;
+      end;
+    end;
+  end;
+  if grant[SNOOP] & grant[FILL] &
+     present[SNOOP].set = present[FILL].set & present[SNOOP].way = present[FILL].way then
+    grant[FILL] := false;
   end;
 
-  -- allocation, one per cycle
+  -- transfers, and the pin registers for the next compare
+  for c: channel_t do
+    if ready[c] then
+      assert present[c].valid "grant without a request";
+      claim[c][claims[c]].set := present[c].set;
+      claim[c][claims[c]].way := present[c].way;
+      claim[c][claims[c]].op := present[c].op;
+      claim[c][claims[c]].issued := false;
+      claim[c][claims[c]].responded := false;
+      undefine claim[c][claims[c]].response;
+      claims[c] := claims[c] + 1;
+      clear_request(c);
+      registered[c] := false;
+    else
+      registered[c] := present[c].valid;
+    end;
+  end;
+  ready := grant;
+
+  -- write stage: record, response, end of a move or of a scan read
+  if write_stage.valid then
+    u := write_stage.update;
+    s := u.set;
+    if write_stage.changed then
+      -- the record it read must still be the current one
+      old := visible(s);
+      assert write_stage.value = modify(u, old, write_stage.draining) "an update of the set was lost";
+      if lookup = s then
+        assert !buffered[s] "write buffer overrun";
+        buffered[s] := true;
+        buffer[s] := write_stage.value;
+      elsif buffered[s] then
+        bank[s] := buffer[s];
+        buffer[s] := write_stage.value;
+        taken[s] := true;
+      else
+        bank[s] := write_stage.value;
+        taken[s] := true;
+      end;
+    end;
+    switch u.source
+    case SNOOP_SOURCE, FILL_SOURCE:
+      for c: channel_t do
+        if (c = SNOOP) = (u.source = SNOOP_SOURCE) then
+          i := CLAIMS;
+          for j: slot_t do
+            if i = CLAIMS & j < claims[c] & !claim[c][j].responded then
+              i := j;
+            end;
+          end;
+          assert i < CLAIMS & claim[c][i].issued & claim[c][i].set = u.set & claim[c][i].way = u.way
+            "response out of grant order";
+          claim[c][i].responded := true;
+          claim[c][i].response := write_stage.response;
+        end;
+      end;
+    case COMMIT_SOURCE:
+      clear_entry(u.entry);
+    case SCAN_SOURCE:
+      scan[s].copy := write_stage.value;
+      scan[s].state := SET_ALLOCATING;
+    else
+    end;
+  end;
+
+  -- read stage moves on
+  write_stage := read_stage;
+
+  -- update read
+  if pick != NO_SOURCE then
+    s := read_bank;
+    taken[s] := true;
+    u.source := pick;
+    u.set := s;
+    undefine u.way;
+    undefine u.op;
+    undefine u.entry;
+    switch pick
+    case SNOOP_SOURCE, FILL_SOURCE:
+      for c: channel_t do
+        if (c = SNOOP) = (pick = SNOOP_SOURCE) then
+          i := first_unissued(c);
+          u.way := claim[c][i].way;
+          u.op := claim[c][i].op;
+          claim[c][i].issued := true;
+        end;
+      end;
+    case COMMIT_SOURCE:
+      u.entry := commit_entry();
+      lock[u.entry].state := MOVE_UPDATE;
+    case SCAN_SOURCE:
+      scan[s].state := SET_READING;
+    else
+    end;
+    read_stage.valid := true;
+    read_stage.update := u;
+    read_stage.draining := (phase != RUN);
+    old := visible(s);
+    read_stage.value := modify(u, old, read_stage.draining);
+    read_stage.changed := (read_stage.value != old);
+    if pick = SNOOP_SOURCE | pick = FILL_SOURCE then
+      r.physical := old.remap[u.way];
+      r.hit := old.valid[u.way];
+      r.dirty := old.dirty[u.way];
+      r.retry := ((u.op = FILL_CLEAN | u.op = FILL_DIRTY | u.op = MARK_DIRTY) &
+                  phase != RUN & r.physical = NON_RETAINED) |
+                 (u.op = MARK_DIRTY & !old.valid[u.way]);
+      read_stage.response := r;
+    else
+      undefine read_stage.response;
+    end;
+  else
+    clear_stage(read_stage);
+  end;
+
+  -- a scan read whose bank is taken by a lookup passes its set over
+  for t: set_t do
+    if passed[t] then
+      scan[t].state := SET_WAITING;
+    end;
+  end;
+
+  -- buffered writes drain into banks left idle
+  for b: set_t do
+    if buffered[b] & !taken[b] & lookup != b then
+      bank[b] := buffer[b];
+      buffered[b] := false;
+      undefine buffer[b];
+      taken[b] := true;
+    end;
+  end;
+
+  -- count cycles lost to lookups in a row
+  for b: set_t do
+    if lookup = b & wanted[b] then
+      if lost[b] <= WAIT_LIMIT then
+        lost[b] := lost[b] + 1;
+      end;
+    else
+      lost[b] := 0;
+    end;
+  end;
+
+  -- allocation, one per cycle, and the set closes with its last one
   allocated := false;
   for t: set_t do
-    if !allocated & scan[t].state = SET_ALLOCATING & !scan[t].allocated then
+    if !allocated & scan[t].state = SET_ALLOCATING then
       entry_found := false;
       for e: entry_t do
         if !entry_found & lock[e].state = MOVE_FREE then
@@ -697,26 +804,12 @@ begin
           allocated := true;
         end;
       end;
-      scan[t].allocated := true;
-      for k: way_t do
-        if scan[t].copy.valid[k] & scan[t].copy.dirty[k] & scan[t].copy.remap[k] = NON_RETAINED then
-          scan[t].allocated := false;
-        end;
+      if !exists k: way_t do
+           scan[t].copy.valid[k] & scan[t].copy.dirty[k] & scan[t].copy.remap[k] = NON_RETAINED
+         end then
+        scan[t].state := SET_CLOSED;
+        undefine scan[t].copy;
       end;
-    end;
-  end;
-
-  -- closing update once every move of the set is allocated
-  for t: set_t do
-    if scan[t].state = SET_ALLOCATING & scan[t].allocated then
-      scan[t].state := SET_CLOSING;
-      u.kind := CLOSE;
-      undefine u.channel;
-      u.set := t;
-      undefine u.way;
-      undefine u.op;
-      undefine u.entry;
-      push(u);
     end;
   end;
 
@@ -724,7 +817,7 @@ begin
   for c: channel_t do
     if done[c] then
       tag_access(c);
-      clear_claim(c);
+      pop_claim(c);
       done[c] := false;
     end;
   end;
@@ -741,8 +834,8 @@ begin
       phase := FLUSH;
     end;
   elsif phase = FLUSH then
-    if queue_count = 0 & !read_stage.valid & !write_stage.valid &
-       !claim[SNOOP].valid & !claim[FILL].valid &
+    if !read_stage.valid & !write_stage.valid &
+       claims[SNOOP] = 0 & claims[FILL] = 0 & !ready[SNOOP] & !ready[FILL] &
        forall e: entry_t do lock[e].state = MOVE_FREE end then
       phase := OFF;
       for t: set_t do
@@ -763,13 +856,20 @@ invariant "remap is a permutation"
 invariant "one owner per line"
   forall s: set_t do forall l: way_t do
     !(claimed(s, l) & locked(s, l)) &
-    !(claim[SNOOP].valid & claim[FILL].valid &
-      claim[SNOOP].set = claim[FILL].set & claim[SNOOP].way = claim[FILL].way)
+    !(grant_pending(s, l) & locked(s, l)) &
+    !(ready[SNOOP] & ready[FILL] & present[SNOOP].set = present[FILL].set &
+      present[SNOOP].way = present[FILL].way) &
+    !(grant_pending(s, l) & claimed(s, l))
+  end end;
+
+invariant "updates of one line in grant and allocation order"
+  forall s: set_t do forall l: way_t do
+    pending_updates(s, l) <= 1
   end end;
 
 invariant "quiet lines hold the latest data"
   forall s: set_t do forall l: way_t do
-    (claimed(s, l) | locked(s, l) | line_in_pipeline(s, l)) |
+    (claimed(s, l) | locked(s, l)) |
     ((valid_of(s, l) -> data[s][remap_of(s, l)] = latest[s][l]) &
      ((!valid_of(s, l) | !dirty_of(s, l)) -> memory[s][l] = latest[s][l]))
   end end;
@@ -780,14 +880,16 @@ invariant "no line in a bank that is off"
       valid_of(s, l) -> remap_of(s, l) = RETAINED
     end end;
 
-invariant "a record read waits a bounded time for its bank"
-  read_wait <= WAIT_LIMIT;
+invariant "a record access waits a bounded time for its bank"
+  forall b: set_t do
+    lost[b] <= WAIT_LIMIT
+  end;
 
 liveness "snoop answered"
-  !claim[SNOOP].valid & !request[SNOOP].valid;
+  claims[SNOOP] = 0 & !present[SNOOP].valid;
 
 liveness "fill answered"
-  !claim[FILL].valid & !request[FILL].valid;
+  claims[FILL] = 0 & !present[FILL].valid;
 
 liveness "flush ends"
   phase != FLUSH;
