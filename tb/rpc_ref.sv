@@ -116,6 +116,8 @@ class rpc_ref;
   // expected counters
   int moved_way;
   int moved_fabric;
+  int moved_way_unsure;
+  int moved_fabric_unsure;
   int beats_corr;
   int beats_uncorr;
   int relocations;
@@ -126,6 +128,8 @@ class rpc_ref;
   int lookups_deferred;
   int lookups_busy;
   int grants_in_relocation;
+  int commits_out_of_order;
+  int grants_on_moved_lines;
 
   function void trace(int s, string msg);
     if (s == trace_set)
@@ -345,6 +349,8 @@ class rpc_ref;
     mask_copy = 16'hffff;
     moved_way = 0;
     moved_fabric = 0;
+    moved_way_unsure = 0;
+    moved_fabric_unsure = 0;
     beats_corr = 0;
     beats_uncorr = 0;
     view_reset(16'h0000);
@@ -433,7 +439,14 @@ class rpc_ref;
         alt_until[s*16+l] = NEVER;
       end
     end
+    if (scan_writes(s, h, after) && inject_double)
+      after.uncorr = 1'b1;
     return after;
+  endfunction
+
+  // the scan read writes its set back only when it invalidates a clean line, and that write takes an armed injection
+  function bit scan_writes(int s, hyp_t read, hyp_t written);
+    return inject_armed && inject_set == s && !read.uncorr && written.valid != read.valid;
   endfunction
 
   function hyp_t visited_record(hyp_t h);
@@ -472,19 +485,27 @@ class rpc_ref;
   function void force_visit(int s, string why);
     hyp_t kept [MAX_HYP];
     int count;
+    bit injected;
     count = 0;
+    injected = 0;
     for (int i = 0; i < hyp_count[s]; i++) begin
       if (hyp[s][i].visited) begin
         kept[count] = hyp[s][i];
         count++;
       end else if (set_claims[s] == 0) begin
         kept[count] = visit(s, hyp[s][i]);
+        if (scan_writes(s, hyp[s][i], kept[count]))
+          injected = 1;
         count++;
       end
     end
     if (count == 0)
       fail($sformatf("set %0d: %s, but the set cannot have been scanned while requests held it", s, why));
     replace_hyps(s, kept, count);
+    if (injected) begin
+      inject_armed = 0;
+      err_alt_until[s] = now;
+    end
   endfunction
 
   function void reloc_start(logic [15:0] mask, longint at);
@@ -725,11 +746,27 @@ class rpc_ref;
 
   function void commit(int slot, longint at);
     int s;
+    int other;
     logic [3:0] swap;
+    bit uncorr;
     s = mv_set[slot];
     mv_written[slot] = 1;
     moves_open--;
+    for (int t = 0; t < 64; t++) begin
+      other = ring_of(tag_id[t]);
+      if (other >= 0 && !mv_written[other] && mv_set[other] == s && mv_id[other] < mv_id[slot]) begin
+        commits_out_of_order++;
+        break;
+      end
+    end
+
+    // a commit that reads an uncorrectable record leaves it as it is
+    uncorr = 0;
     for (int i = 0; i < hyp_count[s]; i++) begin
+      if (hyp[s][i].uncorr) begin
+        uncorr = 1;
+        continue;
+      end
       if (mv_fabric[slot]) begin
         hyp[s][i].valid[mv_src[slot]] = 1'b0;
         hyp[s][i].dirty[mv_src[slot]] = 1'b0;
@@ -740,11 +777,15 @@ class rpc_ref;
       end
     end
     trace(s, $sformatf("commit of way %0d", mv_src[slot]));
+
+    // such a commit may or may not count as a moved line, so the counters accept both
     if (mv_fabric[slot]) begin
       moved_fabric++;
+      moved_fabric_unsure += int'(uncorr);
       line_poison[s*16+mv_src[slot]] = '0;
     end else begin
       moved_way++;
+      moved_way_unsure += int'(uncorr);
       line_poison[s*16+mv_src[slot]] = mv_poison[slot];
     end
   endfunction
@@ -838,6 +879,7 @@ class rpc_ref;
         fail($sformatf("set %0d way %0d granted while its move (tag issued at cycle %0d) has not committed", s, way, mv_issued[slot]));
       if (mv_visible_by[slot] > at)
         mv_visible_by[slot] = at;
+      grants_on_moved_lines++;
     end
     if (reloc_active)
       grants_in_relocation++;
@@ -1074,7 +1116,7 @@ class rpc_ref;
       else
         can_clean = 1;
     end
-    if (err_pending[s] || lk.k <= err_alt_until[s]) begin
+    if (err_pending[s] || lk.k <= err_alt_until[s] || (scan_possible && inject_armed && inject_set == s)) begin
       can_err = 1;
       can_clean = 1;
     end

@@ -237,6 +237,14 @@ module rpc_tb;
   bit  first_access;
   int  long_done_set;
   int  long_done_way;
+  int  long_done_delay;
+  bit  hold_credits;
+  bit  hold_returns;
+  int  focus_way;
+  int  chase_count;
+  int  pair_lead;
+  int  pair_offset;
+  bit  pair_armed;
   int  watch_set;
   int  watch_way;
   int  watch_retry;
@@ -247,6 +255,11 @@ module rpc_tb;
   int      sweep_next;
   bit      sweep_done;
   longint  lk_taken;
+  int      lk_bank_run;
+  int      lk_run_bank;
+  longint  lk_long_run_at;
+  bit      lk_low_prev;
+  int      lk_bubbles;
   logic    lk_valid_next;
   logic [9:0] lk_set_next;
   logic [3:0] lk_way_next;
@@ -264,7 +277,10 @@ module rpc_tb;
   req_t    ch_next [2];
   longint  ch_present_at [2];
   bit      ch_expect [2];
-  bit      ch_xfer_prev [2];
+  int      ch_since_xfer [2];
+  longint  ch_hold_until [2];
+  longint  last_grant_at [2];
+  longint  last_release_at [2];
   int      ch_claims [2];
   longint  ch_gap_until [2];
   bit      ch_pause [2];
@@ -303,10 +319,17 @@ module rpc_tb;
   logic    dw_ready_next;
   int      max_open;
   int      scan_moves_by_bank [8];
+  int      guard_set;
+  int      guard_phys;
+  longint  guard_done_at;
+  longint  guard_read_at;
+  longint  guard_write_at;
 
   // fabric
   longint  credit_q [$];
   int      fabric_out;
+  int      wb_beats;
+  bit      wb_half_line;
   logic    wb_credit_next;
 
   // tag-pipeline handshakes
@@ -323,6 +346,8 @@ module rpc_tb;
   // reset tracking
   bit      core_in_reset;
   longint  core_release_at;
+  bit      exit_after_core_reset;
+  longint  aon_busy_last;
   bit      init_seen;
   longint  first_scan_at;
 
@@ -337,6 +362,8 @@ module rpc_tb;
   logic [7:0] last_bank_off;
   bit      stale_valid;
   logic [7:0] stale_bank_off;
+  int      stale_starts;
+  bit      pwr_req_at_core;
 
   // register side
 
@@ -381,12 +408,27 @@ module rpc_tb;
     first_access = 0;
     long_done_set = -1;
     long_done_way = -1;
+    long_done_delay = 300;
+    hold_credits = 0;
+    hold_returns = 0;
+    focus_way = -1;
+    chase_count = 0;
+    pair_lead = 0;
+    pair_offset = 0;
+    pair_armed = 0;
+    guard_set = -1;
+    guard_phys = -1;
     watch_set = -1;
     watch_way = -1;
     watch_retry = -1;
     sweep_next = 0;
     sweep_done = 0;
     lk_taken = 0;
+    lk_bank_run = 0;
+    lk_run_bank = -1;
+    lk_long_run_at = -100;
+    lk_low_prev = 0;
+    lk_bubbles = 0;
     retries = 0;
     latency_checks = 0;
     fill_generation = '0;
@@ -394,6 +436,8 @@ module rpc_tb;
     max_open = 0;
     core_in_reset = 1;
     core_release_at = -1;
+    exit_after_core_reset = 0;
+    aon_busy_last = -1;
     init_seen = 0;
     first_scan_at = -1;
     for (int b = 0; b < 8; b++) begin
@@ -434,6 +478,8 @@ module rpc_tb;
     last_bank_off = '0;
     stale_valid = 0;
     stale_bank_off = '0;
+    stale_starts = 0;
+    pwr_req_at_core = 0;
   end
 
   function automatic void clear_core_side();
@@ -457,7 +503,10 @@ module rpc_tb;
       ch_done_next[c] = 1'b0;
       ch_present_at[c] = 0;
       ch_expect[c] = 0;
-      ch_xfer_prev[c] = 0;
+      ch_since_xfer[c] = 3;
+      ch_hold_until[c] = 0;
+      last_grant_at[c] = -1;
+      last_release_at[c] = -1;
       ch_claims[c] = 0;
       ch_gap_until[c] = 0;
       ch_pause[c] = 0;
@@ -484,6 +533,8 @@ module rpc_tb;
     dw_ready_next = 1'b0;
     credit_q.delete();
     fabric_out = 0;
+    wb_beats = 0;
+    wb_half_line = 0;
     wb_credit = 1'b0;
     wb_credit_next = 1'b0;
     tp_drain_ack = 1'b0;
@@ -498,6 +549,8 @@ module rpc_tb;
     run_view_index = -1;
     reqs_were_high = 0;
     dropped_expected = 0;
+    lk_bank_run = 0;
+    lk_low_prev = 0;
   endfunction
 
   // core-side monitor and neighbour models
@@ -505,6 +558,13 @@ module rpc_tb;
   always @(posedge clk_core) begin
     cyc = cyc + 1;
     u_ref.now = cyc;
+    if (pwr_req === 1'b1 || pwr_ack === 1'b1)
+      aon_busy_last = cyc;
+    if (pwr_req === 1'b1 && !pwr_req_at_core && stale_valid && u_ref.reloc_end_at < 0) begin
+      note("bank-off handshake started after rst_core_n");
+      stale_starts++;
+    end
+    pwr_req_at_core = pwr_req === 1'b1;
     if (cyc > watchdog)
       fail($sformatf("watchdog: test %s still running (queued %0d/%0d, awaiting response %0d/%0d, claims %0d/%0d, ready %0d/%0d, drain %0d/%0d, off %0d/%0d, moves open %0d)",
                      test_name, ch_q[0].size(), ch_q[1].size(), ch_granted[0].size(), ch_granted[1].size(), ch_claims[0], ch_claims[1],
@@ -519,6 +579,7 @@ module rpc_tb;
           stale_bank_off = u_ref.expected_bank_off();
         end
         core_in_reset = 1;
+        exit_after_core_reset = 1;
         clear_core_side();
         u_ref.core_reset();
       end
@@ -571,8 +632,14 @@ module rpc_tb;
       if (cyc - core_release_at == 4 && !(tp_drain_req && tp_off_req))
         fail("after rst_core_n the sequencer must restart in ON_REQ with tp_drain_req and tp_off_req high");
     end else if (!lk_ready) begin
-      fail("lk_ready fell outside reset");
+      // a record access that has lost its bank to lookups 16 times in a row gets one cycle
+      if (lk_low_prev)
+        fail("lk_ready low for a second cycle in a row outside reset");
+      if (cyc - lk_long_run_at > 4)
+        fail($sformatf("lk_ready fell without 16 lookups in a row to one bank (the last such run ended at cycle %0d)", lk_long_run_at));
+      lk_bubbles++;
     end
+    lk_low_prev = init_seen && !lk_ready;
 
     while (u_ref.posted.size() != 0) begin
       request_t r;
@@ -592,8 +659,8 @@ module rpc_tb;
     write_step();
     fabric_step();
     handshake_step();
-    for (int c = 0; c < 2; c++)
-      request_drive(c);
+    request_drive(pair_lead);
+    request_drive(1 - pair_lead);
     lookup_drive();
     data_drive();
   endfunction
@@ -613,6 +680,16 @@ module rpc_tb;
     if (lk_valid && lk_ready) begin
       lk_inflight.push_back('{k: cyc, set: int'(lk_set), way: int'(lk_way)});
       lk_taken++;
+      if (int'(lk_set[2:0]) == lk_run_bank) begin
+        lk_bank_run++;
+      end else begin
+        lk_run_bank = int'(lk_set[2:0]);
+        lk_bank_run = 1;
+      end
+      if (lk_bank_run >= 16)
+        lk_long_run_at = cyc;
+    end else begin
+      lk_bank_run = 0;
     end
   endfunction
 
@@ -642,8 +719,22 @@ module rpc_tb;
           return -1;
         focus_count--;
         s = focus_set;
+        if (focus_way >= 0 && lk_run[s % 8] < 15)
+          return s * 16 + focus_way;
       end
       5: s = (front_set + pick(-6, 12) + 1024) % 1024;
+
+      // every lookup to one bank, so waiting record accesses need lk_ready to fall
+      6: return (pick(0, 127) * 8 + hammer_bank) * 16 + pick(0, 15);
+
+      7: begin
+        if (focus_count == 0)
+          return pick(0, 16383);
+        focus_count--;
+        s = focus_set;
+        if (lk_run[s % 8] < 15)
+          return s * 16 + focus_way;
+      end
       default: return -1;
     endcase
     bank = s % 8;
@@ -714,38 +805,47 @@ module rpc_tb;
       end
     end
     g.due = cyc + pick(1, done_delay_max);
-    if (g.set == long_done_set && g.way == long_done_way)
-      g.due = cyc + 300;
+    if (g.set == long_done_set && (g.way == long_done_way || long_done_way < 0))
+      g.due = cyc + long_done_delay;
     ch_wait_done[c].push_back(g);
   endfunction
 
+  // a request driven at cycle p is on the pins in p+1, registered there, compared in p+2 and can be taken in p+3
   function automatic void grant_step(int c);
     logic ready;
     grant_t g;
+    string name;
+    name = c == 0 ? "snoop" : "fill";
     ready = c == 0 ? sn_ready : fl_ready;
-    if (ch_xfer_prev[c] && ready)
-      fail($sformatf("%s ready high in the cycle after a transfer", c == 0 ? "sn" : "fl"));
+    if (ch_since_xfer[c] < 1000)
+      ch_since_xfer[c]++;
+    if (ch_since_xfer[c] <= 2 && ready)
+      fail($sformatf("%s ready high %0d cycles after a transfer", name, ch_since_xfer[c]));
     if (ch_claims[c] >= 4 && ready)
-      fail($sformatf("%s ready high while the channel holds four claims", c == 0 ? "sn" : "fl"));
-    ch_xfer_prev[c] = ch_valid[c] && ready;
+      fail($sformatf("%s ready high while the channel holds four claims", name));
     if (ch_valid[c] && ready) begin
+      ch_since_xfer[c] = 0;
       g = '0;
       g.set = ch_current[c].set;
       g.way = ch_current[c].way;
       g.op = ch_current[c].op;
       g.granted = cyc;
-      if (ch_expect[c] && cyc == ch_present_at[c] + 2)
+      if (cyc < ch_present_at[c] + 3)
+        fail($sformatf("%s request for set %0d way %0d presented at cycle %0d was taken before its compare", name, g.set, g.way,
+                       ch_present_at[c] + 1));
+      if (ch_expect[c] && cyc == ch_present_at[c] + 3)
         latency_checks++;
       if (c == 1 && ch_valid[0] && ch_current[0].set == g.set && ch_current[0].way == g.way && ch_present_at[0] <= ch_present_at[1]
-          && !(sn_ready))
+          && ch_claims[0] < 4 && !sn_ready)
         fail($sformatf("fill of set %0d way %0d granted ahead of a snoop of the same line presented no later", g.set, g.way));
       u_ref.grant(g.set, g.way, cyc);
       ch_granted[c].push_back(g);
       ch_claims[c]++;
-    end else if (ch_valid[c] && ch_expect[c] && cyc == ch_present_at[c] + 2) begin
+      last_grant_at[c] = cyc;
+    end else if (ch_valid[c] && ch_expect[c] && cyc == ch_present_at[c] + 3) begin
       latency_checks++;
-      fail($sformatf("%s request for set %0d way %0d presented at cycle %0d met no lock, claim or open set but was not granted in the next cycle",
-                     c == 0 ? "snoop" : "fill", ch_current[c].set, ch_current[c].way, ch_present_at[c]));
+      fail($sformatf("%s request for set %0d way %0d presented at cycle %0d met no lock, claim or open set but was not granted two cycles later",
+                     name, ch_current[c].set, ch_current[c].way, ch_present_at[c] + 1));
     end
   endfunction
 
@@ -756,9 +856,12 @@ module rpc_tb;
     g = ch_release[c].pop_front();
     u_ref.release_claim(g.set, g.way);
     ch_claims[c]--;
+    last_release_at[c] = cyc;
+    if (g.set == guard_set)
+      guard_done_at = cyc;
   endfunction
 
-  // a request with nothing in its way must be granted in the cycle after its compare
+  // a request with nothing in its way must be taken two cycles after it reaches the pins
   function automatic bit grant_expected(int c, req_t r);
     int line;
     int slot;
@@ -824,11 +927,17 @@ module rpc_tb;
       return;
     end
     ch_valid_next[c] = 1'b0;
-    if (ch_q[c].size() > 0 && (!ch_pause[c] || first_access)) begin
+    if (ch_q[c].size() > 0 && (!ch_pause[c] || first_access) && cyc >= ch_hold_until[c]) begin
       ch_next[c] = ch_q[c].pop_front();
       ch_valid_next[c] = 1'b1;
       ch_present_at[c] = cyc;
       ch_expect[c] = grant_expected(c, ch_next[c]);
+
+      // a paired request on the other channel follows this one by a set number of cycles
+      if (pair_armed && c == pair_lead) begin
+        ch_hold_until[1 - c] = cyc + pair_offset;
+        pair_armed = 0;
+      end
     end
   endfunction
 
@@ -853,6 +962,10 @@ module rpc_tb;
     u_ref.read_command(int'(dr_cmd_set), int'(dr_cmd_way), int'(dr_cmd_tag), cyc);
     if (u_ref.moves_open > max_open)
       max_open = u_ref.moves_open;
+    if (int'(dr_cmd_set) == guard_set && guard_read_at < 0)
+      guard_read_at = cyc;
+    if (chase_count > 0)
+      chase_source(int'(dr_cmd_set), int'(dr_cmd_way));
     line = int'(dr_cmd_set) * 16 + int'(dr_cmd_way);
     snap[dr_cmd_tag][0] = dmem[line][0];
     snap[dr_cmd_tag][1] = dmem[line][1];
@@ -870,10 +983,47 @@ module rpc_tb;
   endfunction
 
   function automatic void write_step();
+    int target;
     if (!(dw_valid && dw_ready))
       return;
+    target = u_ref.logical_of(u_ref.hyp[int'(dw_set)][0], int'(dw_way));
     u_ref.write_beat(int'(dw_set), int'(dw_way), dw_beat, dw_data, cyc);
     dmem[int'(dw_set) * 16 + int'(dw_way)][dw_beat] = dw_data;
+    if (int'(dw_set) == guard_set && int'(dw_way) == guard_phys && guard_write_at < 0)
+      guard_write_at = cyc;
+    if (chase_count > 0)
+      chase_target(int'(dw_set), target);
+  endfunction
+
+  // requests and lookups aimed at the lines of a move as it starts
+  function automatic void chase_source(int s, int phys);
+    int way;
+    int free;
+    way = u_ref.logical_of(u_ref.hyp[s][0], phys);
+    free = -1;
+    for (int l = 0; l < 16; l++) begin
+      if (!u_ref.hyp[s][0].valid[l] && u_ref.mask_copy[u_ref.hyp[s][0].remap[4*l +: 4]])
+        free = l;
+    end
+    if (ch_q[0].size() < 2) begin
+      request(0, s, way, 0);
+      chase_count--;
+    end
+    if (free >= 0 && ch_q[1].size() < 2)
+      request(1, s, free, 0);
+  endfunction
+
+  // and at its write-out, lookups of the source line across the commit
+  function automatic void chase_target(int s, int way);
+    int slot;
+    slot = u_ref.ring_of(u_ref.line_dst_id[s * 16 + way]);
+    if (ch_q[0].size() < 2)
+      request(0, s, way, 0);
+    if (slot >= 0 && focus_count == 0) begin
+      focus_set = s;
+      focus_way = u_ref.mv_src[slot];
+      focus_count = 12;
+    end
   endfunction
 
   function automatic logic [287:0] corrupt(logic [287:0] beat);
@@ -912,7 +1062,7 @@ module rpc_tb;
     end
     ready_count = 0;
     foreach (rd_q[i]) begin
-      if (rd_q[i].due <= cyc + 1)
+      if (rd_q[i].due <= cyc + 1 && !hold_returns)
         ready_count++;
     end
     if (ready_count > 0) begin
@@ -952,16 +1102,21 @@ module rpc_tb;
   // fabric credits
 
   function automatic void fabric_step();
+    int slot;
+    wb_half_line = 0;
     if (wb_valid) begin
       if (fabric_out >= 8)
         fail("wb_valid with no writeback credit left");
       u_ref.writeback_beat(int'(wb_set), int'(wb_way), wb_beat, wb_data, cyc);
       credit_q.push_back(cyc + pick(1, credit_delay_max));
+      wb_beats++;
+      slot = u_ref.ring_of(u_ref.line_src_id[int'(wb_set) * 16 + int'(wb_way)]);
+      wb_half_line = slot >= 0 && !u_ref.mv_written[slot];
     end
     fabric_out = fabric_out + int'(wb_valid) - int'(wb_credit);
     wb_credit_next = 1'b0;
     foreach (credit_q[i]) begin
-      if (credit_q[i] <= cyc + 1) begin
+      if (credit_q[i] <= cyc + 1 && !hold_credits) begin
         credit_q.delete(i);
         wb_credit_next = 1'b1;
         break;
@@ -990,6 +1145,18 @@ module rpc_tb;
       note($sformatf("tp_off_req %0d", tp_off_req));
     if ((drain_req_prev && !tp_drain_req) != (off_req_prev && !tp_off_req))
       fail($sformatf("tp_drain_req and tp_off_req must fall together (now %0d and %0d)", tp_drain_req, tp_off_req));
+
+    // leaving ON_REQ needs an idle always-on side, for 256 cycles after a core reset
+    if (drain_req_prev && !tp_drain_req) begin
+      if (pwr_req || pwr_ack)
+        fail($sformatf("tp_drain_req fell with pwr_req %0d and pwr_ack %0d", pwr_req, pwr_ack));
+      if (exit_after_core_reset && cyc - aon_busy_last < 256)
+        fail($sformatf("tp_drain_req fell %0d cycles after the always-on handshake was last busy, following a core reset",
+                       cyc - aon_busy_last));
+      if (exit_after_core_reset && cyc - core_release_at < 256)
+        fail($sformatf("tp_drain_req fell %0d cycles after rst_core_n rose", cyc - core_release_at));
+      exit_after_core_reset = 0;
+    end
     if (tp_drain_req && !drain_req_prev) begin
       if (u_ref.reloc_active && u_ref.view_open())
         u_ref.view_settle(cyc);
@@ -1344,6 +1511,9 @@ module rpc_tb;
         fail($sformatf("sequencer went from state %0d to %0d during power-off", previous, state));
       previous = state;
     end while (state != S_OFF);
+    if (!pwr_req || !pwr_ack || !bank_holding || bank_held != u_ref.expected_bank_off())
+      fail($sformatf("OFF reported with pwr_req %0d, pwr_ack %0d and bank mask %h held %0d, expected %h", pwr_req, pwr_ack, bank_held,
+                     bank_holding, u_ref.expected_bank_off()));
     core_cycles(20);
     check_counters();
     reg_expect(A_STATUS, {16'h0, u_ref.expected_bank_off(), 3'b0, u_ref.skipped_any, 1'b0, 3'(S_OFF)}, 32'h0000_ff17);
@@ -1359,12 +1529,20 @@ module rpc_tb;
     stray = bogus_pct;
     bogus_pct = 0;
     core_cycles(30);
-    reg_expect(A_MOVED_WAY, u_ref.moved_way);
-    reg_expect(A_MOVED_FABRIC, u_ref.moved_fabric);
+    moved_expect(A_MOVED_WAY, u_ref.moved_way, u_ref.moved_way_unsure);
+    moved_expect(A_MOVED_FABRIC, u_ref.moved_fabric, u_ref.moved_fabric_unsure);
     reg_expect(A_BEAT_CORR, u_ref.beats_corr);
     reg_expect(A_BEAT_UNCORR, u_ref.beats_uncorr);
     reg_expect(A_DROPPED, dropped_expected);
     bogus_pct = stray;
+  endtask
+
+  task automatic moved_expect(input logic [11:0] addr, input int count, input int unsure);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (int'(data) > count || int'(data) < count - unsure)
+      fail($sformatf("register %h reads %0d, expected %0d (%0d of them commits that met an uncorrectable record)", addr, data, count,
+                     unsure));
   endtask
 
   task automatic core_cycles(input int n);
@@ -1465,6 +1643,8 @@ module rpc_tb;
              lk_taken, u_ref.lookups_busy, u_ref.lookups_deferred, u_ref.grants_in_relocation, latency_checks);
     $display("scan orderings opened %0d (most per set %0d), fill retries %0d, moves %0d to ways and %0d to the fabric, stray beats %0d",
              u_ref.orderings_opened, u_ref.most_orderings, retries, u_ref.moved_way, u_ref.moved_fabric, dropped_expected);
+    $display("lk_ready bubbles %0d, commits out of order in a set %0d, grants on lines with a move %0d, stale bank-off handshakes %0d",
+             lk_bubbles, u_ref.commits_out_of_order, u_ref.grants_on_moved_lines, stale_starts);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1564,6 +1744,10 @@ module rpc_tb;
 
   task automatic run_hammer();
     int others;
+    int bubbles;
+    int way;
+    longint start;
+    longint taken;
     power_on();
     load_lines(0, 1023, 2, 0, 16'h00ff);
     hammer_bank = 0;
@@ -1590,12 +1774,66 @@ module rpc_tb;
     lk_mode = 1;
     sweep();
     wake();
+
+    // every lookup to bank 3, first with no record access waiting
+    fresh_records();
+    load_lines(0, 63, 2, 0, 16'h00ff);
+    lk_mode = 0;
+    wait_lookups();
+    core_cycles(40);
+    hammer_bank = 3;
+    lk_mode = 6;
+    bubbles = lk_bubbles;
+    core_cycles(300);
+    if (lk_bubbles != bubbles)
+      fail($sformatf("lk_ready fell %0d times while no record access waited", lk_bubbles - bubbles));
+
+    // a probe only reads its record, and a clean of a dirty line writes it too
+    request(0, 11, 0, 0);
+    wait_requests();
+    core_cycles(60);
+    if (lk_bubbles - bubbles != 1)
+      fail($sformatf("a probe under lookups to its bank in every cycle took %0d lk_ready bubbles, expected 1", lk_bubbles - bubbles));
+    way = -1;
+    for (int l = 0; l < 16; l++) begin
+      if (way < 0 && u_ref.hyp[11][0].dirty[l])
+        way = l;
+    end
+    request(0, 11, way, 1);
+    wait_requests();
+    core_cycles(60);
+    if (lk_bubbles - bubbles != 3)
+      fail($sformatf("a probe and a clean under lookups to their bank in every cycle took %0d lk_ready bubbles, expected 3",
+                     lk_bubbles - bubbles));
+
+    // the scan and snoops wait on that bank together
+    bubbles = lk_bubbles;
+    start = cyc;
+    taken = lk_taken;
+    fork
+      drain(16'h00ff);
+      begin
+        while (!(tp_drain_ack && u_ref.reloc_active))
+          @(posedge clk_core);
+        request(0, 19, 0, 0);
+        request(0, 43, 1, 1);
+        wait_requests(20000);
+      end
+    join
+    if (lk_bubbles - bubbles < 128)
+      fail($sformatf("lk_ready fell only %0d times while the scan read the 128 sets of the hammered bank", lk_bubbles - bubbles));
+    $display("FIGURE one_bank_lookups_per_kcycle %0d", (lk_taken - taken) * 1000 / (cyc - start));
+    lk_mode = 1;
+    sweep();
+    wake();
     pass();
   endtask
 
   task automatic run_stalls();
     int state;
     int moves_before;
+    int out_of_order;
+    longint start;
     power_on();
     lat_min = 20;
     lat_max = 260;
@@ -1638,10 +1876,43 @@ module rpc_tb;
     check_counters();
     sweep();
     wake();
+
+    // read returns held back, then sent back to back in any order, with five moves in each set
+    fresh_records();
+    load_lines(0, 127, 5, 0, 16'h00ff);
+    cmd_ready_pct = 100;
+    dw_ready_pct = 100;
+    credit_delay_max = 4;
+    bogus_pct = 0;
+    lat_min = 64;
+    lat_max = 64;
+    out_of_order = u_ref.commits_out_of_order;
+    fork
+      drain(16'h00ff);
+      begin
+        while (!u_ref.reloc_active)
+          @(posedge clk_core);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 8; i++) begin
+          hold_returns = 1;
+          start = cyc;
+          while (rd_q.size() < 40 && cyc - start < 400)
+            @(posedge clk_core);
+          hold_returns = 0;
+          core_cycles(90);
+        end
+      end
+    join
+    if (u_ref.commits_out_of_order == out_of_order)
+      fail("no two moves of one set committed out of the order of their read commands");
+    sweep();
+    wake();
     pass();
   endtask
 
   task automatic run_collide();
+    int s;
+    int grants_before;
     power_on();
     /* verilator unroll_disable */
     for (int round = 0; round < 2; round++) begin
@@ -1674,6 +1945,105 @@ module rpc_tb;
       request(0, 310 + i, 5, 0);
       wait_requests();
     end
+
+    // a fill that follows a snoop of its line by up to four cycles waits for the snoop's done
+    long_done_way = 3;
+    long_done_delay = 24;
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < 5; offset++) begin
+      long_done_set = 320 + offset;
+      ch_hold_until[1] = rpc_ref::NEVER;
+      pair_lead = 0;
+      pair_offset = offset;
+      pair_armed = 1;
+      request(0, 320 + offset, 3, 0);
+      request(1, 320 + offset, 3, 1);
+      wait_requests();
+      if (last_grant_at[1] <= last_release_at[0])
+        fail($sformatf("fill of set %0d way 3, presented %0d cycles after a snoop of the line, taken at cycle %0d before the snoop's done at cycle %0d",
+                       320 + offset, offset, last_grant_at[1], last_release_at[0]));
+    end
+    long_done_set = -1;
+
+    // a fill and a clean of two lines of one set close together, with lookups on the set's bank
+    hammer_bank = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) begin
+      s = 400 + 8 * i;
+      request(0, s, 0, 2);
+      request(1, s, 1, 1);
+      wait_requests();
+      lk_mode = 3;
+      pair_lead = i % 2;
+      pair_offset = i / 2;
+      ch_hold_until[1 - pair_lead] = rpc_ref::NEVER;
+      pair_armed = 1;
+      request(1, s, 0, 0);
+      request(0, s, 1, 1);
+      wait_requests();
+      lk_mode = 0;
+      wait_lookups();
+
+      // both updates must be in the record
+      focus_set = s;
+      focus_way = -1;
+      focus_count = 16;
+      lk_mode = 4;
+      while (focus_count != 0)
+        @(posedge clk_core);
+      lk_mode = 0;
+      request(0, s, 0, 0);
+      request(0, s, 1, 0);
+      wait_requests();
+      wait_lookups();
+    end
+    pair_lead = 0;
+
+    // a snoop still reading a retained way holds back the scan of its set, whose only free way it empties
+    fresh_records();
+    s = 9;
+    /* verilator unroll_disable */
+    for (int l = 0; l < 8; l++)
+      request(1, s, l, l == 7 ? 1 : 0);
+    request(1, s, 12, 1);
+    wait_requests();
+    long_done_set = s;
+    long_done_way = 7;
+    long_done_delay = 1500;
+    request(0, s, 7, 2);
+    while (ch_wait_done[0].size() == 0)
+      @(posedge clk_core);
+    guard_set = s;
+    guard_phys = int'(u_ref.hyp[s][0].remap[4*7 +: 4]);
+    guard_done_at = -1;
+    guard_read_at = -1;
+    guard_write_at = -1;
+    lk_mode = 1;
+    drain(16'h00ff);
+    if (guard_read_at < 0 || guard_read_at <= guard_done_at)
+      fail($sformatf("set %0d: move read at cycle %0d, with the snoop's done at cycle %0d", s, guard_read_at, guard_done_at));
+    if (guard_write_at < 0 || guard_write_at <= guard_done_at)
+      fail($sformatf("set %0d: physical way %0d written at cycle %0d, with the snoop's done at cycle %0d", s, guard_phys,
+                     guard_write_at, guard_done_at));
+    guard_set = -1;
+    long_done_set = -1;
+    sweep();
+    wake();
+
+    // snoops on each move's source and target, fills on a free way of its set, lookups of the source across the commit
+    fresh_records();
+    load_lines(0, 255, 3, 0, 16'h00ff);
+    grants_before = u_ref.grants_on_moved_lines;
+    chase_count = 40;
+    lk_mode = 7;
+    drain(16'h00ff);
+    chase_count = 0;
+    lk_mode = 1;
+    wait_requests();
+    if (u_ref.grants_on_moved_lines - grants_before < 16)
+      fail($sformatf("only %0d requests met a line with a move in flight", u_ref.grants_on_moved_lines - grants_before));
+    sweep();
+    wake();
     pass();
   endtask
 
@@ -1778,6 +2148,33 @@ module rpc_tb;
     // moved lines read back, the poisoned ones as uncorrectable
     u_ref.plan_probes(0, 63);
     wait_requests();
+
+    // the scan read's write of set 200 takes a double injection, so the commit of its move meets an uncorrectable record
+    fresh_records();
+    lk_mode = 0;
+    request(1, 200, 10, 0);
+    request(1, 200, 11, 1);
+    wait_requests();
+    axi_write(A_INJECT, 32'h0001_0000 | 32'd200, 4'hf, resp);
+    if (resp !== OKAY)
+      fail("INJECT write refused");
+    u_ref.arm_injection(200, 1);
+    drain(16'h00ff);
+    if (u_ref.moved_way_unsure != 1)
+      fail("the move of set 200 did not commit on an uncorrectable record");
+    reg_expect(A_REC_UNCORR, 1);
+    reg_read(A_STATUS, data);
+    if (!data[4] || data[15:8] != 8'h00 || last_bank_off != 8'h00)
+      fail($sformatf("STATUS %h and bank mask %h after a commit met an uncorrectable record, expected a skipped set and no bank off",
+                     data, last_bank_off));
+    reg_read(A_IRQ_STATUS, data);
+    if (!data[2])
+      fail($sformatf("IRQ_STATUS %h after a commit met an uncorrectable record", data));
+    sweep();
+    wake();
+    request(0, 200, 11, 0);
+    request(1, 200, 11, 2);
+    wait_requests();
     pass();
   endtask
 
@@ -1881,6 +2278,11 @@ module rpc_tb;
     end
     if (!lk_ready && !(sn_valid && sn_ready))
       fail("no ready high to reset on");
+    reset_core_with_access();
+  endtask
+
+  // a core reset now, with a lookup, a snoop and a fill in the first cycle after it
+  task automatic reset_core_with_access();
     rst_core_n = 1'b0;
     core_cycles(6);
     @(negedge clk_core);
@@ -1900,6 +2302,7 @@ module rpc_tb;
   task automatic run_reset_core();
     int targets [5];
     int target;
+    int delays [7];
     power_on();
     tp_ack_delay = 30;
     targets = '{S_SCAN, S_FLUSH, S_OFF_REQ, S_OFF, S_ON_REQ};
@@ -1930,25 +2333,83 @@ module rpc_tb;
           @(posedge clk_core);
       end
       reset_core_at_ready();
-      dw_ready_pct = 100;
-      pwr_hold_low = 0;
-      pwr_hold_high = 0;
-      traffic = 0;
-      wait_requests();
-      if (watch_retry != 1)
-        fail("the fill presented in the first cycle after rst_core_n was not retried");
-      watch_set = -1;
-      wait_state(S_RUN);
-      check_counters();
-      reg_expect(A_REC_CORR, 0);
-      reg_expect(A_RETAIN, 32'h0000_00ff);
-      reg_expect(A_IRQ_ENABLE, 32'h7);
+      recover(16'h00ff);
       lk_mode = 1;
       core_cycles(50);
       lk_mode = 0;
       wait_lookups();
     end
+
+    // a core reset as the bank-off request crosses to the always-on side, from inside its synchronizer
+    // to just after pwr_ack rose, each followed by a power-off that must turn the banks off
+    delays = '{2, 30, 60, 90, 120, -1, -2};
+    tp_ack_delay = 4;
+    /* verilator unroll_disable */
+    foreach (delays[i]) begin
+      load_lines(0, 63, 1, 0, 16'h00ff);
+      lk_mode = 1;
+      enter(16'h00ff);
+      @(negedge clk_core);
+      while (!tp_off_ack)
+        @(negedge clk_core);
+      if (delays[i] >= 0)
+        core_cycles(delays[i]);
+      else if (delays[i] == -1)
+        wait (pwr_req);
+      else
+        wait (pwr_ack);
+      @(negedge clk_core);
+      note($sformatf("core reset with pwr_req %0d and pwr_ack %0d", pwr_req, pwr_ack));
+      reset_core_with_access();
+      recover(16'h00ff);
+      load_lines(0, 63, 1, 0, 16'h00ff);
+      lk_mode = 1;
+      drain(16'h00ff);
+      wake();
+    end
+    if (stale_starts == 0)
+      fail("no core reset caught the bank-off request on its way into the always-on side");
+
+    // a core reset with writeback credits outstanding and half a line sent
+    load_lines(0, 255, 2, 0, 16'h0001);
+    credit_delay_max = 60;
+    enter(16'h0001);
+    @(negedge clk_core);
+    while (!(wb_half_line && fabric_out >= 2 && wb_beats >= 16))
+      @(negedge clk_core);
+    reset_core_with_access();
+    recover(16'h0001);
+
+    // the block starts again from 8 credits
+    load_lines(0, 127, 2, 0, 16'h0001);
+    hold_credits = 1;
+    enter(16'h0001);
+    while (wb_beats < 8)
+      @(posedge clk_core);
+    core_cycles(500);
+    if (wb_beats != 8)
+      fail($sformatf("%0d writeback beats sent after a core reset with no credit returned, expected 8", wb_beats));
+    hold_credits = 0;
+    wait_state(S_OFF);
+    check_counters();
+    wake();
     pass();
+  endtask
+
+  task automatic recover(input logic [15:0] mask);
+    dw_ready_pct = 100;
+    pwr_hold_low = 0;
+    pwr_hold_high = 0;
+    traffic = 0;
+    wait_requests();
+    if (watch_retry != 1)
+      fail("the fill presented in the first cycle after rst_core_n was not retried");
+    watch_set = -1;
+    wait_state(S_RUN);
+    check_counters();
+    reg_expect(A_REC_CORR, 0);
+    reg_expect(A_RETAIN, {16'h0, mask});
+    reg_expect(A_IRQ_ENABLE, 32'h7);
   endtask
 
   task automatic run_reset_cfg();
