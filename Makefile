@@ -11,14 +11,15 @@ export QT_QPA_PLATFORM := offscreen
 
 SYNTH_INPUTS := flow/config.tcl flow/synth.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-  flow/macros.tcl flow/pins.tcl flow/regions.tcl flow/pdn.tcl flow/rpc_func.sdc
+  flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/rpc_func.sdc
 PLACE_INPUTS := flow/config.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/rpc_func.sdc
 
-.PHONY: synth floorplan place check-floorplan FORCE
+.PHONY: synth floorplan place congestion check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+congestion: $(BUILD)/place_congestion.txt
 
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -48,6 +49,11 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
 
 $(BUILD)/place.odb: $(BUILD)/place.hash
 	$(OPENROAD) -log $(BUILD)/log/place.log flow/place.tcl
+	cat $(BUILD)/place_report.txt
+
+$(BUILD)/place_congestion.txt: $(BUILD)/place.odb flow/config.tcl flow/congestion.tcl
+	$(OPENROAD) -log $(BUILD)/log/congestion.log flow/congestion.tcl
+	sed -n '/GRT-0096/,/GRT-0014/p' $(BUILD)/log/congestion.log > $@
 
 .PHONY: bench model ci
 

@@ -57,8 +57,8 @@ set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
 # floorplan
 set target_utilization 0.51
-# placement adds about 7% of cell area in buffers and upsizing, measured on the first runs
-set placement_growth 1.07
+# placement adds about 5% of cell area in buffers and upsizing, measured after timing repair
+set placement_growth 1.05
 set aspect_ratio 1.5
 set core_size {}
 set die_margin 2.16
@@ -77,7 +77,8 @@ set tap_distance 30
 # pins, each edge listed from south to north or from west to east
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set west_prefixes {tp_ fl_ sn_ lk_}
+# fill and snoop pins take the south end of the west edge, next to the lock table in the south-west band
+set west_prefixes {fl_ sn_ lk_ tp_}
 set south_prefixes {dr_rd_ dw_ dr_cmd_}
 set east_prefixes {wb_}
 set north_prefixes {scan_ clk_ rst_ s_axi_ cfg_ pwr_}

@@ -63,7 +63,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 source flow/macros.tcl
 source flow/pins.tcl
-source flow/regions.tcl
 
 # taps, and rows cut back to the macro halos
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

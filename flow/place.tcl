@@ -4,7 +4,7 @@ read_db $build_dir/floorplan.odb
 read_sdc flow/rpc_func.sdc
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
-# the platform's clock wire figure is an average over M1 to M7, while the tree will run on M5
+# the platform gives clock wires 51 ohm/um, while the tree will run on M5 at 19
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
@@ -58,5 +58,5 @@ set requests [get_ports {sn_* fl_*} -filter "direction == input"]
 set grants [get_fanin -to [get_ports {sn_ready fl_ready}] -flat -startpoints_only -only_cells]
 report_checks -path_delay max -from $requests -to $grants -fields {slew cap fanout} -digits 1 >> $report
 
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution 0.4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} -display_option {Misc/Instances/Names false} $build_dir/place.png
