@@ -115,6 +115,7 @@ module rpc #(
 );
 
   localparam int TAG_W = $clog2(N_MOVES);
+  localparam int LOCK_COPIES = (N_MOVES + 15) / 16;
 
   // synchronized resets
   logic core_rst_n;
@@ -211,6 +212,10 @@ module rpc #(
   logic [9:0]           lock_lookup_set;
   logic [3:0]           lock_lookup_way;
   logic                 lock_lookup_match;
+  logic [LOCK_COPIES-1:0][9:0] lock_snoop_set;
+  logic [LOCK_COPIES-1:0][3:0] lock_snoop_way;
+  logic [LOCK_COPIES-1:0][9:0] lock_fill_set;
+  logic [LOCK_COPIES-1:0][3:0] lock_fill_way;
   logic                 lock_snoop_match;
   logic                 lock_fill_match;
   logic                 lock_free_valid;
@@ -320,7 +325,7 @@ module rpc #(
     .buffer_valid (bank_buffer_valid)
   );
 
-  rpc_request u_request (
+  rpc_request #(.COPIES(LOCK_COPIES)) u_request (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
@@ -349,6 +354,10 @@ module rpc #(
     .fl_rsp_retry     (fl_rsp_retry),
     .fl_rsp_error     (fl_rsp_error),
     .fl_done          (fl_done),
+    .lock_snoop_set   (lock_snoop_set),
+    .lock_snoop_way   (lock_snoop_way),
+    .lock_fill_set    (lock_fill_set),
+    .lock_fill_way    (lock_fill_way),
     .lock_snoop_match (lock_snoop_match),
     .lock_fill_match  (lock_fill_match),
     .open_valid       (open_valid),
@@ -403,11 +412,11 @@ module rpc #(
     .lookup_set    (lock_lookup_set),
     .lookup_way    (lock_lookup_way),
     .lookup_match  (lock_lookup_match),
-    .snoop_set     (sn_set),
-    .snoop_way     (sn_way),
+    .snoop_set     (lock_snoop_set),
+    .snoop_way     (lock_snoop_way),
     .snoop_match   (lock_snoop_match),
-    .fill_set      (fl_set),
-    .fill_way      (fl_way),
+    .fill_set      (lock_fill_set),
+    .fill_way      (lock_fill_way),
     .fill_match    (lock_fill_match),
     .busy          (lock_busy)
   );

@@ -1,7 +1,8 @@
 module rpc_lock #(
   parameter int N_MOVES = 48,
   localparam int TAG_W = $clog2(N_MOVES),
-  localparam int GROUPS = (N_MOVES + 7) / 8
+  localparam int GROUPS = (N_MOVES + 7) / 8,
+  localparam int COPIES = (N_MOVES + 15) / 16
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -26,11 +27,11 @@ module rpc_lock #(
   input  logic [9:0]       lookup_set,
   input  logic [3:0]       lookup_way,
   output logic             lookup_match,
-  input  logic [9:0]       snoop_set,
-  input  logic [3:0]       snoop_way,
+  input  logic [COPIES-1:0][9:0] snoop_set,
+  input  logic [COPIES-1:0][3:0] snoop_way,
   output logic             snoop_match,
-  input  logic [9:0]       fill_set,
-  input  logic [3:0]       fill_way,
+  input  logic [COPIES-1:0][9:0] fill_set,
+  input  logic [COPIES-1:0][3:0] fill_way,
   output logic             fill_match,
 
   output logic             busy
@@ -86,7 +87,7 @@ module rpc_lock #(
     if (!rst_n)
       free_valid <= 1'b0;
     else
-      free_valid <= two_free | (one_free & ~alloc_valid) | release_valid;
+      free_valid <= (alloc_valid ? two_free : one_free) | release_valid;
   end
 
   always_comb begin
@@ -122,18 +123,18 @@ module rpc_lock #(
   assign read_target = entry_target[read_tag];
   assign read_fabric = ~entry_way_move[read_tag];
 
-  // line compares, one equality per entry and line
+  // line compares, one request copy for every 16 entries
   for (genvar i = 0; i < N_MOVES; i++) begin : g_entry
     logic lookup_line;
     logic snoop_line;
     logic fill_line;
 
     assign lookup_line = (entry_source[i] == lookup_way) | (entry_way_move[i] & (entry_target[i] == lookup_way));
-    assign snoop_line = (entry_source[i] == snoop_way) | (entry_way_move[i] & (entry_target[i] == snoop_way));
-    assign fill_line = (entry_source[i] == fill_way) | (entry_way_move[i] & (entry_target[i] == fill_way));
+    assign snoop_line = (entry_source[i] == snoop_way[i/16]) | (entry_way_move[i] & (entry_target[i] == snoop_way[i/16]));
+    assign fill_line = (entry_source[i] == fill_way[i/16]) | (entry_way_move[i] & (entry_target[i] == fill_way[i/16]));
     assign lookup_hit[i] = entry_valid[i] & (entry_set[i] == lookup_set) & lookup_line;
-    assign snoop_hit[i] = entry_valid[i] & (entry_set[i] == snoop_set) & snoop_line;
-    assign fill_hit[i] = entry_valid[i] & (entry_set[i] == fill_set) & fill_line;
+    assign snoop_hit[i] = entry_valid[i] & (entry_set[i] == snoop_set[i/16]) & snoop_line;
+    assign fill_hit[i] = entry_valid[i] & (entry_set[i] == fill_set[i/16]) & fill_line;
   end
 
   assign lookup_match = |lookup_hit;

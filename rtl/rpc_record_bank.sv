@@ -25,6 +25,8 @@ module rpc_record_bank (
   logic         port_lookup;
   logic         port_read;
   logic [6:0]   port_row;
+  logic [6:0]   early_row;
+  logic         row_taken;
 
   logic [6:0]   buffer_row;
   logic [127:0] buffer_code;
@@ -61,17 +63,25 @@ module rpc_record_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the update's write request comes late, so it makes the last choice of row
+  always_comb begin
     if (lookup_req)
-      port_row <= lookup_row;
+      early_row = lookup_row;
     else if (init_active)
-      port_row <= init_row;
+      early_row = init_row;
     else if (buffer_issue)
-      port_row <= buffer_row;
-    else if (write_through)
+      early_row = buffer_row;
+    else
+      early_row = read_row;
+  end
+
+  assign row_taken = lookup_req | init_active | buffer_issue;
+
+  always_ff @(posedge clk) begin
+    if (write_req && !row_taken)
       port_row <= write_row;
     else
-      port_row <= read_row;
+      port_row <= early_row;
   end
 
   // write buffer

@@ -1,4 +1,6 @@
-module rpc_request (
+module rpc_request #(
+  parameter int COPIES = 3
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -31,6 +33,10 @@ module rpc_request (
   output logic             fl_rsp_error,
   input  logic             fl_done,
 
+  output logic [COPIES-1:0][9:0] lock_snoop_set,
+  output logic [COPIES-1:0][3:0] lock_snoop_way,
+  output logic [COPIES-1:0][9:0] lock_fill_set,
+  output logic [COPIES-1:0][3:0] lock_fill_way,
   input  logic             lock_snoop_match,
   input  logic             lock_fill_match,
   input  logic [3:0]       open_valid,
@@ -69,15 +75,19 @@ module rpc_request (
   output logic             busy
 );
 
-  // grant flops and granted lines, free clock
-  logic       sn_ready_q;
+  // pin registers and grant flops, free clock
+  logic       sn_line_valid;
   logic [9:0] sn_line_set;
   logic [3:0] sn_line_way;
   logic [1:0] sn_line_op;
-  logic       fl_ready_q;
+  logic       sn_ready_q;
+  logic       sn_taken;
+  logic       fl_line_valid;
   logic [9:0] fl_line_set;
   logic [3:0] fl_line_way;
   logic [1:0] fl_line_op;
+  logic       fl_ready_q;
+  logic       fl_taken;
 
   // claims, four per channel in grant order
   logic [3:0]      sn_claim_valid;
@@ -99,6 +109,10 @@ module rpc_request (
 
   logic       sn_take;
   logic       fl_take;
+  logic [2:0] sn_tail_next;
+  logic [2:0] sn_issue_next;
+  logic [2:0] fl_tail_next;
+  logic [2:0] fl_issue_next;
   logic       sn_retire;
   logic       fl_retire;
   logic       sn_full;
@@ -126,45 +140,22 @@ module rpc_request (
     .gclk    (gclk)
   );
 
-  // compare at the pins
-  assign claim_valid = {fl_claim_valid, sn_claim_valid};
-  assign claim_set = {fl_claim_set, sn_claim_set};
-
-  for (genvar i = 0; i < 4; i++) begin : g_compare
-    assign sn_claim_hit[i] = sn_claim_valid[i] & (sn_claim_set[i] == sn_set) & (sn_claim_way[i] == sn_way);
-    assign sn_claim_hit[4+i] = fl_claim_valid[i] & (fl_claim_set[i] == sn_set) & (fl_claim_way[i] == sn_way);
-    assign fl_claim_hit[i] = sn_claim_valid[i] & (sn_claim_set[i] == fl_set) & (sn_claim_way[i] == fl_way);
-    assign fl_claim_hit[4+i] = fl_claim_valid[i] & (fl_claim_set[i] == fl_set) & (fl_claim_way[i] == fl_way);
-    assign sn_open_hit[i] = open_valid[i] & (open_set[i] == sn_set);
-    assign fl_open_hit[i] = open_valid[i] & (open_set[i] == fl_set);
-  end
-
-  // a pending grant already counts as a claim, and snoop wins a tie
-  assign sn_conflict = (|sn_claim_hit) | (|sn_open_hit)
-                     | (fl_ready_q & (fl_line_set == sn_set) & (fl_line_way == sn_way));
-  assign fl_conflict = (|fl_claim_hit) | (|fl_open_hit)
-                     | (sn_ready_q & (sn_line_set == fl_set) & (sn_line_way == fl_way))
-                     | (sn_valid & (sn_set == fl_set) & (sn_way == fl_way));
-
-  assign sn_full = sn_tail == {~sn_head[2], sn_head[1:0]};
-  assign fl_full = fl_tail == {~fl_head[2], fl_head[1:0]};
-
-  // the lock table match arrives last, so it gates the grant directly
-  assign sn_grant = sn_valid & ~sn_ready_q & ~sn_conflict & ~sn_full & init_done & ~lock_snoop_match;
-  assign fl_grant = fl_valid & ~fl_ready_q & ~fl_conflict & ~fl_full & init_done & ~lock_fill_match;
-
+  // pin registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sn_ready_q <= 1'b0;
-      fl_ready_q <= 1'b0;
+      sn_line_valid <= 1'b0;
+      fl_line_valid <= 1'b0;
     end else begin
-      sn_ready_q <= sn_grant;
-      fl_ready_q <= fl_grant;
+      sn_line_valid <= sn_valid;
+      fl_line_valid <= fl_valid;
     end
   end
 
-  // The line registers load every cycle, so they hold the granted line while
-  // ready is high and keep the grant off any enable.
+  // The fields load in every cycle, so while ready is high they hold the
+  // request being taken, and the grant needs no enable. Each group of lock
+  // entries gets its own copy of the line, to keep the fanout of one
+  // register small, and keep stops synthesis from merging the copies.
+  (* keep *)
   always_ff @(posedge clk) begin
     sn_line_set <= sn_set;
     sn_line_way <= sn_way;
@@ -172,6 +163,62 @@ module rpc_request (
     fl_line_set <= fl_set;
     fl_line_way <= fl_way;
     fl_line_op <= fl_op;
+  end
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lock_snoop_set[c] <= sn_set;
+      lock_snoop_way[c] <= sn_way;
+      lock_fill_set[c] <= fl_set;
+      lock_fill_way[c] <= fl_way;
+    end
+  end
+
+  // compare against claims and open sets
+  assign claim_valid = {fl_claim_valid, sn_claim_valid};
+  assign claim_set = {fl_claim_set, sn_claim_set};
+
+  for (genvar i = 0; i < 4; i++) begin : g_compare
+    assign sn_claim_hit[i] = sn_claim_valid[i] & (sn_claim_set[i] == sn_line_set) & (sn_claim_way[i] == sn_line_way);
+    assign sn_claim_hit[4+i] = fl_claim_valid[i] & (fl_claim_set[i] == sn_line_set) & (fl_claim_way[i] == sn_line_way);
+    assign fl_claim_hit[i] = sn_claim_valid[i] & (sn_claim_set[i] == fl_line_set) & (sn_claim_way[i] == fl_line_way);
+    assign fl_claim_hit[4+i] = fl_claim_valid[i] & (fl_claim_set[i] == fl_line_set) & (fl_claim_way[i] == fl_line_way);
+    assign sn_open_hit[i] = open_valid[i] & (open_set[i] == sn_line_set);
+    assign fl_open_hit[i] = open_valid[i] & (open_set[i] == fl_line_set);
+  end
+
+  // A pending grant already counts as a claim, and the snoop wins a tie.
+  // The snoop register holds the granted snoop while sn_ready is high, so
+  // one term covers both.
+  assign sn_conflict = (|sn_claim_hit) | (|sn_open_hit)
+                     | (fl_ready_q & (fl_line_set == sn_line_set) & (fl_line_way == sn_line_way));
+  assign fl_conflict = (|fl_claim_hit) | (|fl_open_hit)
+                     | (sn_line_valid & (sn_line_set == fl_line_set) & (sn_line_way == fl_line_way));
+
+  assign sn_full = sn_tail == {~sn_head[2], sn_head[1:0]};
+  assign fl_full = fl_tail == {~fl_head[2], fl_head[1:0]};
+
+  // grant
+  // In the cycle after a transfer the pin register still holds the request
+  // that was just taken, so it is masked. The lock table match arrives last.
+  assign sn_grant = sn_line_valid & ~sn_ready_q & ~sn_taken & ~sn_conflict & ~sn_full & init_done
+                  & ~lock_snoop_match;
+  assign fl_grant = fl_line_valid & ~fl_ready_q & ~fl_taken & ~fl_conflict & ~fl_full & init_done
+                  & ~lock_fill_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sn_ready_q <= 1'b0;
+      sn_taken <= 1'b0;
+      fl_ready_q <= 1'b0;
+      fl_taken <= 1'b0;
+    end else begin
+      sn_ready_q <= sn_grant;
+      sn_taken <= sn_ready_q;
+      fl_ready_q <= fl_grant;
+      fl_taken <= fl_ready_q;
+    end
   end
 
   assign sn_ready = sn_ready_q & rst_n;
@@ -252,14 +299,48 @@ module rpc_request (
     end
   end
 
-  assign sn_issue_valid = sn_issue != sn_tail;
-  assign sn_issue_set = sn_claim_set[sn_issue[1:0]];
-  assign sn_issue_way = sn_claim_way[sn_issue[1:0]];
-  assign sn_issue_op = sn_claim_op[sn_issue[1:0]];
-  assign fl_issue_valid = fl_issue != fl_tail;
-  assign fl_issue_set = fl_claim_set[fl_issue[1:0]];
-  assign fl_issue_way = fl_claim_way[fl_issue[1:0]];
-  assign fl_issue_op = fl_claim_op[fl_issue[1:0]];
+  // next claim to issue
+  // The entry at the issue pointer is copied into its own register, from the
+  // line being taken when that is the one, to keep the queue's read mux out
+  // of the update pipeline's arbitration.
+  assign sn_tail_next = sn_tail + 3'(sn_take);
+  assign sn_issue_next = sn_issue + 3'(sn_issue_take);
+  assign fl_tail_next = fl_tail + 3'(fl_take);
+  assign fl_issue_next = fl_issue + 3'(fl_issue_take);
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      sn_issue_valid <= 1'b0;
+      fl_issue_valid <= 1'b0;
+    end else begin
+      sn_issue_valid <= sn_issue_next != sn_tail_next;
+      fl_issue_valid <= fl_issue_next != fl_tail_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (sn_take && sn_tail == sn_issue_next) begin
+      sn_issue_set <= sn_line_set;
+      sn_issue_way <= sn_line_way;
+      sn_issue_op <= sn_line_op;
+    end else begin
+      sn_issue_set <= sn_claim_set[sn_issue_next[1:0]];
+      sn_issue_way <= sn_claim_way[sn_issue_next[1:0]];
+      sn_issue_op <= sn_claim_op[sn_issue_next[1:0]];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (fl_take && fl_tail == fl_issue_next) begin
+      fl_issue_set <= fl_line_set;
+      fl_issue_way <= fl_line_way;
+      fl_issue_op <= fl_line_op;
+    end else begin
+      fl_issue_set <= fl_claim_set[fl_issue_next[1:0]];
+      fl_issue_way <= fl_claim_way[fl_issue_next[1:0]];
+      fl_issue_op <= fl_claim_op[fl_issue_next[1:0]];
+    end
+  end
 
   assign busy = (|sn_claim_valid) | (|fl_claim_valid);
 

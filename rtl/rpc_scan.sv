@@ -68,6 +68,8 @@ module rpc_scan #(
   logic [3:0][9:0] deferred_set;
   logic [2:0]      deferred_head;
   logic [2:0]      deferred_tail;
+  logic [2:0]      deferred_head_next;
+  logic [2:0]      deferred_tail_next;
   logic            deferred_empty;
   logic            deferred_full;
   logic [9:0]      deferred_first;
@@ -77,10 +79,20 @@ module rpc_scan #(
   logic       take_deferred;
   logic       take_next;
   logic [9:0] take_set;
-  logic [3:0][9:0] compare_set;
+  logic       sn_deferred_match;
+  logic       fl_deferred_match;
+  logic       sn_next_match;
+  logic       fl_next_match;
+  logic [3:0] sn_slot_match;
+  logic [3:0] fl_slot_match;
+  logic       deferred_held;
+  logic       next_held;
+  logic [3:0] slot_held;
   logic [3:0] claim_hit;
   logic [3:0] claim_clear;
   logic [3:0] pending_hit;
+  logic [3:0] sn_pending_match;
+  logic [3:0] fl_pending_match;
   logic [3:0] waiting;
   logic [3:0] give_up;
   logic [3:0] give_slot;
@@ -88,16 +100,18 @@ module rpc_scan #(
   logic [9:0] push_set;
 
   // next move of each slot, registered from its masks
+  typedef struct packed {
+    logic [3:0] source;
+    logic [3:0] target;
+    logic       fabric;
+    logic [3:0] source_physical;
+    logic [3:0] target_physical;
+    logic       last;
+  } move_t;
+
   logic [3:0]       slot_load;
-  logic [3:0][15:0] head_moves;
-  logic [3:0][15:0] head_targets;
-  logic [3:0][15:0][3:0] head_remap;
-  logic [3:0][15:0] first_move;
-  logic [3:0][15:0] first_target;
-  logic [3:0][3:0]  first_source_way;
-  logic [3:0][3:0]  first_target_way;
-  logic [3:0][3:0]  first_source_physical;
-  logic [3:0][3:0]  first_target_physical;
+  move_t            result_first;
+  move_t [3:0]      slot_first;
   logic [3:0][3:0]  head_source;
   logic [3:0][3:0]  head_target;
   logic [3:0]       head_fabric;
@@ -106,14 +120,14 @@ module rpc_scan #(
   logic [3:0][15:0] head_source_bit;
   logic [3:0][15:0] head_target_bit;
   logic [3:0]       head_last;
-  logic [3:0]       cooldown;
 
   // allocation
-  logic [3:0]  alloc_ready;
+  logic [3:0]  alloc_ready_next;
   logic [3:0]  alloc_slot;
+  logic [3:0]  alloc_next_idle;
+  logic [3:0]  alloc_next_taken;
   logic [1:0]  alloc_turn;
-  logic        sn_pending_line;
-  logic        fl_pending_line;
+  logic [3:0]  slot_pending;
   logic        pending_conflict;
 
   assign gate_enable = ~rst_n | scan_start | running;
@@ -159,20 +173,21 @@ module rpc_scan #(
     end
   end
 
-  // deferred list
+  // deferred list, full registered since it gates every slot's read
   assign deferred_empty = deferred_head == deferred_tail;
-  assign deferred_full = deferred_tail == {~deferred_head[2], deferred_head[1:0]};
   assign deferred_first = deferred_set[deferred_head[1:0]];
+  assign deferred_head_next = deferred_head + 3'(take_deferred);
+  assign deferred_tail_next = deferred_tail + 3'(push_deferred);
 
   always_ff @(posedge gclk) begin
     if (!rst_n || scan_start) begin
       deferred_head <= '0;
       deferred_tail <= '0;
+      deferred_full <= 1'b0;
     end else begin
-      if (take_deferred)
-        deferred_head <= deferred_head + 3'd1;
-      if (push_deferred)
-        deferred_tail <= deferred_tail + 3'd1;
+      deferred_head <= deferred_head_next;
+      deferred_tail <= deferred_tail_next;
+      deferred_full <= deferred_tail_next == {~deferred_head_next[2], deferred_head_next[1:0]};
     end
   end
 
@@ -193,26 +208,60 @@ module rpc_scan #(
   assign take_next = running & (|slot_free) & ~take_deferred & ~next_set[10];
   assign take_set = take_deferred ? deferred_first : next_set[9:0];
 
-  // Claims and pending grants hold the record read back. Claims are compared
-  // a cycle ahead, with the set a free slot is taking, since a new claim
-  // comes only from a grant pending the cycle before. That lets the read be
-  // chosen in the first open cycle, and it issues a cycle later.
+  // Claims and pending grants hold the record read back. Both are compared a
+  // cycle ahead, with the set a free slot is taking, since a new claim comes
+  // only from a grant pending the cycle before, and a request stays in the pin
+  // register while its grant is pending. That lets the read be chosen in the
+  // first open cycle, and it issues a cycle later. A free slot's two candidate
+  // sets are both compared, and take_deferred picks.
+  always_comb begin
+    sn_deferred_match = sn_pending_set == deferred_first;
+    fl_deferred_match = fl_pending_set == deferred_first;
+    sn_next_match = sn_pending_set == next_set[9:0];
+    fl_next_match = fl_pending_set == next_set[9:0];
+    deferred_held = (sn_pending & sn_deferred_match) | (fl_pending & fl_deferred_match);
+    next_held = (sn_pending & sn_next_match) | (fl_pending & fl_next_match);
+    for (int c = 0; c < 8; c++) begin
+      if (claim_valid[c] && claim_set[c] == deferred_first)
+        deferred_held = 1'b1;
+      if (claim_valid[c] && claim_set[c] == next_set[9:0])
+        next_held = 1'b1;
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      compare_set[k] = slot_free[k] ? take_set : slot_set[k];
-      claim_hit[k] = (sn_pending & (sn_pending_set == compare_set[k]))
-                   | (fl_pending & (fl_pending_set == compare_set[k]));
+      sn_slot_match[k] = sn_pending_set == slot_set[k];
+      fl_slot_match[k] = fl_pending_set == slot_set[k];
+      slot_held[k] = (sn_pending & sn_slot_match[k]) | (fl_pending & fl_slot_match[k]);
       for (int c = 0; c < 8; c++) begin
-        if (claim_valid[c] && claim_set[c] == compare_set[k])
-          claim_hit[k] = 1'b1;
+        if (claim_valid[c] && claim_set[c] == slot_set[k])
+          slot_held[k] = 1'b1;
       end
-      pending_hit[k] = (sn_pending & (sn_pending_set == slot_set[k]))
-                     | (fl_pending & (fl_pending_set == slot_set[k]));
+      if (!slot_free[k])
+        claim_hit[k] = slot_held[k];
+      else if (take_deferred)
+        claim_hit[k] = deferred_held;
+      else
+        claim_hit[k] = next_held;
+      pending_hit[k] = (sn_pending & sn_pending_match[k]) | (fl_pending & fl_pending_match[k]);
     end
   end
 
   always_ff @(posedge gclk) begin
     claim_clear <= ~claim_hit;
+    for (int k = 0; k < 4; k++) begin
+      if (!slot_free[k]) begin
+        sn_pending_match[k] <= sn_slot_match[k];
+        fl_pending_match[k] <= fl_slot_match[k];
+      end else if (take_deferred) begin
+        sn_pending_match[k] <= sn_deferred_match;
+        fl_pending_match[k] <= fl_deferred_match;
+      end else begin
+        sn_pending_match[k] <= sn_next_match;
+        fl_pending_match[k] <= fl_next_match;
+      end
+    end
   end
 
   // read_grant is the choice of the cycle before
@@ -240,39 +289,50 @@ module rpc_scan #(
 
   // Each slot registers its next move from its masks, or from the record as
   // it arrives, so a slot that just allocated sits out one cycle while its
-  // next move is worked out.
-  for (genvar k = 0; k < 4; k++) begin : g_head
-    assign slot_load[k] = result_valid & (result_slot == 2'(k)) & (slot_state[k] == SLOT_READ);
-    assign head_moves[k] = slot_load[k] ? result_moves : slot_moves[k];
-    assign head_targets[k] = slot_load[k] ? result_targets : slot_targets[k];
-    assign head_remap[k] = slot_load[k] ? result_remap : slot_remap[k];
-    assign first_move[k] = head_moves[k] & ~(head_moves[k] - 16'd1);
-    assign first_target[k] = head_targets[k] & ~(head_targets[k] - 16'd1);
-
-    always_comb begin
-      first_source_way[k] = '0;
-      first_target_way[k] = '0;
-      first_source_physical[k] = '0;
-      first_target_physical[k] = '0;
-      for (int l = 0; l < 16; l++) begin
-        if (first_move[k][l]) begin
-          first_source_way[k] = first_source_way[k] | 4'(l);
-          first_source_physical[k] = first_source_physical[k] | head_remap[k][l];
-        end
-        if (first_target[k][l]) begin
-          first_target_way[k] = first_target_way[k] | 4'(l);
-          first_target_physical[k] = first_target_physical[k] | head_remap[k][l];
-        end
+  // next move is worked out. The record's first move is worked out once for
+  // all slots, in parallel with each slot's own, and slot_load picks.
+  function automatic move_t first_of(logic [15:0] moves, logic [15:0] targets, logic [15:0][3:0] remap);
+    logic [15:0] move_bit;
+    logic [15:0] target_bit;
+    first_of = '0;
+    move_bit = moves & ~(moves - 16'd1);
+    target_bit = targets & ~(targets - 16'd1);
+    for (int l = 0; l < 16; l++) begin
+      if (move_bit[l]) begin
+        first_of.source = first_of.source | 4'(l);
+        first_of.source_physical = first_of.source_physical | remap[l];
+      end
+      if (target_bit[l]) begin
+        first_of.target = first_of.target | 4'(l);
+        first_of.target_physical = first_of.target_physical | remap[l];
       end
     end
+    first_of.fabric = targets == '0;
+    first_of.last = (moves & ~move_bit) == '0;
+  endfunction
+
+  assign result_first = first_of(result_moves, result_targets, result_remap);
+
+  for (genvar k = 0; k < 4; k++) begin : g_head
+    assign slot_load[k] = result_valid & (result_slot == 2'(k)) & (slot_state[k] == SLOT_READ);
+    assign slot_first[k] = first_of(slot_moves[k], slot_targets[k], slot_remap[k]);
 
     always_ff @(posedge gclk) begin
-      head_source[k] <= first_source_way[k];
-      head_target[k] <= first_target_way[k];
-      head_fabric[k] <= ~(|head_targets[k]);
-      head_source_physical[k] <= first_source_physical[k];
-      head_target_physical[k] <= first_target_physical[k];
-      head_last[k] <= (head_moves[k] & ~first_move[k]) == '0;
+      if (slot_load[k]) begin
+        head_source[k] <= result_first.source;
+        head_target[k] <= result_first.target;
+        head_fabric[k] <= result_first.fabric;
+        head_source_physical[k] <= result_first.source_physical;
+        head_target_physical[k] <= result_first.target_physical;
+        head_last[k] <= result_first.last;
+      end else begin
+        head_source[k] <= slot_first[k].source;
+        head_target[k] <= slot_first[k].target;
+        head_fabric[k] <= slot_first[k].fabric;
+        head_source_physical[k] <= slot_first[k].source_physical;
+        head_target_physical[k] <= slot_first[k].target_physical;
+        head_last[k] <= slot_first[k].last;
+      end
     end
   end
 
@@ -282,17 +342,36 @@ module rpc_scan #(
   end
 
   // allocation, one lock entry per cycle over the open sets
+  function automatic logic [3:0] first_from(logic [3:0] ready, logic [1:0] turn);
+    first_from = '0;
+    for (int j = 3; j >= 0; j--) begin
+      if (ready[2'(turn + 2'(j))])
+        first_from = 4'(1) << 2'(turn + 2'(j));
+    end
+  endfunction
+
+  // The slot to allocate from is chosen a cycle ahead, which keeps the round
+  // robin off the path from alloc_valid into the lock table. Both outcomes of
+  // this cycle's allocation are prepared and alloc_valid picks one. A slot
+  // that allocates sits out the next cycle while its next move is registered.
   always_comb begin
-    for (int k = 0; k < 4; k++)
-      alloc_ready[k] = (slot_state[k] == SLOT_ALLOC) & ~cooldown[k];
+    for (int k = 0; k < 4; k++) begin
+      alloc_ready_next[k] = slot_state[k] == SLOT_ALLOC;
+      if (slot_state[k] == SLOT_READ && result_valid && result_slot == 2'(k) && !result_error && result_moves != '0)
+        alloc_ready_next[k] = 1'b1;
+    end
   end
 
-  always_comb begin
-    alloc_slot = '0;
-    for (int j = 3; j >= 0; j--) begin
-      if (alloc_ready[2'(alloc_turn + 2'(j))])
-        alloc_slot = 4'(1) << 2'(alloc_turn + 2'(j));
-    end
+  assign alloc_next_idle = first_from(alloc_ready_next, alloc_turn);
+  assign alloc_next_taken = first_from(alloc_ready_next & ~alloc_slot, alloc_turn + 2'd1);
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n)
+      alloc_slot <= '0;
+    else if (alloc_valid)
+      alloc_slot <= alloc_next_taken;
+    else
+      alloc_slot <= alloc_next_idle;
   end
 
   always_comb begin
@@ -315,11 +394,16 @@ module rpc_scan #(
   end
 
   // an allocation loses to a pending grant on either of its lines
-  assign sn_pending_line = (sn_pending_way == alloc_source) | (~alloc_fabric & (sn_pending_way == alloc_target));
-  assign fl_pending_line = (fl_pending_way == alloc_source) | (~alloc_fabric & (fl_pending_way == alloc_target));
-  assign pending_conflict = (sn_pending & (sn_pending_set == alloc_set) & sn_pending_line)
-                          | (fl_pending & (fl_pending_set == alloc_set) & fl_pending_line);
+  for (genvar k = 0; k < 4; k++) begin : g_pending
+    logic sn_line;
+    logic fl_line;
 
+    assign sn_line = (sn_pending_way == head_source[k]) | (~head_fabric[k] & (sn_pending_way == head_target[k]));
+    assign fl_line = (fl_pending_way == head_source[k]) | (~head_fabric[k] & (fl_pending_way == head_target[k]));
+    assign slot_pending[k] = (sn_pending & sn_slot_match[k] & sn_line) | (fl_pending & fl_slot_match[k] & fl_line);
+  end
+
+  assign pending_conflict = |(alloc_slot & slot_pending);
   assign alloc_valid = (|alloc_slot) & free_valid & ~pending_conflict;
   assign alloc_tag = free_tag;
 
@@ -381,15 +465,6 @@ module rpc_scan #(
         if (!head_fabric[k])
           slot_targets[k] <= slot_targets[k] & ~head_target_bit[k];
       end
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      cooldown <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++)
-        cooldown[k] <= alloc_valid & alloc_slot[k];
     end
   end
 

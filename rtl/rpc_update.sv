@@ -163,7 +163,10 @@ module rpc_update #(
   logic         correct_single;
   logic         correct_double;
   logic         modify_valid;
+  // the way and target reach the modify stage as decoded selects
+  /* verilator lint_off UNUSEDSIGNAL */
   access_t      modify_access;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic         modify_single;
   logic         modify_double;
 
@@ -182,6 +185,7 @@ module rpc_update #(
   logic [15:0]      target_select;
   logic [15:0]      stale;
   logic [3:0]       line_physical;
+  logic [3:0]       target_physical;
   logic             line_valid;
   logic             line_dirty;
   logic             line_kept;
@@ -513,6 +517,12 @@ module rpc_update #(
     assign correct_kept[l] = correct_retained[correct_remap[l]];
   end
 
+  // the way selects are decoded a stage early, off the modify and encode path
+  always_ff @(posedge gclk) begin
+    way_select <= 16'(1) << correct_access.way;
+    target_select <= 16'(1) << correct_access.target;
+  end
+
   always_ff @(posedge gclk) begin
     old_remap <= correct_data[63:0];
     old_valid <= correct_data[79:64];
@@ -523,12 +533,20 @@ module rpc_update #(
   end
 
   // modify
-  assign way_select = 16'(1) << modify_access.way;
-  assign target_select = 16'(1) << modify_access.target;
-  assign line_physical = old_remap[modify_access.way];
-  assign line_valid = old_valid[modify_access.way];
-  assign line_dirty = old_dirty[modify_access.way];
-  assign line_kept = way_kept[modify_access.way];
+  always_comb begin
+    line_physical = '0;
+    target_physical = '0;
+    for (int l = 0; l < 16; l++) begin
+      if (way_select[l])
+        line_physical = line_physical | old_remap[l];
+      if (target_select[l])
+        target_physical = target_physical | old_remap[l];
+    end
+  end
+
+  assign line_valid = |(old_valid & way_select);
+  assign line_dirty = |(old_dirty & way_select);
+  assign line_kept = |(way_kept & way_select);
   assign fill_retry = ~line_kept | (modify_access.op[1] & ~line_valid);
   assign stale = old_valid & ~old_dirty & ~way_kept;
 
@@ -561,9 +579,9 @@ module rpc_update #(
         end else begin
           for (int l = 0; l < 16; l++) begin
             if (way_select[l])
-              new_remap[l] = old_remap[modify_access.target];
+              new_remap[l] = target_physical;
             if (target_select[l])
-              new_remap[l] = old_remap[modify_access.way];
+              new_remap[l] = line_physical;
           end
         end
       end
