@@ -1,0 +1,15 @@
+Runs
+====
+
+One row for each flow run that decided something. Slack is setup at the SS corner in mode ``func`` with ideal clocks and wires estimated from placement, since no run has reached the clock tree yet. Hold, overflow and DRC figures come with the clock tree and routing and are not measured yet ("n/r": not reached). Area is standard-cell area without taps.
+
+====== ==================================== ========= ========== ========== ====== ============ ====== ============ ======================================
+Run    Input                                Stage     WNS (ps)   TNS (ps)   Hold   Overflow     DRC    Area (um2)   Record
+====== ==================================== ========= ========== ========== ====== ============ ====== ============ ======================================
+P1     RTL of the first full integration    placement -424       -45,481    n/r    n/r          n/r    7,091        ``01-first-placement.rst``
+P2     RTL of commit c56c77a, region guide  placement -669 (1)   n/r        n/r    25% (2)      n/r    n/r          ``02-timing-repair.rst``
+P3     RTL of commit c56c77a                placement +10.5      0          n/r    0 (3)        n/r    7,032        ``02-timing-repair.rst``
+P4     RTL of commit c2b1b8d                placement +29        0          n/r    n/r          n/r    6,959        ``03-request-pins.rst``
+====== ==================================== ========= ========== ========== ====== ============ ====== ============ ======================================
+
+(1) at the start of timing repair, which was stopped. (2) global placement overflow at the fallback snapshot. (3) global route estimate in a scratch session, without layer adjustments.
