@@ -9,16 +9,17 @@ P3, on the same RTL, closed placement at +10.5 ps with TNS 0. Synthesis settings
 
 A global route in a scratch session on P3 reported no overflow, with M2 the fullest layer at 36.5% and 21% overall. It ran without layer adjustments, so these figures are optimistic, and it is not part of ``make place``.
 
-====================== ========= =========
-Figure                 before    P3
-====================== ========= =========
-WNS (ps)               -317      +10.5
-TNS (ps)               n/a       0
-failing endpoints      299       0
-placed cells           45,999    45,373
-cell area (um2)        7,091     7,032
-free-area utilization  50.4%     51.1%
-SLVT share             10.7%     11.0%
-====================== ========= =========
+====================== ============== =========
+Figure                 before repair  P3
+====================== ============== =========
+WNS (ps)               -317           +10.5
+failing endpoints      299            0
+placed cells           45,999 (P1)    45,373
+cell area (um2)        7,091 (P1)     7,032
+free-area utilization  50.4% (P1)     51.1%
+SLVT share             10.7%          11.0%
+====================== ============== =========
+
+The slack before repair is from the same netlist as P3. The cell counts and areas before repair are those of P1, whose netlist was a little older.
 
 Not checked in these runs: hold, the fast corner, clock skew, and the shift mode.
