@@ -186,7 +186,7 @@ Offset      Name          Access   Content
 0x00C       STATUS        RO       [2:0] state, [4] relocation skipped a set, [15:8] bank-off mask of the last request
 0x010       IRQ_STATUS    RW1C     bit 0 OFF reached, bit 1 RUN reached after ON_REQ, bit 2 uncorrectable error
 0x014       IRQ_ENABLE    RW       [2:0]. Reset 0.
-0x018       INJECT        WO       [9:0] set, bit 16 double. Reads 0.
+0x018       INJECT        WO       [9:0] set, bit 16 double, [30:24] record bit. Reads 0.
 0x020       REC_CORR      RO       corrected record reads, 16-bit saturating
 0x024       REC_UNCORR    RO       uncorrectable record reads
 0x028       BEAT_CORR     RO       read beats with a corrected word
@@ -198,7 +198,7 @@ Offset      Name          Access   Content
 
 The state codes are RUN 0, QUIESCE 1, SCAN 2, FLUSH 3, OFF_REQ 4, OFF 5 and ON_REQ 6. STATUS bit 4 is cleared at ENTER and set when relocation skips a set. STATUS bits [15:8] are loaded in OFF_REQ and cleared by the core reset. A read of an unmapped address returns 0 with SLVERR, and a write to one is ignored with SLVERR. ENTER is accepted only in RUN and EXIT only in OFF. A CTRL write that sets a bit outside those states, or sets both bits, is refused with SLVERR and has no effect. A write to RETAIN outside RUN is refused with SLVERR and the mask is unchanged. The counters are cleared by the core reset. A lookup and an update that meet errors in the same cycle both count.
 
-A write to INJECT arms an error injection. The next record write to the given set after the write response has record bit 0 flipped after encoding, or bits 0 and 1 when bit 16 is set, and the injection is then disarmed. A later INJECT write replaces an armed one. A record is written by a snoop that changes the line, by a fill that is not retried, by every move commit, and by a scan read that invalidates a clean line. A probe, or a snoop that changes nothing, does not write. Every update reads its record once, and each lookup reads it once, so REC_CORR and REC_UNCORR count one for each such read that meets an error. A beat with both a corrected and an uncorrectable word counts in BEAT_CORR and in BEAT_UNCORR.
+A write to INJECT arms an error injection. The next record write to the given set after the write response has the given record bit flipped after encoding, and also the next bit up (bit 0 after bit 127) when bit 16 is set. The injection is then disarmed. A later INJECT write replaces an armed one. A record is written by a snoop that changes the line, by a fill that is not retried, by every move commit, and by a scan read that invalidates a clean line. A probe, or a snoop that changes nothing, does not write. Every update reads its record once, and each lookup reads it once, so REC_CORR and REC_UNCORR count one for each such read that meets an error. A beat with both a corrected and an uncorrectable word counts in BEAT_CORR and in BEAT_UNCORR.
 
 Power-state sequence
 --------------------

@@ -159,6 +159,7 @@ module rpc #(
   logic       inj_req;
   logic [9:0] inj_set;
   logic       inj_double;
+  logic [6:0] inj_bit;
 
   // registers to sequencer (clk_cfg)
   logic        cfg_enter;
@@ -483,6 +484,7 @@ module rpc #(
     .inj_req             (inj_req),
     .inj_set             (inj_set),
     .inj_double          (inj_double),
+    .inj_bit             (inj_bit),
     .lock_busy           (lock_busy),
     .claim_busy          (claim_busy),
     .moves_idle          (moves_idle),
@@ -642,6 +644,7 @@ module rpc #(
     .inj_req          (inj_req),
     .inj_set          (inj_set),
     .inj_double       (inj_double),
+    .inj_bit          (inj_bit),
     .seq_state        (seq_state),
     .seq_in_run       (seq_in_run),
     .seq_skipped      (seq_skipped),

@@ -28,6 +28,7 @@ module rpc_regs (
   output logic        inj_req,
   output logic [9:0]  inj_set,
   output logic        inj_double,
+  output logic [6:0]  inj_bit,
   input  logic [2:0]  seq_state,
   input  logic        seq_in_run,
   input  logic        seq_skipped,
@@ -74,7 +75,7 @@ module rpc_regs (
   logic        b_take;
   logic        write_go;
   logic [11:0] write_addr;
-  logic [16:0] write_data;
+  logic [30:0] write_data;
   logic        write_whole;
 
   logic [1:0]  write_resp;
@@ -106,6 +107,7 @@ module rpc_regs (
   logic        inj_req_q;
   logic [9:0]  inj_set_q;
   logic        inj_double_q;
+  logic [6:0]  inj_bit_q;
 
   assign s_axi_awready = aw_ready_q & rst_n;
   assign s_axi_wready = w_ready_q & rst_n;
@@ -152,7 +154,7 @@ module rpc_regs (
 
   always_ff @(posedge clk) begin
     if (w_take) begin
-      write_data  <= s_axi_wdata[16:0];
+      write_data  <= s_axi_wdata[30:0];
       write_whole <= &s_axi_wstrb;
     end
   end
@@ -308,11 +310,13 @@ module rpc_regs (
       inj_req_q    <= 1'b0;
       inj_set_q    <= '0;
       inj_double_q <= 1'b0;
+      inj_bit_q    <= '0;
     end else begin
       inj_req_q <= write_go & do_inject;
       if (write_go && do_inject) begin
         inj_set_q    <= write_data[9:0];
         inj_double_q <= write_data[16];
+        inj_bit_q    <= write_data[30:24];
       end
     end
   end
@@ -324,5 +328,6 @@ module rpc_regs (
   assign inj_req = inj_req_q;
   assign inj_set = inj_set_q;
   assign inj_double = inj_double_q;
+  assign inj_bit = inj_bit_q;
 
 endmodule

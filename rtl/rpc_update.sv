@@ -70,6 +70,7 @@ module rpc_update #(
   input  logic                inj_req,
   input  logic [9:0]          inj_set,
   input  logic                inj_double,
+  input  logic [6:0]          inj_bit,
 
   input  logic                lock_busy,
   input  logic                claim_busy,
@@ -200,6 +201,10 @@ module rpc_update #(
   logic       inj_pending;
   logic [9:0] inj_set_q;
   logic       inj_double_q;
+  logic [6:0] inj_bit_q;
+  logic [6:0] inj_next_bit;
+  logic [127:0] inject_single;
+  logic [127:0] inject_second;
   logic       inj_hit;
 
   assign gate_enable = ~rst_n | init_active | (|held_valid) | macro_valid | return_valid | correct_valid
@@ -601,7 +606,10 @@ module rpc_update #(
   );
 
   assign inj_hit = inj_pending & (|bank_write) & (inj_set_q == modify_access.set);
-  assign inject_flip = {126'd0, inj_hit & inj_double_q, inj_hit};
+  assign inj_next_bit = inj_bit_q + 7'd1;
+  assign inject_single = 128'd1 << inj_bit_q;
+  assign inject_second = 128'd1 << inj_next_bit;
+  assign inject_flip = {128{inj_hit}} & (inject_single | ({128{inj_double_q}} & inject_second));
   assign bank_write_code = write_code ^ inject_flip;
   assign bank_write_row = modify_access.set[9:3];
 
@@ -627,6 +635,7 @@ module rpc_update #(
     if (inj_req && !inj_req_q) begin
       inj_set_q <= inj_set;
       inj_double_q <= inj_double;
+      inj_bit_q <= inj_bit;
     end
   end
 
