@@ -49,9 +49,12 @@ module rpc_move #(
   output logic             evt_drop
 );
 
-  // three beats cover the read, macro and encode stages while the write port stalls
-  localparam int SPILL_DEPTH = 3;
   localparam int CREDIT_W = $clog2(WB_CREDITS + 1);
+  localparam int WINDOW = 4;
+  localparam int SLOT_W = $clog2(WINDOW + 1);
+  localparam int RANKS = 2 * WINDOW;
+  localparam int RANK_W = $clog2(RANKS + 1);
+  localparam int INDEX_W = $clog2(RANKS);
 
   // pointers with a lap bit
   typedef logic [TAG_W:0] pointer_t;
@@ -62,10 +65,30 @@ module rpc_move #(
     return ptr + 1'b1;
   endfunction
 
-  function automatic logic [1:0] spill_advance(logic [1:0] ptr);
-    if (ptr == 2'(SPILL_DEPTH - 1))
-      return 2'd0;
-    return ptr + 2'd1;
+  function automatic logic [N_MOVES-1:0] lowest(logic [N_MOVES-1:0] request);
+    logic [N_MOVES-1:0] below;
+    below = request << 1;
+    for (int span = 1; span < N_MOVES; span = span * 2)
+      below = below | (below << span);
+    return request & ~below;
+  endfunction
+
+  // lowest request at or above start, else the lowest one
+  function automatic logic [N_MOVES-1:0] rotate_pick(logic [N_MOVES-1:0] request, logic [TAG_W-1:0] start);
+    logic [N_MOVES-1:0] upper;
+    for (int i = 0; i < N_MOVES; i++)
+      upper[i] = request[i] && (i >= int'(start));
+    if (|upper)
+      return lowest(upper);
+    return lowest(request);
+  endfunction
+
+  function automatic logic [TAG_W-1:0] tag_of(logic [N_MOVES-1:0] one_hot);
+    logic [TAG_W-1:0] tag;
+    tag = '0;
+    for (int i = 0; i < N_MOVES; i++)
+      tag = tag | (one_hot[i] ? TAG_W'(i) : '0);
+    return tag;
   endfunction
 
   // unit clock gates
@@ -119,7 +142,7 @@ module rpc_move #(
   logic [9:0] move_set [N_MOVES];
   logic [3:0] move_src_way [N_MOVES];
   logic [3:0] move_out_way [N_MOVES];
-  logic       move_fabric [N_MOVES];
+  logic [N_MOVES-1:0] move_fabric;
 
   always_ff @(posedge clk) begin
     if (alloc_valid_q) begin
@@ -306,6 +329,7 @@ module rpc_move #(
   logic         fix_valid;
   logic [TAG_W-1:0] fix_tag;
   logic         fix_beat;
+  logic         fix_fabric;
   logic         fix_last;
   logic [255:0] fix_data;
   logic         fix_corrected;
@@ -337,6 +361,7 @@ module rpc_move #(
     if (check_valid) begin
       fix_tag <= check_tag;
       fix_beat <= check_beat;
+      fix_fabric <= move_fabric[check_tag];
       fix_last <= check_last;
       fix_data <= fixed_data;
     end
@@ -355,94 +380,314 @@ module rpc_move #(
 
   // plain stage in front of the staging macros
   logic [1:0]       write_enable;
-  logic             write_done;
+  logic             write_last;
   logic [TAG_W-1:0] write_tag;
+  logic             write_fabric;
   logic [255:0]     write_data;
 
   always_ff @(posedge gclk_in) begin
     if (!rst_n) begin
       write_enable <= 2'b00;
-      write_done <= 1'b0;
+      write_last <= 1'b0;
     end else begin
       write_enable <= {fix_valid && fix_beat, fix_valid && !fix_beat};
-      write_done <= fix_valid && fix_last;
+      write_last <= fix_valid && fix_last;
     end
   end
 
   always_ff @(posedge gclk_in) begin
     if (fix_valid) begin
       write_tag <= fix_tag;
+      write_fabric <= fix_fabric;
       write_data <= fix_data;
     end
   end
 
-  // staged order, also the commit order
-  logic [TAG_W-1:0] order_queue [N_MOVES];
-  pointer_t         staged_ptr;
-  pointer_t         issue_ptr;
-  pointer_t         done_ptr;
-  pointer_t         commit_ptr;
+  // write-out state
+  logic [N_MOVES-1:0]  waiting [2];
+  logic [N_MOVES-1:0]  write_onehot;
+  logic [N_MOVES-1:0]  read_onehot;
+  logic [N_MOVES-1:0]  fetch_onehot;
+  logic [1:0]          macro_free;
+  logic [1:0]          read_enable;
+  logic [TAG_W-1:0]    read_tag;
+  logic                read_beat;
+  logic                issue;
+  logic [RANKS-1:0]    rank_ready [2];
+  logic [TAG_W-1:0]    rank_tag [RANKS];
+  logic [RANK_W-1:0]   issue_rank [2];
+  logic [INDEX_W-1:0]  issue_pick;
+  logic                issue_beat;
+  logic [TAG_W-1:0]    issue_tag;
+  logic                issue_fabric;
+  logic                bypass;
+  logic                write_bypassed;
+  logic                fetch_valid;
+  logic                fetch_bypass;
+  logic [TAG_W-1:0]    fetch_tag;
+  logic                fetch_beat;
+  logic                fetch_poison;
+  logic                fetch_fabric;
+  logic [9:0]          fetch_set;
+  logic [3:0]          fetch_way;
+  logic                drop_beat;
+  logic                wb_credit_q;
+  logic [CREDIT_W-1:0] credits;
+  logic [CREDIT_W-1:0] credits_now;
+  logic                credit_one;
+  logic                credit_two;
+  logic                credit_three;
+  logic                oldest_reserve;
+  logic                credit_bypass;
+  logic                credit_oldest;
+  logic                credit_other;
 
-  always_ff @(posedge gclk_in) begin
-    if (write_done)
-      order_queue[staged_ptr[TAG_W-1:0]] <= write_tag;
+  for (genvar i = 0; i < N_MOVES; i++) begin : g_onehot
+    assign write_onehot[i] = write_tag == TAG_W'(i);
+    assign read_onehot[i] = read_tag == TAG_W'(i);
+    assign fetch_onehot[i] = fetch_tag == TAG_W'(i);
   end
 
-  always_ff @(posedge gclk_in) begin
-    if (!rst_n)
-      staged_ptr <= '0;
-    else if (write_done)
-      staged_ptr <= advance(staged_ptr);
-  end
+  assign write_bypassed = fetch_valid && fetch_bypass;
 
-  // staging read issue
-  logic [1:0]       issued;
-  logic [1:0]       macro_busy;
-  logic [1:0]       beat_free;
-  logic             head_ready;
-  logic [TAG_W-1:0] head_tag;
-  logic             pick;
-  logic             issue;
-  logic             issue_last;
-  logic [1:0]       flight_count;
-  logic             depart;
-
-  // the beat now in the correction stage writes its macro two edges from now, when this read would sample
-  assign macro_busy = {fix_valid && fix_beat, fix_valid && !fix_beat};
-  assign beat_free = ~issued & ~macro_busy;
-  // with nothing staged, the line whose last beat is in the plain stage can be read from the next edge on
-  assign head_ready = (issue_ptr != staged_ptr) || write_done;
-  assign head_tag = (issue_ptr != staged_ptr) ? order_queue[issue_ptr[TAG_W-1:0]] : write_tag;
-  assign pick = !beat_free[0];
-  assign issue_last = issued[!pick];
-  assign issue = head_ready && (|beat_free) && ((flight_count < 2'(SPILL_DEPTH)) || depart);
-
-  logic [1:0]       read_enable;
-  logic [TAG_W-1:0] read_tag;
-  logic             read_beat;
-  logic             read_last;
-
+  // beats staged and not yet read, by macro
+  // a beat is cleared in its macro read cycle, not at issue, to keep the issue choice off these flops
   always_ff @(posedge gclk_out) begin
     if (!rst_n) begin
-      read_enable <= 2'b00;
-      issued <= 2'b00;
-      issue_ptr <= '0;
+      waiting[0] <= '0;
+      waiting[1] <= '0;
     end else begin
-      read_enable <= {issue && pick, issue && !pick};
-      if (issue && issue_last) begin
-        issued <= 2'b00;
-        issue_ptr <= advance(issue_ptr);
-      end else if (issue) begin
-        issued[pick] <= 1'b1;
+      for (int b = 0; b < 2; b++) begin
+        waiting[b] <= (waiting[b]
+                       | ((write_enable[b] && !write_bypassed) ? write_onehot : '0)
+                       | ((drop_beat && fetch_beat == 1'(b)) ? fetch_onehot : '0))
+                      & ~(read_enable[b] ? read_onehot : '0);
       end
     end
   end
 
+  // fabric credits
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wb_credit_q <= 1'b0;
+    else
+      wb_credit_q <= wb_credit;
+  end
+
+  // a credit is taken when its beat is chosen, so a fabric beat never waits at the port
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credits <= CREDIT_W'(WB_CREDITS);
+    else
+      credits <= credits_now - CREDIT_W'(issue && issue_fabric) - CREDIT_W'(bypass && fix_fabric);
+  end
+
+  assign credits_now = credits + CREDIT_W'(wb_credit_q);
+  assign credit_one = credits_now != '0;
+  assign credit_two = credits_now > CREDIT_W'(1);
+  assign credit_three = credits_now > CREDIT_W'(2);
+
+  // staged lines in age order, one list per port
+  // a line joins its list the cycle after its last beat is written, once it is known whether the port took its direct beat
+  // a line with no beat left joins no list, because its tag can come back before such an entry would leave
+  logic              push_valid;
+  logic [TAG_W-1:0]  push_tag;
+  logic              push_fabric;
+  logic [TAG_W-1:0]  line_next [N_MOVES];
+  logic              line_open;
+  logic [1:0]        list_valid;
+  logic [TAG_W-1:0]  list_head [2];
+  logic [TAG_W-1:0]  list_tail [2];
+  logic [1:0]        list_push;
+  logic [1:0]        list_pop;
+  logic [WINDOW-1:0] slot_valid [2];
+  logic [TAG_W-1:0]  slot_tag [2][WINDOW];
+  logic [1:0]        slot_wait [2][WINDOW];
+  logic [WINDOW-1:0] slot_done [2];
+  logic [WINDOW-1:0] slot_remove [2];
+  logic [SLOT_W-1:0] slot_count [2];
+  logic [1:0]        slot_append;
+  logic [TAG_W-1:0]  append_tag [2];
+
+  always_ff @(posedge gclk_out) begin
+    if (!rst_n)
+      push_valid <= 1'b0;
+    else
+      push_valid <= write_last;
+  end
+
+  always_ff @(posedge gclk_out) begin
+    if (write_last) begin
+      push_tag <= write_tag;
+      push_fabric <= write_fabric;
+    end
+  end
+
+  assign line_open = waiting[0][push_tag] || waiting[1][push_tag];
+
+  for (genvar d = 0; d < 2; d++) begin : g_list
+    logic              line_here;
+    logic [1:0]        append_wait;
+    logic [WINDOW-1:0] next_valid;
+    logic [TAG_W-1:0]  next_tag [WINDOW];
+    logic [1:0]        next_wait [WINDOW];
+    logic [1:0]        kept_wait [WINDOW];
+
+    assign line_here = push_valid && line_open && (push_fabric == 1'(d));
+
+    // window lines with nothing left to send
+    for (genvar j = 0; j < WINDOW; j++) begin : g_done
+      assign slot_done[d][j] = slot_valid[d][j] && !(|slot_wait[d][j])
+                               && !((|read_enable) && read_tag == slot_tag[d][j])
+                               && !(fetch_valid && fetch_tag == slot_tag[d][j]);
+    end
+
+    // one line leaves per cycle
+    always_comb begin
+      slot_remove[d] = '0;
+      for (int j = WINDOW - 1; j >= 0; j--) begin
+        if (slot_done[d][j])
+          slot_remove[d] = WINDOW'(1) << j;
+      end
+    end
+
+    assign slot_count[d] = SLOT_W'($countones(slot_valid[d])) - SLOT_W'(|slot_remove[d]);
+    assign slot_append[d] = (slot_count[d] < SLOT_W'(WINDOW)) && (list_valid[d] || line_here);
+    assign append_tag[d] = list_valid[d] ? list_head[d] : push_tag;
+    assign list_pop[d] = slot_append[d] && list_valid[d];
+    assign list_push[d] = line_here && !(slot_append[d] && !list_valid[d]);
+
+    always_ff @(posedge gclk_out) begin
+      if (!rst_n)
+        list_valid[d] <= 1'b0;
+      else if (list_push[d])
+        list_valid[d] <= 1'b1;
+      else if (list_pop[d] && list_head[d] == list_tail[d])
+        list_valid[d] <= 1'b0;
+    end
+
+    always_ff @(posedge gclk_out) begin
+      if (list_push[d])
+        list_tail[d] <= push_tag;
+      if (list_push[d] && (!list_valid[d] || (list_pop[d] && list_head[d] == list_tail[d])))
+        list_head[d] <= push_tag;
+      else if (list_pop[d])
+        list_head[d] <= line_next[list_head[d]];
+    end
+
+    // window copy of the waiting bits, cleared at issue
+    for (genvar b = 0; b < 2; b++) begin : g_append_wait
+      assign append_wait[b] = (waiting[b][append_tag[d]]
+                               || (write_enable[b] && !write_bypassed && write_tag == append_tag[d])
+                               || (drop_beat && fetch_beat == 1'(b) && fetch_tag == append_tag[d]))
+                              && !(read_enable[b] && read_tag == append_tag[d]);
+    end
+
+    // shift down and append
+    always_comb begin
+      for (int j = 0; j < WINDOW; j++) begin
+        kept_wait[j] = slot_wait[d][j];
+        for (int b = 0; b < 2; b++) begin
+          if (issue && issue_beat == 1'(b) && issue_rank[b] == RANK_W'(2 * j + d))
+            kept_wait[j][b] = 1'b0;
+          if (drop_beat && fetch_beat == 1'(b) && fetch_tag == slot_tag[d][j])
+            kept_wait[j][b] = 1'b1;
+        end
+      end
+      for (int j = 0; j < WINDOW; j++) begin
+        next_valid[j] = slot_valid[d][j];
+        next_tag[j] = slot_tag[d][j];
+        next_wait[j] = kept_wait[j];
+        if (|(slot_remove[d] & WINDOW'((2 << j) - 1))) begin
+          next_valid[j] = (j < WINDOW - 1) && slot_valid[d][(j + 1) % WINDOW];
+          next_tag[j] = slot_tag[d][(j + 1) % WINDOW];
+          next_wait[j] = kept_wait[(j + 1) % WINDOW];
+        end
+        if (slot_append[d] && slot_count[d] == SLOT_W'(j)) begin
+          next_valid[j] = 1'b1;
+          next_tag[j] = append_tag[d];
+          next_wait[j] = append_wait;
+        end
+      end
+    end
+
+    always_ff @(posedge gclk_out) begin
+      if (!rst_n)
+        slot_valid[d] <= '0;
+      else
+        slot_valid[d] <= next_valid;
+    end
+
+    always_ff @(posedge gclk_out) begin
+      for (int j = 0; j < WINDOW; j++) begin
+        slot_tag[d][j] <= next_tag[j];
+        slot_wait[d][j] <= next_wait[j];
+      end
+    end
+  end
+
+  // list links
+  always_ff @(posedge gclk_out) begin
+    if (list_push[0] && list_valid[0])
+      line_next[list_tail[0]] <= push_tag;
+    if (list_push[1] && list_valid[1])
+      line_next[list_tail[1]] <= push_tag;
+  end
+
+  // credit kept for the oldest fabric line while it waits for a free macro
+  assign oldest_reserve = slot_valid[1][0] && (|slot_wait[1][0]);
+  assign credit_bypass = oldest_reserve ? credit_two : credit_one;
+  assign credit_oldest = (bypass && fix_fabric) ? credit_two : credit_one;
+  assign credit_other = !oldest_reserve ? credit_oldest : (bypass && fix_fabric) ? credit_three : credit_two;
+
+  // direct path past the staging macro
+  // the beat is still written, so it can be read again if the write port turns it away
+  assign bypass = fix_valid && !(|read_enable) && (!fix_fabric || credit_bypass);
+
+  // staging read issue
+  // the beat now in the correction stage writes its macro in the cycle that this read would use
+  assign macro_free = ~{fix_valid && fix_beat, fix_valid && !fix_beat};
+
+  // issue order, oldest window slot first, write port before fabric
+  for (genvar j = 0; j < WINDOW; j++) begin : g_rank
+    assign rank_tag[2*j] = slot_tag[0][j];
+    assign rank_tag[2*j+1] = slot_tag[1][j];
+
+    for (genvar b = 0; b < 2; b++) begin : g_macro
+      assign rank_ready[b][2*j] = macro_free[b] && slot_valid[0][j] && slot_wait[0][j][b];
+      assign rank_ready[b][2*j+1] = macro_free[b] && slot_valid[1][j] && slot_wait[1][j][b]
+                                    && (j == 0 ? credit_oldest : credit_other);
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_first
+    always_comb begin
+      issue_rank[b] = RANK_W'(RANKS);
+      for (int r = RANKS - 1; r >= 0; r--) begin
+        if (rank_ready[b][r])
+          issue_rank[b] = RANK_W'(r);
+      end
+    end
+  end
+
+  // dw_ready is not known this early, so a write-port beat is read on the chance that the port takes it
+  assign issue = (issue_rank[0] != RANK_W'(RANKS)) || (issue_rank[1] != RANK_W'(RANKS));
+  assign issue_beat = issue_rank[1] < issue_rank[0];
+  assign issue_pick = INDEX_W'(issue_beat ? issue_rank[1] : issue_rank[0]);
+  assign issue_tag = rank_tag[issue_pick];
+  assign issue_fabric = issue_pick[0];
+
+  always_ff @(posedge gclk_out) begin
+    if (!rst_n)
+      read_enable <= 2'b00;
+    else
+      read_enable <= {issue && issue_beat, issue && !issue_beat};
+  end
+
   always_ff @(posedge gclk_out) begin
     if (issue) begin
-      read_tag <= head_tag;
-      read_beat <= pick;
-      read_last <= issue_last;
+      read_tag <= issue_tag;
+      read_beat <= issue_beat;
     end
   end
 
@@ -467,30 +712,27 @@ module rpc_move #(
     .rdata (stage_rdata[1])
   );
 
-  // move fields alongside the macro read
-  logic       fetch_valid;
-  logic       fetch_beat;
-  logic       fetch_last;
-  logic       fetch_poison;
-  logic       fetch_fabric;
-  logic [9:0] fetch_set;
-  logic [3:0] fetch_way;
+  // move fields alongside the macro read or the direct beat
+  logic [TAG_W-1:0] lookup_tag;
+
+  assign lookup_tag = (|read_enable) ? read_tag : fix_tag;
 
   always_ff @(posedge gclk_out) begin
     if (!rst_n)
       fetch_valid <= 1'b0;
     else
-      fetch_valid <= |read_enable;
+      fetch_valid <= (|read_enable) || bypass;
   end
 
   always_ff @(posedge gclk_out) begin
-    if (|read_enable) begin
-      fetch_beat <= read_beat;
-      fetch_last <= read_last;
-      fetch_poison <= poison[read_tag][read_beat];
-      fetch_fabric <= move_fabric[read_tag];
-      fetch_set <= move_set[read_tag];
-      fetch_way <= move_out_way[read_tag];
+    if ((|read_enable) || bypass) begin
+      fetch_bypass <= !(|read_enable);
+      fetch_tag <= lookup_tag;
+      fetch_beat <= (|read_enable) ? read_beat : fix_beat;
+      fetch_poison <= (|read_enable) ? poison[read_tag][read_beat] : fix_uncorrectable;
+      fetch_fabric <= move_fabric[lookup_tag];
+      fetch_set <= move_set[lookup_tag];
+      fetch_way <= move_out_way[lookup_tag];
     end
   end
 
@@ -498,15 +740,15 @@ module rpc_move #(
   logic [255:0] fetch_data;
   logic [71:0]  fresh_code [4];
   logic [287:0] encoded;
-  logic         encode_valid;
-  logic         encode_beat;
-  logic         encode_last;
-  logic         encode_fabric;
-  logic [9:0]   encode_set;
-  logic [3:0]   encode_way;
-  logic [287:0] encode_data;
 
-  assign fetch_data = fetch_beat ? stage_rdata[1] : stage_rdata[0];
+  always_comb begin
+    if (fetch_bypass)
+      fetch_data = write_data;
+    else if (fetch_beat)
+      fetch_data = stage_rdata[1];
+    else
+      fetch_data = stage_rdata[0];
+  end
 
   for (genvar w = 0; w < 4; w++) begin : g_encode
     rpc_ecc72_enc u_enc (
@@ -518,102 +760,18 @@ module rpc_move #(
     assign encoded[72*w +: 72] = fresh_code[w] ^ {6'b0, {2{fetch_poison}}, 64'b0};
   end
 
-  always_ff @(posedge gclk_out) begin
-    if (!rst_n)
-      encode_valid <= 1'b0;
-    else
-      encode_valid <= fetch_valid;
-  end
-
-  always_ff @(posedge gclk_out) begin
-    if (fetch_valid) begin
-      encode_beat <= fetch_beat;
-      encode_last <= fetch_last;
-      encode_fabric <= fetch_fabric;
-      encode_set <= fetch_set;
-      encode_way <= fetch_way;
-      encode_data <= encoded;
-    end
-  end
-
-  // spill queue behind the encoder
-  logic         spill_beat [SPILL_DEPTH];
-  logic         spill_last [SPILL_DEPTH];
-  logic         spill_fabric [SPILL_DEPTH];
-  logic [9:0]   spill_set [SPILL_DEPTH];
-  logic [3:0]   spill_way [SPILL_DEPTH];
-  logic [287:0] spill_data [SPILL_DEPTH];
-  logic [1:0]   spill_head;
-  logic [1:0]   spill_tail;
-  logic [1:0]   spill_count;
-  logic         spill_empty;
-  logic         spill_push;
-  logic         spill_pop;
-
-  // the encode register is always copied to the tail slot, and the tail moves only when the beat did not go straight out
-  always_ff @(posedge gclk_out) begin
-    if (encode_valid) begin
-      spill_beat[spill_tail] <= encode_beat;
-      spill_last[spill_tail] <= encode_last;
-      spill_fabric[spill_tail] <= encode_fabric;
-      spill_set[spill_tail] <= encode_set;
-      spill_way[spill_tail] <= encode_way;
-      spill_data[spill_tail] <= encode_data;
-    end
-  end
-
-  // next beat out
-  logic         next_valid;
-  logic         next_beat;
-  logic         next_last;
-  logic         next_fabric;
-  logic [9:0]   next_set;
-  logic [3:0]   next_way;
-  logic [287:0] next_data;
-  logic         credit_free;
-  logic         dw_valid_q;
-  logic         wb_valid_q;
-  logic         load_dw;
-  logic         load_wb;
-
-  assign spill_empty = spill_count == 2'd0;
-  assign next_valid = encode_valid || !spill_empty;
-  assign next_beat = spill_empty ? encode_beat : spill_beat[spill_head];
-  assign next_last = spill_empty ? encode_last : spill_last[spill_head];
-  assign next_fabric = spill_empty ? encode_fabric : spill_fabric[spill_head];
-  assign next_set = spill_empty ? encode_set : spill_set[spill_head];
-  assign next_way = spill_empty ? encode_way : spill_way[spill_head];
-  assign next_data = spill_empty ? encode_data : spill_data[spill_head];
+  // data-array write port
+  logic             dw_valid_q;
+  logic             load_dw;
+  logic [TAG_W-1:0] dw_tag_q;
+  logic [9:0]       dw_set_q;
+  logic [3:0]       dw_way_q;
+  logic             dw_beat_q;
+  logic [287:0]     dw_data_q;
 
   // dw_ready steers the write-port register directly, as valid/ready requires
-  assign load_dw = next_valid && !next_fabric && (!dw_valid_q || dw_ready);
-  assign load_wb = next_valid && next_fabric && !dw_valid_q && credit_free;
-  assign depart = load_dw || load_wb;
-  assign spill_pop = depart && !spill_empty;
-  assign spill_push = encode_valid && !(depart && spill_empty);
-
-  always_ff @(posedge gclk_out) begin
-    if (!rst_n) begin
-      spill_head <= 2'd0;
-      spill_tail <= 2'd0;
-      spill_count <= 2'd0;
-      flight_count <= 2'd0;
-    end else begin
-      if (spill_pop)
-        spill_head <= spill_advance(spill_head);
-      if (spill_push)
-        spill_tail <= spill_advance(spill_tail);
-      spill_count <= spill_count + 2'(spill_push) - 2'(spill_pop);
-      flight_count <= flight_count + 2'(issue) - 2'(depart);
-    end
-  end
-
-  // data-array write port
-  logic         dw_last_q;
-  logic [9:0]   dw_set_q;
-  logic [3:0]   dw_way_q;
-  logic         dw_beat_q;
-  logic [287:0] dw_data_q;
+  assign load_dw = fetch_valid && !fetch_fabric && (!dw_valid_q || dw_ready);
+  assign drop_beat = fetch_valid && !fetch_fabric && dw_valid_q && !dw_ready;
 
   always_ff @(posedge gclk_out) begin
     if (!rst_n)
@@ -626,11 +784,11 @@ module rpc_move #(
 
   always_ff @(posedge gclk_out) begin
     if (load_dw) begin
-      dw_last_q <= next_last;
-      dw_set_q <= next_set;
-      dw_way_q <= next_way;
-      dw_beat_q <= next_beat;
-      dw_data_q <= next_data;
+      dw_tag_q <= fetch_tag;
+      dw_set_q <= fetch_set;
+      dw_way_q <= fetch_way;
+      dw_beat_q <= fetch_beat;
+      dw_data_q <= encoded;
     end
   end
 
@@ -641,11 +799,15 @@ module rpc_move #(
   assign dw_data = dw_data_q;
 
   // fabric writeback
-  logic         wb_last_q;
-  logic [9:0]   wb_set_q;
-  logic [3:0]   wb_way_q;
-  logic         wb_beat_q;
-  logic [287:0] wb_data_q;
+  logic             wb_valid_q;
+  logic             load_wb;
+  logic [TAG_W-1:0] wb_tag_q;
+  logic [9:0]       wb_set_q;
+  logic [3:0]       wb_way_q;
+  logic             wb_beat_q;
+  logic [287:0]     wb_data_q;
+
+  assign load_wb = fetch_valid && fetch_fabric;
 
   always_ff @(posedge gclk_out) begin
     if (!rst_n)
@@ -656,11 +818,11 @@ module rpc_move #(
 
   always_ff @(posedge gclk_out) begin
     if (load_wb) begin
-      wb_last_q <= next_last;
-      wb_set_q <= next_set;
-      wb_way_q <= next_way;
-      wb_beat_q <= next_beat;
-      wb_data_q <= next_data;
+      wb_tag_q <= fetch_tag;
+      wb_set_q <= fetch_set;
+      wb_way_q <= fetch_way;
+      wb_beat_q <= fetch_beat;
+      wb_data_q <= encoded;
     end
   end
 
@@ -670,46 +832,58 @@ module rpc_move #(
   assign wb_beat = wb_beat_q;
   assign wb_data = wb_data_q;
 
-  // fabric credits
-  logic                wb_credit_q;
-  logic [CREDIT_W-1:0] credits;
+  // beats sent per move
+  // a move's beats all use one port, so the two ports never update the same bit
+  logic [N_MOVES-1:0] half_sent;
+  logic               dw_accept;
+  logic               dw_finish;
+  logic               wb_finish;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      wb_credit_q <= 1'b0;
-    else
-      wb_credit_q <= wb_credit;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      credits <= CREDIT_W'(WB_CREDITS);
-    else
-      credits <= credits + CREDIT_W'(wb_credit_q) - CREDIT_W'(load_wb);
-  end
-
-  assign credit_free = credits != '0;
-
-  // commit
-  logic             move_sent;
-  logic             commit_load;
-  logic             commit_valid_q;
-  logic [TAG_W-1:0] commit_tag_q;
-
-  assign move_sent = (dw_valid && dw_ready && dw_last_q) || (wb_valid_q && wb_last_q);
-  // moves finish in ring order, so a commit can load in the cycle its last beat leaves
-  assign commit_load = ((commit_ptr != done_ptr) || move_sent) && (!commit_valid_q || commit_ready);
+  assign dw_accept = dw_valid_q && dw_ready;
+  assign dw_finish = dw_accept && half_sent[dw_tag_q];
+  assign wb_finish = wb_valid_q && half_sent[wb_tag_q];
 
   always_ff @(posedge gclk_out) begin
     if (!rst_n) begin
-      done_ptr <= '0;
-      commit_ptr <= '0;
+      half_sent <= '0;
     end else begin
-      if (move_sent)
-        done_ptr <= advance(done_ptr);
-      if (commit_load)
-        commit_ptr <= advance(commit_ptr);
+      if (dw_accept)
+        half_sent[dw_tag_q] <= !half_sent[dw_tag_q];
+      if (wb_valid_q)
+        half_sent[wb_tag_q] <= !half_sent[wb_tag_q];
     end
+  end
+
+  // commit, in any order between moves
+  logic [N_MOVES-1:0] finished;
+  logic [N_MOVES-1:0] commit_grant;
+  logic [N_MOVES-1:0] dw_finish_onehot;
+  logic [N_MOVES-1:0] wb_finish_onehot;
+  logic               commit_free;
+  logic               commit_backlog;
+  logic               commit_load;
+  logic               commit_valid_q;
+  logic [TAG_W-1:0]   commit_tag_q;
+
+  for (genvar i = 0; i < N_MOVES; i++) begin : g_finish
+    assign dw_finish_onehot[i] = dw_finish && dw_tag_q == TAG_W'(i);
+    assign wb_finish_onehot[i] = wb_finish && wb_tag_q == TAG_W'(i);
+  end
+
+  assign commit_free = !commit_valid_q || commit_ready;
+  assign commit_backlog = |finished;
+  assign commit_grant = rotate_pick(finished, commit_tag_q);
+  assign commit_load = commit_free && (commit_backlog || dw_finish || wb_finish);
+
+  always_ff @(posedge gclk_out) begin
+    if (!rst_n)
+      finished <= '0;
+    else if (commit_free && commit_backlog)
+      finished <= (finished & ~commit_grant) | dw_finish_onehot | wb_finish_onehot;
+    else if (commit_free && dw_finish)
+      finished <= finished | wb_finish_onehot;
+    else if (!commit_free)
+      finished <= finished | dw_finish_onehot | wb_finish_onehot;
   end
 
   always_ff @(posedge gclk_out) begin
@@ -722,8 +896,14 @@ module rpc_move #(
   end
 
   always_ff @(posedge gclk_out) begin
-    if (commit_load)
-      commit_tag_q <= order_queue[commit_ptr[TAG_W-1:0]];
+    if (!rst_n)
+      commit_tag_q <= '0;
+    else if (commit_load && commit_backlog)
+      commit_tag_q <= tag_of(commit_grant);
+    else if (commit_load && dw_finish)
+      commit_tag_q <= dw_tag_q;
+    else if (commit_load)
+      commit_tag_q <= wb_tag_q;
   end
 
   assign commit_valid = commit_valid_q && rst_n;
@@ -731,6 +911,8 @@ module rpc_move #(
 
   // gate enables, open through reset so that the synchronous resets take effect
   assign gate_in_enable = !rst_n || command_fire_q || (|read_pending) || check_valid || fix_valid || (|write_enable);
-  assign gate_out_enable = !rst_n || (commit_ptr != staged_ptr) || commit_valid_q || (|read_enable) || fetch_valid || encode_valid || !spill_empty || dw_valid_q || wb_valid_q;
+  assign gate_out_enable = !rst_n || fix_valid || (|write_enable) || push_valid || (|list_valid)
+                           || (|slot_valid[0]) || (|slot_valid[1]) || (|read_enable) || fetch_valid
+                           || dw_valid_q || wb_valid_q || (|finished) || commit_valid_q;
 
 endmodule
