@@ -1,5 +1,5 @@
 module rpc #(
-  parameter int N_MOVES = 48,
+  parameter int N_MOVES = 56,
   parameter int WB_CREDITS = 8
 ) (
   // clocks and resets
