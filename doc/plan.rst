@@ -65,20 +65,33 @@ The scan engine walks the sets in bank-interleaved order and holds up to four se
 Move round trip and ``N_MOVES``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======================================================== ==========
-Step                                                     Cycles
-======================================================== ==========
-allocation to read command on the port                   2
-data-array read latency, command to first beat           64
-second beat                                              1
-pin register, syndrome, correction, staging write        4
-write-out: staging read, encode, output register          3
-both beats accepted                                      2
-commit: record read, modify, write buffer                2
-total, with no waiting                                   78
-======================================================== ==========
+================================================================== ==========
+Step                                                               Cycles
+================================================================== ==========
+allocation to read command on the port, with no queue              4
+data-array read latency, command to first beat                     64
+second beat                                                        1
+last beat to commit request (pin register, syndrome, correction,   6
+staging write or direct path, encode, both beats accepted)
+commit: record read, modify, write buffer, entry freed             10
+total, with no waiting                                             85
+================================================================== ==========
 
-At one line every two cycles, 78 cycles need 39 moves in flight. ``N_MOVES`` = 48 leaves 18 cycles for waits on the command slot, the write port, fabric credits and the commit, and ``N_MOVES`` is not set below 40. A longer read latency lowers the rate in proportion: with 48 entries and a 128-cycle latency the rate is 48 lines in 142 cycles, about 0.34 lines per cycle.
+At one line every two cycles, 85 cycles need 43 moves in flight. In the workload run at ``N_MOVES`` = 48 an entry was held 89.7 cycles on average, because read commands queue behind one another and commits wait for their bank, and the lock table was full in 118 cycles of the measuring window. The workload then moved 494 lines per 1,000 cycles against the goal of 500. At 56 and at 64 entries it moves 500. ``N_MOVES`` is set to 56, which leaves 27 cycles for waits and comes nearest the planned 50,000 cells (see Size). A longer read latency lowers the rate in proportion: with 56 entries and a 128-cycle latency the latency run moves 385 lines per 1,000 cycles.
+
+Size
+----
+
+The first synthesis counted 45,627 cells at ``N_MOVES`` = 48, with 6,308 um2 of standard cells. After the retiming of the request and allocation paths and the rewrite of the move write-out, synthesis gives the counts below. Buffers that synthesis adds are included.
+
+============ ========= ====================== ===============
+``N_MOVES``  Cells     Cells without buffers  Area (um2)
+============ ========= ====================== ===============
+56           49,634    45,535                 6,642
+64           52,523    48,094                 7,008
+============ ========= ====================== ===============
+
+The clock tree and hold repair have not been built yet and will add cells, so the final count is not known. 56 entries is the setting nearest 50,000 cells that also meets the throughput goal. The planned size in the requirements (about 50,000 cells) is therefore kept.
 
 Clocks, resets and modes
 ------------------------

@@ -235,7 +235,6 @@ class rpc_ref;
       x = x ^ (x >> 29);
       data[64*w +: 64] = x;
     end
-    data[31:0] = line_token;
     return data;
   endfunction
 
@@ -259,7 +258,7 @@ class rpc_ref;
     for (int w = 0; w < 4; w++) begin
       if (out[72*w+64 +: 8] != (check_of(out[72*w +: 64]) ^ flip))
         return 0;
-      if (status[w] != 2 && out[72*w +: 64] != fixed[w])
+      if (out[72*w +: 64] != (status[w] == 2 ? raw[72*w +: 64] : fixed[w]))
         return 0;
     end
     return 1;
@@ -277,8 +276,8 @@ class rpc_ref;
         if (status != 2)
           return $sformatf("set %0d way %0d beat %0d word %0d should read as uncorrectable", line / 16, line % 16, beat, w);
       end else if (status == 2 || data != expect_data[64*w +: 64]) begin
-        return $sformatf("set %0d way %0d beat %0d word %0d holds data of another line (token %h, expected %h)",
-                         line / 16, line % 16, beat, w, raw[31:0], token[line]);
+        return $sformatf("set %0d way %0d beat %0d word %0d reads %h, expected %h of token %h",
+                         line / 16, line % 16, beat, w, raw[72*w +: 72], expect_data[64*w +: 64], token[line]);
       end
     end
     return "";

@@ -217,6 +217,7 @@ module rpc_tb;
   int  credit_delay_max;
   int  beat_error_pct;
   int  beat_error_kind;
+  int  beat_error_next;
   int  bogus_pct;
   int  done_delay_max;
   int  tp_ack_delay;
@@ -238,6 +239,8 @@ module rpc_tb;
   int  long_done_set;
   int  long_done_way;
   int  long_done_delay;
+  int  long_done_span;
+  int  long_done_step;
   bit  hold_credits;
   bit  hold_returns;
   int  focus_way;
@@ -388,6 +391,7 @@ module rpc_tb;
     credit_delay_max = 4;
     beat_error_pct = 0;
     beat_error_kind = 1;
+    beat_error_next = 0;
     bogus_pct = 0;
     done_delay_max = 3;
     tp_ack_delay = 4;
@@ -409,6 +413,8 @@ module rpc_tb;
     long_done_set = -1;
     long_done_way = -1;
     long_done_delay = 300;
+    long_done_span = 1;
+    long_done_step = 0;
     hold_credits = 0;
     hold_returns = 0;
     focus_way = -1;
@@ -805,8 +811,9 @@ module rpc_tb;
       end
     end
     g.due = cyc + pick(1, done_delay_max);
-    if (g.set == long_done_set && (g.way == long_done_way || long_done_way < 0))
-      g.due = cyc + long_done_delay;
+    if (g.set >= long_done_set && g.set < long_done_set + long_done_span && long_done_set >= 0
+        && (g.way == long_done_way || long_done_way < 0))
+      g.due = cyc + long_done_delay + (g.set - long_done_set) * long_done_step;
     ch_wait_done[c].push_back(g);
   endfunction
 
@@ -1036,6 +1043,14 @@ module rpc_tb;
     kind = beat_error_kind == 3 ? pick(1, 2) : beat_error_kind;
     word = pick(0, 3);
     first = pick(0, 71);
+
+    // kind 4 walks a single error over every bit of the beat, then a double error starting at every bit
+    if (beat_error_kind == 4) begin
+      word = (beat_error_next % 288) / 72;
+      first = beat_error_next % 72;
+      kind = beat_error_next < 288 ? 1 : 2;
+      beat_error_next = (beat_error_next + 1) % 576;
+    end
     beat[72 * word + first] = ~beat[72 * word + first];
     if (kind == 2) begin
       second = (first + pick(1, 71)) % 72;
@@ -1563,7 +1578,7 @@ module rpc_tb;
            || ch_release[0].size() != 0 || ch_release[1].size() != 0) begin
       @(posedge clk_core);
       if (cyc - start > limit)
-        fail("requests did not complete");
+        fail($sformatf("requests did not complete in %0d cycles", limit));
     end
   endtask
 
@@ -1775,36 +1790,44 @@ module rpc_tb;
     sweep();
     wake();
 
-    // every lookup to bank 3, first with no record access waiting
+    // every lookup to one bank, bank by bank, first with no record access waiting
     fresh_records();
     load_lines(0, 63, 2, 0, 16'h00ff);
+    /* verilator unroll_disable */
+    for (int b = 0; b < 8; b++) begin
+      lk_mode = 0;
+      wait_lookups();
+      core_cycles(40);
+      hammer_bank = b;
+      lk_mode = 6;
+      bubbles = lk_bubbles;
+      core_cycles(b == 0 ? 300 : 60);
+      if (lk_bubbles != bubbles)
+        fail($sformatf("lk_ready fell %0d times while no record access waited", lk_bubbles - bubbles));
+
+      // a probe only reads its record, and a clean of a dirty line writes it too
+      request(0, 8 + b, 0, 0);
+      wait_requests(2000);
+      core_cycles(60);
+      if (lk_bubbles - bubbles != 1)
+        fail($sformatf("a probe under lookups to bank %0d in every cycle took %0d lk_ready bubbles, expected 1", b,
+                       lk_bubbles - bubbles));
+      way = -1;
+      for (int l = 0; l < 16; l++) begin
+        if (way < 0 && u_ref.hyp[8 + b][0].dirty[l])
+          way = l;
+      end
+      request(0, 8 + b, way, 1);
+      wait_requests(2000);
+      core_cycles(60);
+      if (lk_bubbles - bubbles != 3)
+        fail($sformatf("a probe and a clean under lookups to bank %0d in every cycle took %0d lk_ready bubbles, expected 3", b,
+                       lk_bubbles - bubbles));
+    end
     lk_mode = 0;
     wait_lookups();
-    core_cycles(40);
     hammer_bank = 3;
     lk_mode = 6;
-    bubbles = lk_bubbles;
-    core_cycles(300);
-    if (lk_bubbles != bubbles)
-      fail($sformatf("lk_ready fell %0d times while no record access waited", lk_bubbles - bubbles));
-
-    // a probe only reads its record, and a clean of a dirty line writes it too
-    request(0, 11, 0, 0);
-    wait_requests();
-    core_cycles(60);
-    if (lk_bubbles - bubbles != 1)
-      fail($sformatf("a probe under lookups to its bank in every cycle took %0d lk_ready bubbles, expected 1", lk_bubbles - bubbles));
-    way = -1;
-    for (int l = 0; l < 16; l++) begin
-      if (way < 0 && u_ref.hyp[11][0].dirty[l])
-        way = l;
-    end
-    request(0, 11, way, 1);
-    wait_requests();
-    core_cycles(60);
-    if (lk_bubbles - bubbles != 3)
-      fail($sformatf("a probe and a clean under lookups to their bank in every cycle took %0d lk_ready bubbles, expected 3",
-                     lk_bubbles - bubbles));
 
     // the scan and snoops wait on that bank together
     bubbles = lk_bubbles;
@@ -2030,6 +2053,32 @@ module rpc_tb;
     sweep();
     wake();
 
+    // snoops that hold their claims through ENTER, with their dones spread out, hold back the scan of each set in turn
+    fresh_records();
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      request(1, 20 + i, 9, 1);
+      request(1, 20 + i, 10, 0);
+    end
+    wait_requests();
+    long_done_set = 20;
+    long_done_span = 4;
+    long_done_way = -1;
+    long_done_delay = 2500;
+    long_done_step = 400;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++)
+      request(0, 20 + i, i, 0);
+    while (ch_wait_done[0].size() < 4)
+      @(posedge clk_core);
+    lk_mode = 1;
+    drain(16'h00ff);
+    long_done_set = -1;
+    long_done_span = 1;
+    long_done_step = 0;
+    sweep();
+    wake();
+
     // snoops on each move's source and target, fills on a free way of its set, lookups of the source across the commit
     fresh_records();
     load_lines(0, 255, 3, 0, 16'h00ff);
@@ -2047,11 +2096,87 @@ module rpc_tb;
     pass();
   endtask
 
+  // arms a record error at one bit, or at two adjacent bits, of the next write of a set
+  task automatic inject(input int s, input int position, input bit double_error);
+    logic [1:0] resp;
+    axi_write(A_INJECT, {1'b0, 7'(position), 7'h0, double_error, 6'h0, 10'(s)}, 4'hf, resp);
+    if (resp !== OKAY)
+      fail($sformatf("INJECT write for set %0d bit %0d refused", s, position));
+    u_ref.arm_injection(s, double_error);
+  endtask
+
+  // the way whose remap, valid or dirty field holds a record bit
+  function automatic int field_way(int position);
+    if (position < 64)
+      return position / 4;
+    return position % 16;
+  endfunction
+
+  task automatic focus_lookups(input int s, input int way, input int count);
+    focus_set = s;
+    focus_way = way;
+    focus_count = count;
+    lk_mode = 4;
+    while (focus_count != 0)
+      @(posedge clk_core);
+    lk_mode = 0;
+    wait_lookups();
+    focus_way = -1;
+  endtask
+
+  // a record error read by lookups, snoops and a fill, then written away by the fill
+  task automatic record_error_case(input int s, input int position, input bit double_error);
+    int way;
+    int other;
+    logic [31:0] corr_start;
+    logic [31:0] uncorr_start;
+    logic [31:0] corr_end;
+    logic [31:0] uncorr_end;
+    int reads;
+    way = field_way(position);
+    other = (way + 5) % 16;
+    request(1, s, way, 1);
+    request(1, s, other, 0);
+    wait_requests();
+    inject(s, position, double_error);
+    request(1, s + 128, way, 1);
+    wait_requests();
+    request(1, s, (way + 9) % 16, pick(0, 1));
+    wait_requests();
+    core_cycles(10);
+    reg_read(A_REC_CORR, corr_start);
+    reg_read(A_REC_UNCORR, uncorr_start);
+
+    // lookups, two probes and a mark dirty, each reading the record once
+    focus_lookups(s, way, 2);
+    focus_lookups(s, -1, 2);
+    request(0, s, way, 0);
+    request(1, s, other, 2);
+    wait_requests();
+    request(0, s, way, 3);
+    wait_requests();
+    focus_lookups(s, way, 1);
+    core_cycles(10);
+    reg_read(A_REC_CORR, corr_end);
+    reg_read(A_REC_UNCORR, uncorr_end);
+
+    // a single error is gone once the mark dirty rewrites the record, since the injection is used up
+    reads = double_error ? 8 : 6;
+    if (corr_end - corr_start != (double_error ? 0 : reads) || uncorr_end - uncorr_start != (double_error ? reads : 0))
+      fail($sformatf("set %0d with a %s error at record bit %0d: REC_CORR rose by %0d and REC_UNCORR by %0d, expected %0d reads counted as %s",
+                     s, double_error ? "double" : "single", position, corr_end - corr_start, uncorr_end - uncorr_start, reads,
+                     double_error ? "uncorrectable" : "corrected"));
+  endtask
+
   task automatic run_ecc();
     logic [31:0] counter_start;
     logic [31:0] counter_end;
     logic [31:0] data;
     logic [1:0] resp;
+    int doubles [8];
+    int scan_bits [6];
+    int targets [9];
+    int s;
     power_on();
 
     // single error on a record
@@ -2096,6 +2221,18 @@ module rpc_tb;
     lk_mode = 0;
     wait_lookups();
 
+    // a single error at every record bit, each in its own set
+    /* verilator unroll_disable */
+    for (int position = 0; position < 128; position++)
+      record_error_case(512 + position, position, 0);
+
+    // double errors, the last one wrapping from bit 127 to bit 0
+    doubles = '{7, 60, 71, 88, 100, 119, 126, 127};
+    /* verilator unroll_disable */
+    foreach (doubles[i])
+      record_error_case(768 + i, doubles[i], 1);
+    reg_write(A_IRQ_STATUS, 32'h4);
+
     // double error on a record ahead of a snoop, a fill and ENTER
     request(1, 100, 9, 1);
     request(1, 100, 2, 0);
@@ -2131,8 +2268,8 @@ module rpc_tb;
 
     // read beats with single and double errors during relocation
     load_lines(0, 511, 2, 32, 16'h00ff);
-    beat_error_pct = 20;
-    beat_error_kind = 3;
+    beat_error_pct = 60;
+    beat_error_kind = 4;
     lk_mode = 1;
     drain(16'h00ff);
     reg_read(A_STATUS, data);
@@ -2149,9 +2286,35 @@ module rpc_tb;
     u_ref.plan_probes(0, 63);
     wait_requests();
 
-    // the scan read's write of set 200 takes a double injection, so the commit of its move meets an uncorrectable record
+    // single errors that the scan read meets first, then the commit of the set's one move
     fresh_records();
     lk_mode = 0;
+    scan_bits = '{5, 30, 55, 75, 90, 125};
+    /* verilator unroll_disable */
+    foreach (scan_bits[i]) begin
+      inject(300 + i, scan_bits[i], 0);
+      request(1, 300 + i, i < 4 ? 8 + i : 9 + i, 1);
+      wait_requests();
+    end
+
+    // sets whose only free retained way is one logical way, so its move must go there and the next to the fabric
+    targets = '{12, 0, 1, 2, 3, 4, 5, 6, 7};
+    /* verilator unroll_disable */
+    foreach (targets[i]) begin
+      s = 400 + i;
+      /* verilator unroll_disable */
+      for (int l = 0; l < 8; l++) begin
+        if (l != targets[i])
+          request(1, s, l, l % 2);
+      end
+      if (targets[i] != 12)
+        request(1, s, 12, 0);
+      request(1, s, 9, 1);
+      request(1, s, 14, 1);
+      wait_requests();
+    end
+
+    // the scan read's write of set 200 takes a double injection, so the commit of its move meets an uncorrectable record
     request(1, 200, 10, 0);
     request(1, 200, 11, 1);
     wait_requests();
@@ -2159,10 +2322,15 @@ module rpc_tb;
     if (resp !== OKAY)
       fail("INJECT write refused");
     u_ref.arm_injection(200, 1);
-    drain(16'h00ff);
+    drain(16'h10ff);
     if (u_ref.moved_way_unsure != 1)
       fail("the move of set 200 did not commit on an uncorrectable record");
     reg_expect(A_REC_UNCORR, 1);
+    reg_expect(A_REC_CORR, 2 * $size(scan_bits));
+    foreach (targets[i]) begin
+      if (u_ref.hyp[400 + i][0].remap[4*targets[i] +: 4] != 4'd9 && u_ref.hyp[400 + i][0].remap[4*targets[i] +: 4] != 4'd14)
+        fail($sformatf("set %0d: no dirty line was moved into logical way %0d, its only free retained way", 400 + i, targets[i]));
+    end
     reg_read(A_STATUS, data);
     if (!data[4] || data[15:8] != 8'h00 || last_bank_off != 8'h00)
       fail($sformatf("STATUS %h and bank mask %h after a commit met an uncorrectable record, expected a skipped set and no bank off",
