@@ -53,10 +53,11 @@ report_tns >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
 
-# snoop and fill requests into the grant flops
+# snoop and fill pin registers into the grant flops
 set requests [get_ports {sn_* fl_*} -filter "direction == input"]
+set pin_registers [get_fanout -from $requests -flat -endpoints_only -only_cells]
 set grants [get_fanin -to [get_ports {sn_ready fl_ready}] -flat -startpoints_only -only_cells]
-report_checks -path_delay max -from $requests -to $grants -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay max -from $pin_registers -to $grants -fields {slew cap fanout} -digits 1 >> $report
 
 save_image -resolution 0.4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} -display_option {Misc/Instances/Names false} $build_dir/place.png

@@ -10,6 +10,7 @@ P1     RTL of the first full integration    placement -424       -45,481    n/r 
 P2     RTL of commit c56c77a, region guide  placement -669 (1)   n/r        n/r    25% (2)      n/r    n/r          ``02-timing-repair.rst``
 P3     RTL of commit c56c77a                placement +10.5      0          n/r    0 (3)        n/r    7,032        ``02-timing-repair.rst``
 P4     RTL of commit c2b1b8d                placement +29        0          n/r    n/r          n/r    6,959        ``03-request-pins.rst``
+P5     RTL of commit 608d8b1, N_MOVES 56    placement +13.4      0          n/r    n/r          n/r    7,284        ``03-request-pins.rst``
 ====== ==================================== ========= ========== ========== ====== ============ ====== ============ ======================================
 
 (1) at the start of timing repair, which was stopped. (2) global placement overflow at the fallback snapshot. (3) global route estimate in a scratch session, without layer adjustments.
