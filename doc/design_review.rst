@@ -66,7 +66,7 @@ C1   high     After placement the compare from the west pins missed   The reques
               request bit still cost 270 ps of buffering and the      each copy drives a share of the compare.
               path misses by 50 to 100 ps (review of the change).
 C2   medium   The pipeline model still had the compare at the pins,   The pipeline model was brought up to the pin register,  pipeline model
-              a separate closing update and a fixed queue order, so   the merged scan read, the issue in turn and one update
+              a separate closing update and a fixed queue order, so   the merged scan read, updates taken in turn, one update
               it no longer covered the update pipeline as built.      per bank. Its order property is per line, with
                                                                       responses in order on each channel.
 C3   low      The closing update was merged into the scan read but    The documents were corrected. The set leaves the open   bench ``collide``
