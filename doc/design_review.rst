@@ -25,11 +25,11 @@ R8   high     An east pin at 22 um is legal in the base outline but   East and w
               not in the reduced one.
 R9   high     A snoop writes back an uncorrectable record with fresh  An update that reads an uncorrectable record writes      bench ``ecc``
               check bits, and a dirty line's bank is turned off.      nothing. A skipped set turns no bank off.
-R10  high     A grant driven combinationally from the compare misses  The grant is registered. The compare first ran at the     placement timing report, path from
+R10  high     A grant driven combinationally from the compare misses  The grant is registered. The compare first ran at the    placement timing report, path from
               the west output budget.                                 pins and missed by 424 ps after placement, so the       ``sn_*``/``fl_*`` into the grant flops
                                                                       request is now registered at the pins and compared in
                                                                       the next cycle (row C1).
-R11  high     48 moves cover an 80-cycle read latency with no margin. The read latency is taken as 64 cycles, and            bench ``workload``, ``latency``
+R11  high     48 moves cover an 80-cycle read latency with no margin. The read latency is taken as 64 cycles, and             bench ``workload``, ``latency``
                                                                       ``N_MOVES`` is not set below 40.
 R12  high     The outline came to 45.5% utilization and the macros    The outline was restated at about 195 by 130 um in      floorplan check in CI
               did not fit the height.                                 columns from west to east.
@@ -48,10 +48,10 @@ R16  high     A core reset alone leaves the fabric's credits and the  A port rul
 R17  medium   Lookups with a stride of eight sets keep one bank busy  When a record read or buffered write has lost its bank  bench ``hammer``; pipeline model
               and starve snoops and move commits.                     for 16 cycles in a row, ``lk_ready`` is low for one
                                                                       cycle.
-R18  high     A commit that reads an uncorrectable record keeps its   A scan read or commit that reads an uncorrectable      bench ``ecc``
+R18  high     A commit that reads an uncorrectable record keeps its   A scan read or commit that reads an uncorrectable       bench ``ecc``
               lock entry, and FLUSH never ends.                       record frees its entry or closes its set and marks the
                                                                       relocation as skipped.
-M1   high     A snoop and a fill present one line together. The      A grant is a claim. Each channel's compare also checks  pipeline model (``CHECK_PENDING_GRANT``);
+M1   high     A snoop and a fill present one line together. The       A grant is a claim. Each channel's compare also checks  pipeline model (``CHECK_PENDING_GRANT``);
               snoop wins, the fill is presented again in the snoop's  the other channel's pending grant.                      bench ``collide``
               transfer cycle, sees no claim yet, and is granted too.
 M2   high     A snoop reads its set's record while a fill of another  A record read waits while an earlier update of the same pipeline model (``STALL_READ_AFTER_READ``);
@@ -62,7 +62,7 @@ M3   high     A core reset while the request is in the always-on      After a co
               idle and returns to RUN while a stale handshake starts, row, and treats every way as not retained until then.
               so a later OFF is reported with the banks still on.
 C1   high     After placement the compare from the west pins missed   The request is registered at the pins and compared in   placement timing report, path from the
-              by 424 ps. With a pin register alone, 100 loads on each the next cycle. The pin registers are copied so that   pin registers into the grant flops
+              by 424 ps. With a pin register alone, 100 loads on each the next cycle. The pin registers are copied so that    pin registers into the grant flops
               request bit still cost 270 ps of buffering and the      each copy drives a share of the compare.
               path misses by 50 to 100 ps (review of the change).
 C2   medium   The pipeline model still had the compare at the pins,   The pipeline model was brought up to the pin register,  pipeline model

@@ -214,7 +214,7 @@ OFF_REQ    ``tp_off_req`` high, then the bank mask is loaded and  the always-on 
            ``pwr_req`` rises once ``tp_off_ack`` is high
 OFF        banks are off                                          EXIT is written
 ON_REQ     ``pwr_req`` falls                                      the always-on side is idle (``pwr_ack`` has fallen), then
-                                                                 both requests fall and both acknowledges have fallen
+                                                                  both requests fall and both acknowledges have fallen
 ========== ===================================================== ==========================================================
 
 Data bank ``b`` holds physical ways 2b and 2b+1 and is turned off only when neither is in the mask copy. If relocation skipped a set because its record was uncorrectable, the handshake still runs, with a bank mask of zero. The interrupt sources are set when OFF is reached, when RUN is reached from ON_REQ, and on every uncorrectable record or beat.
@@ -259,7 +259,7 @@ Lookup and a snoop or fill update on the same set    Order is free within the wi
                                                      is taken after the response sees the update.
 Snoop or fill and a move on the same line            The request is not granted until the move's commit is visible.
 Snoop or fill and an open scan set                   The request is not granted until the set is closed.
-Snoop and fill on the same line, compared together  The snoop is granted first. The fill waits for the snoop's done.
+Snoop and fill on the same line, compared together   The snoop is granted first. The fill waits for the snoop's done.
 Two requests on one line                             The second waits until the first one's done.
 Allocation and a pending grant on the same line      The allocation loses. A set is opened only after every request to it
                                                      that was granted earlier has received its done.

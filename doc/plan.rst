@@ -13,7 +13,8 @@ Units
 ====================== ================================================================ ======================
 Unit                   Function                                                         Memories
 ====================== ================================================================ ======================
-``rpc_lookup``         six-stage lookup pipeline, record decode, busy and retained flags
+``rpc_lookup``         six-stage lookup pipeline, record decode, busy and
+                       retained flags
 ``rpc_record_bank``    one bank of the record store (8 instances), address register,    2 x fakeram7_128x64
                        write buffer, bypass of newer writes, its share of the read mux
 ``rpc_update``         read-modify-write of records for snoops, fills, scan reads,
