@@ -25,7 +25,7 @@ R8   high     An east pin at 22 um is legal in the base outline but   East and w
               not in the reduced one.
 R9   high     A snoop writes back an uncorrectable record with fresh  An update that reads an uncorrectable record writes      bench ``ecc``
               check bits, and a dirty line's bank is turned off.      nothing. A skipped set turns no bank off.
-R10  high     A grant driven combinationally from the compare misses  The grant is registered. The compare first ran at the    placement timing report, path from
+R10  high     A grant driven combinationally from the compare misses  The grant is registered. The compare first ran at the   placement timing report, path from
               the west output budget.                                 pins and missed by 424 ps after placement, so the       ``sn_*``/``fl_*`` into the grant flops
                                                                       request is now registered at the pins and compared in
                                                                       the next cycle (row C1).
