@@ -131,6 +131,26 @@ southern strip                  no macro
 
 No pin lies in the southern 18% of the east or west edge. East and west pins keep their coordinates in the reduced-outline revision, so they are placed above the strip height plus 15% of the reduced edge.
 
+The outline is computed by the floorplan script from the synthesized cell area, the 5% that placement adds in buffers and sizing, and the macros with their 2 um halos. It is not frozen yet. Run P5 gave these figures:
+
+================================== ===============================
+Quantity                           Value
+================================== ===============================
+core                               200.016 x 133.380 um
+die (2.16 um margin)               204.336 x 137.700 um
+macros with halos                  12,272 um2
+free placement area                14,407 um2
+placed standard cells              7,284 um2, 50.5% of the free area
+southern strip                     7.04 um (5.04 um removed in the reduced outline, plus the halo)
+lowest east or west pin            18.9% of the edge
+pins, west                         83 at 1.322 um pitch
+pins, south                        623 at 0.321 um pitch
+pins, east                         305 at 0.360 um pitch
+pins, north                        160 at 1.250 um pitch
+================================== ===============================
+
+The strip that the reduced-outline revision removes is 7% of the free area over the core width, 5.04 um. The southern strip of the floorplan adds the 2 um macro halo above it, so that no macro halo crosses the new edge, which gives 7.04 um. The reduced die edge is 132.66 um, and its southern 15% ends 24.94 um above the base die's south edge, which is 18.1% of the base edge. The floorplan check holds east and west pins above the higher of 18% of the base edge and that figure, so it checks both revisions at once. Pins are placed from 1 um above 18% of the base edge, and the lowest lies at 18.9%.
+
 Power grid
 ----------
 

@@ -146,7 +146,9 @@ verdict orientation [expr {![llength $problems]}] \
 
 # pin sides, and nothing low on the east and west edges
 set problems {}
-set side_low [expr {$pin_keepout_fraction * $die_top}]
+# the strip revision keeps east and west pins where they are, so its own zone counts too
+set removed_strip [expr {$strip_fraction * $free_area / $core_width}]
+set side_low [expr {max($pin_keepout_fraction * $die_top, $removed_strip + 0.15 * ($die_top - $removed_strip))}]
 set lowest $die_top
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

@@ -20,7 +20,7 @@ The RTL, the testbench and the flow through placement are complete. The block ha
 | Uncertainty, derates | 32 ps setup, 8 ps hold, 5% OCV | in the constraints, checked by `signoff --early` | met |
 | Outline | about 3:2, long side south, 51% of the free area | core 200.016 x 133.380 um, 50.5% of 14,407 um2 | met, not frozen |
 | Southern strip | 7% of the free area over the core width | 7.04 um, no macro in it | met |
-| East and west pins | none in the southern 18% | lowest at 18.9% | met |
+| East and west pins | none in the southern 15% of the edge, in both outlines (24.94 um, 18.1% of the base edge) | lowest at 18.9% | met |
 | Signal layers | M2 to M7 | set in the flow | not routed yet |
 | Static IR drop | at most 3% per rail | not measured | open |
 | SLVT share | at most 28% of cells | 9.3% | met at placement |
@@ -53,7 +53,7 @@ Other targets: `make bench` runs the testbench alone (`tests/run_bench.sh`, Veri
 
 The project needs these tools as installed on the machine: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator 5, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`, read in place), and for `make model`, rumur and a C compiler.
 
-The floorplan check was seen to fail on a bad input: `tests/cases/check_floorplan/wb_pin_low.tcl` moves `wb_credit` to 16% of the east edge of the placed database, and the check then prints `pins FAIL 1 misplaced, wb_credit is 22.04 um up the east edge, below 24.79 um` and exits 1:
+The floorplan check was seen to fail on a bad input: `tests/cases/check_floorplan/wb_pin_low.tcl` moves `wb_credit` to 16% of the east edge of the placed database, and the check then prints `pins FAIL 1 misplaced, wb_credit is 22.04 um up the east edge, below 24.94 um` and exits 1:
 
     openroad -no_init -exit tests/cases/check_floorplan/wb_pin_low.tcl
     CHECK_DB=build/flow/cases/wb_pin_low.odb openroad -no_init -exit scripts/check_floorplan.tcl
