@@ -10,7 +10,7 @@ if {[info exists ::env(FLOW_HOME)]} {
 set lib_dir $platform_dir/lib/NLDM
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set site_name asap7sc7p5t
-set threads 8
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # the first flavour gives the flops, tie cells and clock buffers
 set vt_flavors {LVT RVT SLVT}
@@ -47,6 +47,7 @@ set clock_period_ps 1066.667
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set clock_gate_cell ICGx1_ASAP7_75t_L
 set clock_gate_min_flops 8
+set clock_gate_skip_modules {rpc_lock}
 set synth_keep_modules {
   rpc_record_bank rpc_lookup rpc_update rpc_request rpc_lock
   rpc_scan rpc_move rpc_regs rpc_seq rpc_pwr_aon
@@ -57,8 +58,10 @@ set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
 # floorplan
 set target_utilization 0.51
-# placement adds about 5% of cell area in buffers and upsizing, measured after timing repair
-set placement_growth 1.05
+# growth of the cell area from the scan-swapped netlist to placement (buffers and sizing),
+# and from placement to the routed design (scan enable and clock trees, hold buffers, repair), measured in run R2
+set placement_growth 1.045
+set final_growth 1.12
 set aspect_ratio 1.5
 set core_size {}
 set die_margin 2.16

@@ -38,7 +38,7 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 if {[llength $core_size]} {
   lassign $core_size core_width core_height
 } else {
-  set core_area [expr {$cell_area * $placement_growth / $target_utilization + $halo_area}]
+  set core_area [expr {$cell_area * $placement_growth * $final_growth / $target_utilization + $halo_area}]
   set core_width [expr {sqrt($core_area * $aspect_ratio)}]
   set core_height [expr {$core_area / $core_width}]
   set core_width [expr {ceil($core_width / $site_width) * $site_width}]
@@ -48,9 +48,10 @@ set free_area [expr {$core_width * $core_height - $halo_area}]
 set strip_height [expr {$strip_fraction * $free_area / $core_width + $macro_halo}]
 
 puts [format "outline: cells %.1f um2, macros with halos %.1f um2, free %.1f um2" $cell_area $halo_area $free_area]
-puts [format "outline: core %.3f x %.3f um, utilization %.1f%% now and %.1f%% once placed, southern strip %.2f um" \
+puts [format "outline: core %.3f x %.3f um, utilization %.1f%% now, %.1f%% once placed and %.1f%% once routed, southern strip %.2f um" \
   $core_width $core_height [expr {100.0 * $cell_area / $free_area}] \
-  [expr {100.0 * $cell_area * $placement_growth / $free_area}] $strip_height]
+  [expr {100.0 * $cell_area * $placement_growth / $free_area}] \
+  [expr {100.0 * $cell_area * $placement_growth * $final_growth / $free_area}] $strip_height]
 
 set core_lx $die_margin
 set core_ly $die_margin

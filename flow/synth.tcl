@@ -23,7 +23,15 @@ splitnets
 yosys rename -wire {t:$_*FF*}
 
 # clock gates on wide enables, ahead of the flop mapping
-clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
+# the lock table's entry enables come from the allocation compare, which left them 220 ps late at a gate
+# that the clock tree must place ahead of its registers, so the lock table keeps its enables in the data path
+set gated_modules {}
+foreach name $synth_keep_modules {
+  if {$name ni $clock_gate_skip_modules} {
+    lappend gated_modules $name*
+  }
+}
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops $design_name {*}$gated_modules
 
 set dont_use_args {}
 foreach cell $dont_use_cells {

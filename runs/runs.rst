@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each flow run that decided something. Slack is setup at the SS corner in mode ``func`` with ideal clocks and wires estimated from placement, since no run has reached the clock tree yet. Hold, overflow and DRC figures come with the clock tree and routing and are not measured yet ("n/r": not reached). Area is standard-cell area without taps.
+One row for each flow run that decided something. Slack is setup at the SS corner in mode ``func`` on wires estimated from placement, with ideal clocks up to P5 and propagated clocks from R1. Hold is at the FF corner. Figures that a run did not reach are marked "n/r". Area is standard-cell area without taps.
 
 ====== ==================================== ========= ========== ========== ====== ============ ====== ============ ======================================
 Run    Input                                Stage     WNS (ps)   TNS (ps)   Hold   Overflow     DRC    Area (um2)   Record
@@ -11,6 +11,8 @@ P2     RTL of commit c56c77a, region guide  placement -669 (1)   n/r        n/r 
 P3     RTL of commit c56c77a                placement +10.5      0          n/r    0 (3)        n/r    7,032        ``02-timing-repair.rst``
 P4     RTL of commit c2b1b8d                placement +29        0          n/r    n/r          n/r    6,959        ``03-request-pins.rst``
 P5     RTL of commit 608d8b1, N_MOVES 56    placement +13.4      0          n/r    n/r          n/r    7,284        ``03-request-pins.rst``
+R1     P5, gates clustered at the root      CTS (4)   +15.0      0          +10    n/r          n/r    n/r          ``04-clock-tree.rst``
+R2     R1, cloned gates, larger outline     CTS (4)   +15.3      0          +10    n/r          n/r    n/r          ``04-clock-tree.rst``
 ====== ==================================== ========= ========== ========== ====== ============ ====== ============ ======================================
 
-(1) at the start of timing repair, which was stopped. (2) global placement overflow at the fallback snapshot. (3) global route estimate in a scratch session, without layer adjustments.
+(1) at the start of timing repair, which was stopped. (2) global placement overflow at the fallback snapshot. (3) global route estimate in a scratch session, without layer adjustments. (4) hold repair met hold with 16,536 (R1) and 14,003 (R2) buffers, which detailed placement could not legalize, so no database was written.

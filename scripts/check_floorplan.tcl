@@ -63,10 +63,12 @@ foreach inst $macros {
   lappend halos $inst $halo
   set free_area [expr {$free_area - [box_area [overlap $halo $core_box]]}]
 }
-set utilization [expr {$cell_area / $free_area}]
+# the target holds for the routed design, so the placed cells are scaled by the growth that the trees and repair add
+set utilization [expr {$cell_area * $final_growth / $free_area}]
 verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.1f%% of %.0f um2 free, target %.0f%% +- %.0f" \
-    [expr {100 * $utilization}] $free_area [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+  [format "%.1f%% of %.0f um2 free once routed (%.1f%% placed, growth %.3f), target %.0f%% +- %.0f" \
+    [expr {100 * $utilization}] $free_area [expr {100 * $cell_area / $free_area}] $final_growth \
+    [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 
 # macros inside the core, apart, and clear of the southern strip
 set strip_height [expr {$strip_fraction * $free_area / $core_width + $macro_halo}]

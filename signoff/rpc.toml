@@ -1,4 +1,4 @@
-include = "signoff/rpc.limits.toml"
+include = ["signoff/rpc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]

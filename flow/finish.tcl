@@ -1,0 +1,18 @@
+source flow/corners.tcl
+
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_sdc flow/rpc_func.sdc
+
+# fill, which has no pins, so the routed wires stay as they are
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build_dir/final.v
+
+# routed picture
+save_image -resolution 0.4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} -display_option {Misc/Instances/Names false} $build_dir/final.png

@@ -1,0 +1,2 @@
+# the reduced-outline revision's target applied to the base database
+set target_utilization 0.55
