@@ -131,6 +131,9 @@ idle-power:
 scan-shift:
 	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/final.odb
 
+four-state:
+	tests/four_state/run.sh
+
 .PHONY: bench model ci
 
 bench:

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a case that failed on the plan as it then stood, with the fix that was made and the test or run that covers it. Rows R are from the first review, M from the protocol models, and C from the review of later changes to the architecture (the pin register on the request channels, the scan read that does the closing update, and updates of one set taken in turn). Bench runs are named by their ``+test`` argument. Murphi properties are in the message model (``model/rpc_messages.m``) and the pipeline model (``model/rpc_pipeline.m``).
+The plan was reviewed against the requirements by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a case that failed on the plan as it then stood, with the fix that was made and the test or run that covers it. Rows R are from the first review, M from the protocol models, and C from the review of later changes to the architecture (the pin register on the request channels, the scan read that does the closing update, updates of one set taken in turn, and the clock structure that the first clock trees called for). Bench runs are named by their ``+test`` argument. Murphi properties are in the message model (``model/rpc_messages.m``) and the pipeline model (``model/rpc_pipeline.m``).
 
 ==== ======== ======================================================= ======================================================= ==========================================
 Id   Severity Failing case                                            Fix                                                     Covered by
@@ -73,6 +73,18 @@ C3   low      The closing update was merged into the scan read but    The docume
               the documents still named it, and a set could leave     set compare only after its last lock entry has entered
               the open-set compare before its last lock entry         the lock compare.
               entered the lock compare.
+C4   high     Each unit-group clock gate sat in one cluster at the    Each unit-group gate is cloned after placement into     clock-tree runs R1 to R3, gate-enable
+              root and drove 500 to 1,300 registers across its unit,  copies of about 150 registers, grouped by position, so  endpoints in the setup report
+              so its subtree was about 300 ps deep and the enable     each subtree stays local. The ungated register tree
+              reached the gate 157 to 221 ps late (run R1).           spans the die anyway, so idle power loses little.
+C5   high     The lock table's synthesis clock gates take their       The lock table keeps its enables in the data path, with clock-tree run R2 onwards, setup report
+              enables from the allocation compare, which reached      no synthesis clock gate. It sits behind the request
+              them 221 ps late once the gates sat ahead of their      unit's gate, so idle power is unchanged.
+              registers in the tree.
+C6   high     A macro clock pin on the nearest leaf or trunk buffer   Each macro clock pin gets a buffer of its own, fed from clock-tree run R3, hold report at the
+              was clocked 240 to 250 ps after its write-data          the level of its own net's tree that arrives just       macro inputs
+              registers, and its 50 ps hold time took 1,585 inputs    before its earliest driving register, never above its
+              and 7,000 hold buffers (runs R1, R2).                   clock gate.
 ==== ======== ======================================================= ======================================================= ==========================================
 
 Cases traced without a fault: a lookup racing a move commit on the same line, back-to-back lookups, single snoops and fills, two moves in one set, the staging-macro schedule, the bank-off handshake in normal use, an always-on reset with banks off, the lock table full while snoops arrive, EXIT during SCAN, and scan shift.

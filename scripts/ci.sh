@@ -26,7 +26,7 @@ for tool in signoff verilator yosys openroad; do
 done
 
 step lock signoff lock
-step function signoff run signoff/rpc.toml --only lock,design,bench,mutants --out build/ci/function
+step function signoff run signoff/rpc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step place make place
 step early signoff run signoff/rpc.toml --early build/flow/place.odb --out build/ci/early
 step floorplan make check-floorplan

@@ -1548,7 +1548,7 @@ module rpc_tb;
     moved_expect(A_MOVED_FABRIC, u_ref.moved_fabric, u_ref.moved_fabric_unsure);
     reg_expect(A_BEAT_CORR, u_ref.beats_corr);
     reg_expect(A_BEAT_UNCORR, u_ref.beats_uncorr);
-    reg_expect(A_DROPPED, dropped_expected);
+    reg_expect(A_DROPPED, dropped_expected > 16'hffff ? 16'hffff : dropped_expected);
     bogus_pct = stray;
   endtask
 
@@ -1849,7 +1849,85 @@ module rpc_tb;
     lk_mode = 1;
     sweep();
     wake();
+
+    // requests on moving lines in sets that the scan passed over, claimed until the scan takes them up again
+    fresh_records();
+    load_lines(0, 511, 2, 0, 16'h00ff);
+    lk_mode = 0;
+    wait_lookups();
+    hammer_bank = 3;
+    lk_mode = 6;
+    long_done_set = 0;
+    long_done_span = 1024;
+    long_done_way = -1;
+    long_done_delay = 300;
+    passed_claims = 0;
+    fork
+      drain(16'h00ff);
+      claim_passed_sets(3, 511);
+    join
+    long_done_set = -1;
+    long_done_span = 1;
+    $display("claims on sets that the scan passed over %0d", passed_claims);
+    if (passed_claims < 8)
+      fail($sformatf("only %0d requests were granted on a set that the scan had passed over", passed_claims));
+    lk_mode = 1;
+    sweep();
+    wake();
     pass();
+  endtask
+
+  // A set whose bank stays busy with lookups for eight cycles is passed over and taken up later. A request granted on
+  // it meanwhile must hold the scan back until its done. A probe, or a fill that is retried because the way is not
+  // retained, goes to a moving line in each of the four sets last passed, one request a set and the channels taken in
+  // turn, so that a move allocated under any one claim is seen by the model. Lookups then leave the bank, because a
+  // passed set is otherwise taken up only after an lk_ready bubble, when its read cannot follow at once.
+  int passed_claims;
+
+  task automatic claim_passed_sets(input int bank, input int last);
+    int chosen [$];
+    int way [$];
+    int round;
+    int channel;
+    longint start;
+    round = 0;
+    while (!(tp_drain_ack && u_ref.reloc_active))
+      @(posedge clk_core);
+    while (!tp_off_req) begin
+      hammer_bank = bank;
+      lk_mode = 6;
+      core_cycles(pick(100, 300));
+
+      // the sets just behind the front that have had no read command
+      chosen.delete();
+      way.delete();
+      for (int s = (front_set - 1) / 8 * 8 + bank; s >= 0 && chosen.size() < 4; s -= 8) begin
+        if (s < front_set && s <= last && u_ref.hyp_count[s] == 1 && !u_ref.hyp[s][0].visited) begin
+          for (int l = 0; l < 16; l++) begin
+            if (u_ref.hyp[s][0].valid[l] && u_ref.hyp[s][0].dirty[l] && !u_ref.mask_copy[u_ref.hyp[s][0].remap[4*l +: 4]]
+                && (chosen.size() == 0 || chosen[$] != s)) begin
+              chosen.push_back(s);
+              way.push_back(l);
+            end
+          end
+        end
+      end
+      foreach (chosen[i]) begin
+        channel = (i + round) % 2;
+        request(channel, chosen[i], way[i], channel);
+      end
+      start = cyc;
+      while ((u_ref.posted.size() != 0 || ch_q[0].size() != 0 || ch_q[1].size() != 0 || ch_valid[0] || ch_valid[1])
+             && cyc - start < 40)
+        @(posedge clk_core);
+      lk_mode = 0;
+      foreach (chosen[i]) begin
+        if (u_ref.line_claimed[chosen[i] * 16 + way[i]] && u_ref.ring_of(u_ref.line_src_id[chosen[i] * 16 + way[i]]) < 0)
+          passed_claims++;
+      end
+      round++;
+      core_cycles(350);
+    end
   endtask
 
   task automatic run_stalls();
@@ -2343,6 +2421,26 @@ module rpc_tb;
     request(0, 200, 11, 0);
     request(1, 200, 11, 2);
     wait_requests();
+
+    // INJECT writes that arrive while the set of the previous injection is being written
+    /* verilator unroll_disable */
+    for (int i = 0; i < 6; i++) begin
+      /* verilator unroll_disable */
+      for (int n = 0; n < 24; n++) begin
+        request(1, 900, n % 16, 0);
+        request(0, 900, (n + 8) % 16, 2);
+      end
+      inject(900, 40 + i, 0);
+      core_cycles(pick(0, 3));
+      inject(901 + i, 70 + i, 1);
+      wait_requests();
+
+      // the injection must have waited for the next write of its own set
+      request(1, 901 + i, 2, 1);
+      wait_requests();
+      request(0, 901 + i, 2, 0);
+      wait_requests();
+    end
     pass();
   endtask
 
@@ -2430,6 +2528,15 @@ module rpc_tb;
     reg_write(A_IRQ_STATUS, 32'h2);
     reg_expect(A_IRQ_STATUS, 0, 32'h2);
     reg_write(A_CTRL, 32'h2, SLVERR);
+    check_counters();
+
+    // the counters saturate, shown on DROPPED with a stray beat in nearly every cycle
+    bogus_pct = 100;
+    while (dropped_expected < 65600)
+      @(posedge clk_core);
+    bogus_pct = 0;
+    core_cycles(10);
+    reg_expect(A_DROPPED, 32'h0000_ffff);
     check_counters();
     pass();
   endtask
