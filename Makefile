@@ -15,19 +15,21 @@ FLOORPLAN_INPUTS := flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/scan_
 PLACE_INPUTS := flow/config.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/rpc_func.sdc
 CTS_INPUTS := flow/config.tcl flow/corners.tcl flow/cts.tcl flow/rpc_func.sdc
 CTS_REPAIR_INPUTS := flow/config.tcl flow/corners.tcl flow/cts_repair.tcl flow/rpc_func.sdc
+GROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/global_route.tcl flow/rpc_func.sdc
 ROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/route.tcl flow/rpc_func.sdc
 FINISH_INPUTS := flow/config.tcl flow/corners.tcl flow/finish.tcl flow/rpc_func.sdc
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: synth floorplan place cts-tree cts route finish gds congestion check-floorplan FORCE
+.PHONY: synth floorplan place cts-tree cts groute route finish gds congestion check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 cts-tree: $(BUILD)/cts_tree.odb
+groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -58,7 +60,10 @@ $(BUILD)/cts_tree.hash: $(BUILD)/place.odb $(CTS_INPUTS) FORCE
 $(BUILD)/cts.hash: $(BUILD)/cts_tree.odb $(CTS_REPAIR_INPUTS) FORCE
 	$(content_hash)
 
-$(BUILD)/route.hash: $(BUILD)/cts.odb $(ROUTE_INPUTS) FORCE
+$(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) FORCE
+	$(content_hash)
+
+$(BUILD)/route.hash: $(BUILD)/groute.odb $(ROUTE_INPUTS) FORCE
 	$(content_hash)
 
 $(BUILD)/final.hash: $(BUILD)/route.odb $(FINISH_INPUTS) FORCE
@@ -82,9 +87,12 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(OPENROAD) -log $(BUILD)/log/cts.log flow/cts_repair.tcl
 	head -12 $(BUILD)/cts_timing.txt
 
+$(BUILD)/groute.odb: $(BUILD)/groute.hash
+	$(OPENROAD) -log $(BUILD)/log/groute.log flow/global_route.tcl
+	head -4 $(BUILD)/groute_timing.txt
+
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(OPENROAD) -log $(BUILD)/log/route.log flow/route.tcl
-	cat $(BUILD)/groute_timing.txt | head -8
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/log/finish.log flow/finish.tcl

@@ -106,7 +106,13 @@ The modes are ``func`` and ``shift``. In ``shift`` every clock port runs at 100 
 Clock tree
 ~~~~~~~~~~
 
-The clk_core tree splits at the root into one clock gate for each unit group: lookup, requests and lock, update, scan, move in and move out. The gates are placed in a cluster at the root so that in idle only the root and the always-on control toggle. Each gate is enabled from its group's registered state and a registered wake-up request. The west input registers stay on the free clock, so the first cycle of a lookup or request is never lost. Wide enable registers get clock gates from synthesis. Each gated subtree is built and then balanced against the others, and the SRAM clock pins join the register tree after the tree is built. clk_cfg gets its own small tree, balanced to the insertion delay of clk_core.
+The clk_core tree is gated by unit group: lookup, requests and lock, update, scan, move in and move out. Each gate is enabled from its group's registered state and a registered wake-up request, and is open through reset so that the synchronous resets take effect. The west input registers stay on the free clock, so the first cycle of a lookup or request is never lost. Wide enable registers below the unit gates get clock gates from synthesis, except in the lock table, whose entry enables come from the allocation compare and would reach a gate too late. The lock table sits behind the request unit's gate, so it is still stopped in idle.
+
+One gate cell cannot drive a unit's 500 to 1,300 registers from the root: its subtree would be about 300 ps deep, and the enable would lose that much of the cycle. After placement each unit gate is therefore cloned into copies of about 150 registers each, grouped by their positions (k-means), and each copy is placed at the centre of its group. The copies share the enable and the test enable. The tree builder then builds each gated subtree and balances the gated subtrees against the ungated registers with delay buffers at the top of the tree. The ungated part of the tree (the west input registers, the sequencer and the gates themselves) spans the whole die, so in idle the root and these branches toggle, and every gated subtree is stopped.
+
+The SRAM clock pins are taken off the tree before it is built, because the tree builder would give the macros a tree of their own. Afterwards each macro gets a clock buffer of its own beside its clock pin, fed from the level of its own net's tree that arrives about 60 ps before the earliest register that drives the macro, and never from above the macro's clock gate. The macro is then clocked slightly ahead of its input registers, which meets its 50 ps hold time without hold buffers on most inputs and gives the read path the lead.
+
+clk_cfg gets its own small tree. A chain of buffers at its root, next to the ``clk_cfg`` pin, delays it to the mean register latency of clk_core, because the AXI registers exchange data with clk_core every cycle. The constraints are read again after the tree is built, so that the port budgets count from the mean clock arrival at the registers.
 
 Floorplan
 ---------
@@ -154,7 +160,20 @@ The strip that the reduced-outline revision removes is 7% of the free area over 
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps as the block's supply pins, which the top's M8 straps feed. Signal routing stays on M2 to M7. Macros get M5 straps over their M4 supply pins. The static drop limit of 3% per rail is shared with the top, whose M8 and M9 straps add their own drop.
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps as the block's supply pins. Signal routing stays on M2 to M7, and M8 and M9 belong to the top. Macros get M5 straps over their M4 supply pins.
+
+======== ============= ============ ============ ==========================================
+Layer    Direction     Width (um)   Pitch (um)   Use
+======== ============= ============ ============ ==========================================
+M1, M2   horizontal    0.018        0.54         rails on every row
+M5       vertical      0.12         5.4          straps, also across the macros' M4 pins
+M6       horizontal    0.288        5.4          straps
+M7       vertical      0.544        10.8         straps, the block's supply pins
+======== ============= ============ ============ ==========================================
+
+The cut pitch between M6 and M7 is set to 0.34 by 0.08 um, because the default via arrays put the V6 cuts closer than the rules allow.
+
+The top feeds the block from M8 straps that run east and west across it. The plan takes one VDD and one VSS strap of M8 every 21.6 um each, 10.8 um apart, so each supply net is fed every 10.8 um along the block's width (at each of its M7 straps) and every 21.6 um along its height. The sign-off drop analysis uses these crossings as the feed points (``signoff/power_sources.toml``, written by ``scripts/power_sources.tcl`` from the floorplan database). The pitch follows from the drop that it leaves on M7. An M7 strap of 0.544 um has about 0.74 ohm/um (0.4 ohm per square), so a 21.6 um span between feed points has 16 ohm. The span carries the current of a 10.8 by 21.6 um tile. At 100 mW over the 28,750 um2 core at 0.7 V, a generous figure for the block, that is 1.2 mA, and a span fed from both ends drops I R / 8 = 2.4 mV, about 0.3% of the supply. That leaves most of the 3% budget (21 mV) to the M6 and M5 straps, the rails and the vias below. A strap of M8 every 43.2 um would have cost four times as much on M7.
 
 Scan
 ----

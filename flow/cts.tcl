@@ -186,6 +186,8 @@ dict for {name net_name} $macro_clocks {
     set driver [lindex [lmap term [$feed getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
     if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} break
     set above [[[$driver getInst] findITerm A] getNet]
+    # stay inside the macro's own net, below its clock gate
+    if {[string first $net_name [$above getName]] < 0} break
     set above_driver [lindex [lmap term [$above getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
     if {$above_driver eq ""} break
     set above_arrival [get_property [get_pins [$above_driver getName]] arrival_max_rise]

@@ -40,21 +40,19 @@ proc delay_clk_cfg {stage x y} {
   insert_buffer -buffer_cell $::cfg_delay_buffer -net clk_cfg -load_pins $loads -location [list $x $y] \
     -buffer_name clk_cfg_delay_$stage -net_name clk_cfg_delay_$stage
 }
-# one buffer measures the step, then the rest go in at once and the result is checked
+# one buffer measures the step, then the shortfall is filled in steps of half of what remains
 set stage 0
+set step 0.0
 while {$cfg_latency < $core_latency - 10.0 && $stage < 40} {
-  delay_clk_cfg $stage $delay_x $delay_y
-  incr stage
-  estimate_parasitics -placement
-  set step [expr {[register_latency clk_cfg] - $cfg_latency}]
-  set cfg_latency [register_latency clk_cfg]
-  set more [expr {int(($core_latency - $cfg_latency) / max($step, 5.0))}]
-  for {set k 0} {$k < $more && $stage < 40} {incr k} {
+  set count [expr {$stage == 0 ? 1 : max(1, int(($core_latency - $cfg_latency) / $step / 2))}]
+  for {set k 0} {$k < $count} {incr k} {
     delay_clk_cfg $stage $delay_x $delay_y
     incr stage
   }
   estimate_parasitics -placement
-  set cfg_latency [register_latency clk_cfg]
+  set latency [register_latency clk_cfg]
+  set step [expr {max(5.0, ($latency - $cfg_latency) / $count)}]
+  set cfg_latency $latency
 }
 puts [format "cts: %d delay buffers on clk_cfg, register latency now %.1f ps" $stage $cfg_latency]
 detailed_placement

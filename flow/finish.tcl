@@ -4,14 +4,18 @@ read_db $build_dir/route.odb
 set ::clock_tree_built 1
 read_sdc flow/rpc_func.sdc
 
-# fill, which has no pins, so the routed wires stay as they are
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# fill, which has no pins, so the routed wires stay as they are; each gap takes the threshold voltage of its neighbours
+set fillers {}
+foreach flavor {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 global_connect
 check_placement
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build_dir/final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build_dir/final.v
 
 # routed picture
 save_image -resolution 0.4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

@@ -58,8 +58,13 @@ foreach {edge prefixes} [list \
       south { set location [list $along 0] }
       north { set location [list $along $die_top] }
     }
-    place_pin -pin_name [$bterm getName] -layer $layer -location $location \
-      -pin_size [list $pin_width $pin_length] -force_to_die_boundary
+    # the pin runs across the edge, along its layer's direction, so that the router reaches it from its track
+    if {$edge in {west east}} {
+      set size [list $pin_length $pin_width]
+    } else {
+      set size [list $pin_width $pin_length]
+    }
+    place_pin -pin_name [$bterm getName] -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
   puts [format "pins: %-5s %4d at %.3f um pitch" $edge [llength $ports] $pitch]

@@ -30,7 +30,7 @@ step flow make gds
 step sources make power-sources
 
 # sign-off in both modes at every corner
-step signoff signoff run signoff/rpc.toml --out build/signoff/rpc
+step signoff signoff run signoff/rpc.toml --out build/signoff/rpc ${SIGNOFF_ARGS:-}
 
 # the project's own checks on the final database
 for check in check-targets clock-skew idle-power scan-shift four-state; do

@@ -1,6 +1,12 @@
 include = ["signoff/rpc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# clk_cfg is divided from clk_core outside the block with aligned rising edges, and the constraints time them together
+related_clocks = [["clk_core", "clk_cfg"]]
+
+# the flat block holds about 65,000 cells, several times the size that the tools' default time-outs allow for
+patience = 4
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
@@ -27,3 +33,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after synthesis and chains are stitched after global placement"
+
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_aon_n"]
+modes = ["func"]
+reason = "each reset port asserts asynchronously into its own two-flop reset synchronizer, which releases it on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rst_aon_n"]
+modes = ["shift"]
+reason = "in shift the reset ports are held inactive, and the reset synchronizer flops have no scan version and are on no chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seq/aon_req_q*"]
+reason = "the bank-off request is a level held until the acknowledge returns, and crosses to clk_aon through u_pwr_aon/u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pwr_aon/aon_off_q*", "u_pwr_aon/aon_idle_q*"]
+reason = "the banks-off and idle levels change once per handshake phase and cross to clk_core through u_seq/u_off_sync and u_seq/u_idle_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seq/bank_off*"]
+reason = "the bank mask is held from before the request rises until after the acknowledge falls, and clk_aon loads it under the synchronized request"

@@ -1,0 +1,43 @@
+source flow/corners.tcl
+
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc flow/rpc_func.sdc
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# global route
+# M2 carries the cells' pin access under the M1 and M2 rails, so it gets the largest reduction
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion.rpt -verbose
+write_db $build_dir/groute_initial.odb
+
+# repair with global-route parasitics, then legalize and reroute only the nets that moved
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 1
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_design.rpt
+
+repair_timing -setup -setup_margin $setup_margin -verbose
+# hold was repaired at the clock tree, so only a few buffers are allowed here; what is left goes to the routed ECO
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_timing.rpt
+
+set report $build_dir/groute_timing.txt
+estimate_parasitics -global_routing
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -corner ff -fields {slew cap fanout} -digits 1 >> $report
+write_db $build_dir/groute.odb
+
