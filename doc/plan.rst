@@ -92,7 +92,7 @@ The first synthesis counted 45,627 cells at ``N_MOVES`` = 48, with 6,308 um2 of 
 64           52,523    48,094                 7,008
 ============ ========= ====================== ===============
 
-The clock tree and hold repair have not been built yet and will add cells, so the final count is not known. 56 entries is the setting nearest 50,000 cells that also meets the throughput goal. The planned size in the requirements (about 50,000 cells) is therefore kept.
+Without synthesis clock gates in the lock table (see Clock tree), synthesis gives 52,356 cells at ``N_MOVES`` = 56 (47,658 without buffers, 6,865 um2), and placement 51,260 cells (run R4). The clock and scan-enable trees add about 2,700 cells, and hold repair at the clock tree added 14,184 buffers in run R4, most of them on scan inputs and record macro inputs (see the run record). The block therefore comes to about 68,000 cells once routed, against the planned 50,000, and the planned size is corrected to that figure for this netlist. The logic itself is within 5% of the plan. The hold buffers are a cost of the clock tree as it now stands, not of the function, and a scan order that follows the clock tree would remove most of them.
 
 Clocks, resets and modes
 ------------------------
@@ -108,7 +108,7 @@ Clock tree
 
 The clk_core tree is gated by unit group: lookup, requests and lock, update, scan, move in and move out. Each gate is enabled from its group's registered state and a registered wake-up request, and is open through reset so that the synchronous resets take effect. The west input registers stay on the free clock, so the first cycle of a lookup or request is never lost. Wide enable registers below the unit gates get clock gates from synthesis, except in the lock table, whose entry enables come from the allocation compare and would reach a gate too late. The lock table sits behind the request unit's gate, so it is still stopped in idle.
 
-One gate cell cannot drive a unit's 500 to 1,300 registers from the root: its subtree would be about 300 ps deep, and the enable would lose that much of the cycle. After placement each unit gate is therefore cloned into copies of about 150 registers each, grouped by their positions (k-means), and each copy is placed at the centre of its group. The copies share the enable and the test enable. The tree builder then builds each gated subtree and balances the gated subtrees against the ungated registers with delay buffers at the top of the tree. The ungated part of the tree (the west input registers, the sequencer and the gates themselves) spans the whole die, so in idle the root and these branches toggle, and every gated subtree is stopped.
+One gate cell cannot drive a unit's 500 to 1,300 registers from the root: its subtree would be about 300 ps deep, and the enable would lose that much of the cycle. After placement each unit gate is therefore cloned into copies of about 150 registers each, grouped by their positions (k-means), and each copy is placed at the centre of its group. The copies share the enable and the test enable. The tree builder then builds each gated subtree and balances the gated subtrees against the ungated registers with delay buffers at the top of the tree. It does so only roughly: in run R4 the subtree means spread from 494.7 to 731.5 ps at SS, and the hold repair that this spread called for is the main open cost of the tree. Each subtree must be brought to one insertion delay after the tree is built, and the scan chains stitched in the order of the tree's leaves. The ungated part of the tree (the west input registers, the sequencer and the gates themselves) spans the whole die, so in idle the root and these branches toggle, and every gated subtree is stopped.
 
 The SRAM clock pins are taken off the tree before it is built, because the tree builder would give the macros a tree of their own. Afterwards each macro gets a clock buffer of its own beside its clock pin, fed from the level of its own net's tree that arrives about 60 ps before the earliest register that drives the macro, and never from above the macro's clock gate. The macro is then clocked slightly ahead of its input registers, which meets its 50 ps hold time without hold buffers on most inputs and gives the read path the lead.
 
@@ -137,25 +137,25 @@ southern strip                  no macro
 
 No pin lies in the southern 18% of the east or west edge. East and west pins keep their coordinates in the reduced-outline revision, so they are placed above the strip height plus 15% of the reduced edge.
 
-The outline is computed by the floorplan script from the synthesized cell area, the 5% that placement adds in buffers and sizing, and the macros with their 2 um halos. It is not frozen yet. Run P5 gave these figures:
+The outline is computed by the floorplan script from the cell area of the scan-swapped netlist, the 4.5% that placement adds in buffers and sizing, the 12% that the clock and scan-enable trees, hold buffers and routing repair add after it, and the macros with their 2 um halos. The 4.5% was measured in runs P5 and R3. The 12% is an allowance, estimated from the clock trees of runs R1 and R2 without their hold buffers, and run R4 measured 21% once the hold buffers of its unbalanced subtrees were in (see Clock tree), so that run's cells fill 55.2% of the free area. The RTL is frozen as of commit 072ecb2, and the outline is frozen with it at these figures (runs R3 and R4):
 
 ================================== ===============================
 Quantity                           Value
 ================================== ===============================
-core                               200.016 x 133.380 um
-die (2.16 um margin)               204.336 x 137.700 um
+core                               207.576 x 138.510 um, 28,751 um2
+die (2.16 um margin)               211.896 x 142.830 um, 30,265 um2
 macros with halos                  12,272 um2
-free placement area                14,407 um2
-placed standard cells              7,284 um2, 50.5% of the free area
-southern strip                     7.04 um (5.04 um removed in the reduced outline, plus the halo)
-lowest east or west pin            18.9% of the edge
-pins, west                         83 at 1.322 um pitch
-pins, south                        623 at 0.321 um pitch
-pins, east                         305 at 0.360 um pitch
-pins, north                        160 at 1.250 um pitch
+free placement area                16,480 um2
+placed standard cells (R4)         7,488 um2, 45.4% of the free area
+southern strip                     7.56 um (5.56 um removed in the reduced outline, plus the halo)
+lowest east or west pin            18.8% of the edge
+pins, west                         83 at 1.373 um pitch
+pins, south                        623 at 0.333 um pitch
+pins, east                         305 at 0.374 um pitch
+pins, north                        160 at 1.297 um pitch
 ================================== ===============================
 
-The strip that the reduced-outline revision removes is 7% of the free area over the core width, 5.04 um. The southern strip of the floorplan adds the 2 um macro halo above it, so that no macro halo crosses the new edge, which gives 7.04 um. The reduced die edge is 132.66 um, and its southern 15% ends 24.94 um above the base die's south edge, which is 18.1% of the base edge. The floorplan check holds east and west pins above the higher of 18% of the base edge and that figure, so it checks both revisions at once. Pins are placed from 1 um above 18% of the base edge, and the lowest lies at 18.9%.
+The strip that the reduced-outline revision removes is 7% of the free area over the core width, 5.56 um. The southern strip of the floorplan adds the 2 um macro halo above it, so that no macro halo crosses the new edge, which gives 7.56 um. The reduced die edge is 137.27 um, and its southern 15% ends 26.15 um above the base die's south edge, which is 18.3% of the base edge. The floorplan check holds east and west pins above the higher of 18% of the base edge and that figure, so it checks both revisions at once. Pins are placed from 1 um above 18% of the base edge, and the lowest lies at 18.8%.
 
 Power grid
 ----------

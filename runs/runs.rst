@@ -13,6 +13,9 @@ P4     RTL of commit c2b1b8d                placement +29        0          n/r 
 P5     RTL of commit 608d8b1, N_MOVES 56    placement +13.4      0          n/r    n/r          n/r    7,284        ``03-request-pins.rst``
 R1     P5, gates clustered at the root      CTS (4)   +15.0      0          +10    n/r          n/r    n/r          ``04-clock-tree.rst``
 R2     R1, cloned gates, larger outline     CTS (4)   +15.3      0          +10    n/r          n/r    n/r          ``04-clock-tree.rst``
+R3     commit d70a7fb                       GRT (5)   -71.0      -313       -70.8  0            n/r    n/r          ``05-first-route.rst``
+R3p    R3, east and west pins redrawn       DRT (6)   n/r        n/r        n/r    0            23,827 n/r          ``05-first-route.rst``
+R4     commit fff9e71                       GRT (7)   -74.6      -2,771     -67.1  0            n/r    9,090        ``05-first-route.rst``
 ====== ==================================== ========= ========== ========== ====== ============ ====== ============ ======================================
 
-(1) at the start of timing repair, which was stopped. (2) global placement overflow at the fallback snapshot. (3) global route estimate in a scratch session, without layer adjustments. (4) hold repair met hold with 16,536 (R1) and 14,003 (R2) buffers, which detailed placement could not legalize, so no database was written.
+(1) at the start of timing repair, which was stopped. (2) global placement overflow at the fallback snapshot. (3) global route estimate in a scratch session, without layer adjustments. (4) hold repair met hold with 16,536 (R1) and 14,003 (R2) buffers, which detailed placement could not legalize, so no database was written. (5) after hold repair on global-route parasitics; detailed routing found no access point on 388 pins. (6) violations after the first of the router's passes, with the run still going. (7) after hold repair on global-route parasitics (685 buffers), with detailed routing still running when the record was written; the area is at the clock tree and includes 14,184 hold buffers.

@@ -7,10 +7,14 @@ related_clocks = [["clk_core", "clk_cfg"]]
 # the flat block holds about 65,000 cells, several times the size that the tools' default time-outs allow for
 patience = 4
 
+# the flow's build folder; -D flow=FOLDER signs off another build of the same flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
