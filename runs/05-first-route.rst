@@ -54,6 +54,8 @@ clock subtrees at SS (``clock_skew``)      25 subtree means from 494.7 to 731.5 
                                            root registers 440.1 to 644.0 ps
 ========================================== ========================================= ===========
 
+The scan shift simulation (``scan_shift``) ran on the netlist of R4's clock-tree database. All 18 chains shifted 1,651 cycles at 100 MHz with the traced lengths and inversions (545 flops in chains 0 to 14, 543 in chain 15, 117 on clk_cfg, 23 on clk_aon, 8,858 in all), so the hold buffers on the scan inputs kept the chains intact. The check still failed on its trace: chain 17 ends on ``u_pwr_aon/pwr_bank_off[5]``, which loads the held bank mask from clk_core. The stitch keeps only the synchronizers' first stages (found by name) off the chain ends, while the check treats every flop fed from another clock as one. The check is the stricter reading, so the stitch must learn it.
+
 The idle and workload windows are the bench's (1,646 to 3,992 ns of the idle run and 15,071 to 17,254 ns of the workload run), simulated on R4's netlist at the typical corner. Inside each gated subtree the skew is small (1 to 29 ps at SS in most of them), but the subtree means spread over 237 ps and the root's own registers over 204 ps. That spread is what the hold buffers pay for: the tree builder balances the subtrees only roughly once the gates are cloned, and a chain's consecutive flops, or a path between units, cross from one subtree to another. The utilization miss comes from the same buffers, which raised the cell area 21% over placement against the 12% that the outline allows.
 
 Next

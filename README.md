@@ -28,7 +28,8 @@ The RTL, the testbench, and the flow through synthesis, floorplan, placement, cl
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | met, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | met |
 | Four-state check after each reset | no control output unknown | 0 unknown over four resets | met (RTL) |
-| Gate simulation, equivalence, crossings, DRC, LVS, antennas, scan shift on the final netlist | sign-off | not run: no routed database | open |
+| Scan shift through every chain | every chain shifts its traced length | 18 of 18 chains (8,858 flops) on R4's clock-tree netlist; chain 17 ends on a clk_aon flop loaded from clk_core | open: stitch rule |
+| Gate simulation, equivalence, crossings, DRC, LVS, antennas | sign-off | not run: no routed database | open |
 
 **RTL freeze.** The RTL is frozen as of commit 072ecb2; the clock-tree and routing runs called for no RTL change (their misses lie in the clock tree, see below). The outline is frozen with it: core 207.576 x 138.510 um (28,751 um2), die 211.896 x 142.830 um (30,265 um2), 16,480 um2 of free placement area, and a southern strip of 7.56 um, of which the reduced-outline revision removes 5.56 um. The plan derives these figures from 51% of the free area at the routed size.
 
