@@ -58,7 +58,9 @@ The scan shift simulation (``scan_shift``) ran on the netlist of R4's clock-tree
 
 The idle and workload windows are the bench's (1,646 to 3,992 ns of the idle run and 15,071 to 17,254 ns of the workload run), simulated on R4's netlist at the typical corner. Inside each gated subtree the skew is small (1 to 29 ps at SS in most of them), but the subtree means spread over 237 ps and the root's own registers over 204 ps. That spread is what the hold buffers pay for: the tree builder balances the subtrees only roughly once the gates are cloned, and a chain's consecutive flops, or a path between units, cross from one subtree to another. The utilization miss comes from the same buffers, which raised the cell area 21% over placement against the 12% that the outline allows.
 
+The latest subtree is one of its own making. The copy ``u_lookup/u_gate.u_cell_clone2`` drives 61 registers, and the tree builder, which saw that small subtree while the macros were off the tree, placed the gate late (clock at 498 ps at SS against about 235 ps for the other lookup copies). The macro step then hung five record macros' clock buffers, each a copy of the leaf's BUFx12, directly on that gate's output, whose delay rose to 162 ps (60 to 70 ps on the other copies), so its registers came at 731 ps.
+
 Next
 ----
 
-Balance the gated subtrees to one insertion delay after the tree is built (delay cells at the inputs of the early gate copies), then stitch each scan chain in the order of the clock tree's leaves, and repair hold again. With the spread gone, the hold buffers, the utilization and the detailed router's load near the record macros should all fall. R3p's first routing pass suggests that the router needs the space.
+Give each macro a small clock buffer below the first buffer level of its gate, never on the gate's own output, and balance the gated subtrees to one insertion delay after the tree is built (delay cells at the inputs of the early gate copies), then stitch each scan chain in the order of the clock tree's leaves, and repair hold again. With the spread gone, the hold buffers, the utilization and the detailed router's load near the record macros should all fall. R3p's first routing pass suggests that the router needs the space.

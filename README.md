@@ -35,7 +35,7 @@ The RTL, the testbench, and the flow through synthesis, floorplan, placement, cl
 
 Open work, in order: balance the gated clock subtrees, whose means spread over 237 ps at SS (R4), and stitch the scan chains in clock-tree order, which should remove most of the hold buffers and the utilization miss; finish detailed routing; then GDS, `make signoff` in both modes, the IR-drop measurement and the scan shift simulation on the final netlist, and an ECO stage for the last violations. The reduced-outline revision has not been started. Known weaknesses are listed in [doc/design_review.rst](doc/design_review.rst) and in the run records; the main ones are these:
 
-- The gated subtrees are balanced only roughly by the tree builder once the unit gates are cloned (subtree means from 494.7 to 731.5 ps at SS in R4), so 14,184 hold buffers (27% of the placed cells) sit mostly on scan inputs and record macro inputs, and some of them lie on setup-critical paths.
+- The gated subtrees are balanced only roughly by the tree builder once the unit gates are cloned (subtree means from 494.7 to 731.5 ps at SS in R4), so 14,184 hold buffers (27% of the placed cells) sit mostly on scan inputs and record macro inputs, and some of them lie on setup-critical paths. The latest subtree was slowed by five macro clock buffers hung on its gate's own output.
 - The first detailed-routing pass of R3p left 23,827 violations, in a database that the router did not finish.
 - Two mutants survive in the main draw: the sequencer's ENTER edge detect (no port shows it, since `cfg_enter` is one clk_cfg cycle and is refused outside RUN), and one of the eight claim positions of the scan engine's compare against a passed-over set, which the hammer run reaches for five of the eight positions. Two clock-gate enables stuck at 1 change only response fields while their valid is low, which the interface leaves unspecified.
 - The four-state check runs on the RTL only. It finds registers that stay unknown after reset, not a missing reset on a register that already holds a known value.
