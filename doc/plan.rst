@@ -110,7 +110,7 @@ The clk_core tree is gated by unit group: lookup, requests and lock, update, sca
 
 One gate cell cannot drive a unit's 500 to 1,300 registers from the root: its subtree would be about 300 ps deep, and the enable would lose that much of the cycle. After placement each unit gate is therefore cloned into copies of about 150 registers each, grouped by their positions (k-means), and each copy is placed at the centre of its group. The copies share the enable and the test enable. The tree builder then builds each gated subtree and balances the gated subtrees against the ungated registers with delay buffers at the top of the tree. It does so only roughly: in run R4 the subtree means spread from 494.7 to 731.5 ps at SS, and the hold repair that this spread called for is the main open cost of the tree. Each subtree must be brought to one insertion delay after the tree is built, and the scan chains stitched in the order of the tree's leaves. The ungated part of the tree (the west input registers, the sequencer and the gates themselves) spans the whole die, so in idle the root and these branches toggle, and every gated subtree is stopped.
 
-The SRAM clock pins are taken off the tree before it is built, because the tree builder would give the macros a tree of their own. Afterwards each macro gets a clock buffer of its own beside its clock pin, fed from the level of its own net's tree that arrives about 60 ps before the earliest register that drives the macro, and never from above the macro's clock gate. The macro is then clocked slightly ahead of its input registers, which meets its 50 ps hold time without hold buffers on most inputs and gives the read path the lead.
+The SRAM clock pins are taken off the tree before it is built, because the tree builder would give the macros a tree of their own. Afterwards each macro gets a clock buffer of its own beside its clock pin, fed from the level of its own net's tree that arrives about 60 ps before the earliest register that drives the macro, and never from above the macro's clock gate. The macro is meant to be clocked slightly ahead of its input registers, so that its 50 ps hold time needs few hold buffers and the read path gets the lead. Run R4 fell short of this where several macro buffers hung on one gate's output (see the run record).
 
 clk_cfg gets its own small tree. A chain of buffers at its root, next to the ``clk_cfg`` pin, delays it to the mean register latency of clk_core, because the AXI registers exchange data with clk_core every cycle. The constraints are read again after the tree is built, so that the port budgets count from the mean clock arrival at the registers.
 
