@@ -113,101 +113,295 @@ foreach gate $unit_gates {
 detailed_placement
 
 # the tree builder would put the macros on a tree of their own, so their clock pins wait until the register tree is built
-set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm clk]
-  dict set macro_clocks [$inst getName] [[$iterm getNet] getName]
+  set gate ""
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal]} { set gate [$term getInst] }
+  }
+  # the staging macros take clk_core straight from the port
+  if {$gate ne "" && ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: the clock of [$inst getName] comes from [$gate getName], neither a clock gate nor the port"
+  }
+  dict set macro_gates [$inst getName] $gate
   $iterm disconnect
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
-# each macro clock pin gets a buffer of its own beside it, fed from the tree above the nearest leaf buffer of its
-# own net, at the level that arrives a little before the earliest register that drives the macro; a macro tapped
-# onto a trunk buffer loaded that trunk and came 250 ps after its write-data registers, and its 50 ps hold time
-# then took 1,585 inputs and 7,000 hold buffers (run R2)
+# clock network below a net: buffers and clock gates pass the clock on, registers and macros end it
+proc walk_clock {net} {
+  global clock_children clock_sinks
+  set children {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock]} {
+      lappend sinks [list macro $inst $pin]
+    } elseif {([string match BUF* $master] && $pin eq "A") || ([string match ICG* $master] && $pin eq "CLK")} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend children [$output getNet]
+          walk_clock [$output getNet]
+        }
+      }
+    } elseif {$pin eq "CLK"} {
+      lappend sinks [list register $inst $pin]
+    }
+  }
+  dict set clock_children $net $children
+  dict set clock_sinks $net $sinks
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# each macro clock pin gets a copy of its unit's clock gate beside it, or a buffer where the macro is not gated, clocked
+# from the nearest net of the ungated tree; a macro hung on a gated subtree loaded that gate and made its registers
+# 230 ps late (run R4)
 set ::clock_tree_built 1
 read_sdc flow/rpc_func.sdc
-estimate_parasitics -placement
-set macro_buffer_delay 30.0
-set macro_clock_lead 60.0
+set clock_children {}
+set clock_sinks {}
+walk_clock [[$block findBTerm clk_core] getNet]
+# nets above every clock gate
+set ungated {}
+set queue [list [[$block findBTerm clk_core] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  lappend ungated $net
+  foreach child [dict get $clock_children $net] {
+    set driver [net_driver $child]
+    if {![string match ICG* [[[$driver getInst] getMaster] getName]]} { lappend queue $child }
+  }
+}
+set ungated_drivers {}
+foreach net $ungated {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ungated_drivers $driver
+      break
+    }
+  }
+}
+if {[llength $ungated_drivers] == 0} {
+  error "cts: no buffer of the ungated clk_core tree drives a clock gate"
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# a macro clock pin takes 25 fF, as much as 25 registers
+set macro_buffer BUFx4_ASAP7_75t_L
+set macro_gate ICGx4_ASAP7_75t_R
 set index 0
-dict for {name net_name} $macro_clocks {
+dict for {name gate} $macro_gates {
   set inst [$block findInst $name]
-  set iterm [$inst findITerm clk]
-  set pin_box [$iterm getBBox]
+  set pin_box [[$inst findITerm clk] getBBox]
   set pin_x [$pin_box xCenter]
   set pin_y [$pin_box yCenter]
-
-  set leaf {}
-  set leaf_distance 0
-  foreach buffer [$block getInsts] {
-    set buffer_name [$buffer getName]
-    if {![string match "clkbuf_*_$net_name" $buffer_name] && ![string match "clkbuf_*_${net_name}_regs" $buffer_name]} continue
-    # a leaf drives no further buffer of the tree
-    set leaf_level 1
-    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
-      if {![$load isOutputSignal] && [string match clkbuf_* [[$load getInst] getName]]} {
-        set leaf_level 0
-        break
-      }
-    }
-    if {!$leaf_level} continue
-    set box [[$buffer findITerm Y] getBBox]
+  set feed ""
+  set feed_distance 0
+  foreach driver $ungated_drivers {
+    set box [$driver getBBox]
     set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
-    if {$leaf eq "" || $distance < $leaf_distance} {
-      set leaf $buffer
-      set leaf_distance $distance
+    if {$feed eq "" || $distance < $feed_distance} {
+      set feed $driver
+      set feed_distance $distance
     }
   }
-  if {$leaf eq ""} {
-    error "cts: no leaf buffer of $net_name for $name"
-  }
-
-  set target {}
-  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
-  foreach start [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
-    set clock_pin [get_pins -quiet [get_full_name $start]/CLK]
-    if {$clock_pin eq ""} continue
-    set arrival [get_property $clock_pin arrival_max_rise]
-    if {[string is double -strict $arrival] && ($target eq "" || $arrival < $target)} {
-      set target $arrival
-    }
-  }
-  if {$target eq ""} {
-    error "cts: no clocked register drives $name"
-  }
-
-  # climb from the leaf while the level above still arrives late enough
-  set feed [[$leaf findITerm A] getNet]
-  while {1} {
-    set driver [lindex [lmap term [$feed getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} break
-    set above [[[$driver getInst] findITerm A] getNet]
-    # stay inside the macro's own net, below its clock gate
-    if {[string first $net_name [$above getName]] < 0} break
-    set above_driver [lindex [lmap term [$above getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-    if {$above_driver eq ""} break
-    set above_arrival [get_property [get_pins [$above_driver getName]] arrival_max_rise]
-    if {$above_arrival + $macro_buffer_delay < $target - $macro_clock_lead} break
-    set feed $above
-  }
-
-  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$index]
-  [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by clkbuf_macro_%d from %s, its earliest register at %.0f ps" \
-    $name $index [$feed getName] $target]
+  if {$gate eq ""} {
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] clkbuf_macro_$index]
+    [$copy findITerm A] connect [$feed getNet]
+    [$copy findITerm Y] connect $net
+    set source clk_core
+  } else {
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $macro_gate] [$gate getName]_macro$index]
+    [$copy findITerm CLK] connect [$feed getNet]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    set source "a copy of [$gate getName]"
+  }
+  [$inst findITerm clk] connect $net
+  $copy setLocation $pin_x [expr {$pin_y / $row_height * $row_height}]
+  $copy setPlacementStatus PLACED
+  puts [format "cts: %s clocked by %s from %s" $name $source [[$feed getNet] getName]]
   incr index
 }
 global_connect
+detailed_placement
+
+# subtree balancing
+# the tree builder balances each gated subtree on its own, and their mean insertion delays spread over 237 ps at SS
+# (run R4); every clock net gets the delay that all sinks below it still lack, in a chain of small buffers ahead of
+# the buffer that drives it, so the delay sits as high in the tree as it can and mostly behind the clock gates
+set delay_cell BUFx2_ASAP7_75t_L
+set head_cell BUFx8_ASAP7_75t_L
+set delay_step 35.0
+set delay_tolerance 8.0
+# macros are clocked ahead of their registers, since their inputs need 50 ps of hold at every corner
+set macro_clock_lead 60.0
+set delay_count 0
+
+proc sink_arrival {sink} {
+  lassign $sink kind inst pin
+  get_property [get_pins [$inst getName]/$pin] arrival_max_rise
+}
+
+# smallest shortfall of any sink group below a net, with the registers of one net counted by their mean
+proc shortfall {net target} {
+  global clock_children clock_sinks shortfalls macro_clock_lead
+  set least Inf
+  set sum 0.0
+  set count 0
+  foreach sink [dict get $clock_sinks $net] {
+    set arrival [sink_arrival $sink]
+    if {[lindex $sink 0] eq "macro"} {
+      set least [expr {min($least, $target - $macro_clock_lead - $arrival)}]
+    } else {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    set least [expr {min($least, $target - $sum / $count)}]
+  }
+  foreach child [dict get $clock_children $net] {
+    set least [expr {min($least, [shortfall $child $target])}]
+  }
+  dict set shortfalls $net $least
+  return $least
+}
+
+proc delay_net {net count} {
+  global delay_cell head_cell delay_count
+  set driver [net_driver $net]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  # a clock gate or a port drives the net, so a buffer takes over its loads first
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set driver [lindex [lmap iterm [[[lindex $loads 0] getInst] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    } else {
+      set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      set box [[lindex $loads 0] getBBox]
+      insert_buffer -buffer_cell $head_cell -net [$net getName] -load_pins $pins \
+        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+        -buffer_name clk_delay_$delay_count -net_name clk_delay_net_$delay_count
+      incr delay_count
+      incr count -1
+      # the tool may suffix the name, so the new buffer is found as the net's only load
+      set head ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { set head [$iterm getInst] }
+      }
+      set driver [lindex [lmap iterm [$head getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    }
+  }
+  set inst [$driver getInst]
+  lassign [$inst getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    insert_buffer -buffer_cell $delay_cell -net [[[$inst findITerm A] getNet] getName] \
+      -load_pins [get_pins [$inst getName]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clk_delay_$delay_count -net_name clk_delay_net_$delay_count
+    incr delay_count
+  }
+}
+
+# a first round with half of each shortfall measures the delay of one buffer, and later rounds fill most of the rest
+proc place_delays {net above share} {
+  global clock_children shortfalls delay_step delay_tolerance
+  set own [dict get $shortfalls $net]
+  if {$own == Inf} return
+  set missing [expr {$own - $above}]
+  set count [expr {max(0, int($missing * $share / $delay_step))}]
+  if {$count == 0 && $missing > max($delay_tolerance, 0.75 * $delay_step)} { set count 1 }
+  if {$count > 0} {
+    delay_net $net $count
+  }
+  foreach child [dict get $clock_children $net] {
+    place_delays $child [expr {$above + $count * $delay_step}] $share
+  }
+}
+
+proc measure_delay_step {} {
+  global delay_step
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clk_delay_* [$inst getName]] || [[$inst getMaster] getName] ne $::delay_cell} continue
+    set input [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+    set output [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    set sum [expr {$sum + $output - $input}]
+    incr count
+  }
+  if {$count} {
+    set delay_step [expr {$sum / $count}]
+  }
+}
+
+proc register_mean {clock_port} {
+  global clock_children clock_sinks
+  set sum 0.0
+  set count 0
+  dict for {net sinks} $clock_sinks {
+    foreach sink $sinks {
+      if {[lindex $sink 0] ne "register"} continue
+      set sum [expr {$sum + [sink_arrival $sink]}]
+      incr count
+    }
+  }
+  expr {$sum / $count}
+}
+
+proc balance_clock {port target rounds} {
+  global clock_children clock_sinks shortfalls
+  set root [[[ord::get_db_block] findBTerm $port] getNet]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set clock_children {}
+    set clock_sinks {}
+    set shortfalls {}
+    walk_clock $root
+    if {$target eq "latest"} {
+      set target -Inf
+      dict for {net sinks} $clock_sinks {
+        set arrivals [lmap sink $sinks {expr {[lindex $sink 0] eq "register" ? [sink_arrival $sink] : [continue]}}]
+        if {[llength $arrivals]} {
+          set target [expr {max($target, [tcl::mathop::+ {*}$arrivals] / [llength $arrivals])}]
+        }
+      }
+    }
+    set before $::delay_count
+    shortfall $root $target
+    place_delays $root 0.0 [expr {$round == 0 ? 0.5 : 0.8}]
+    estimate_parasitics -placement
+    measure_delay_step
+    puts [format "cts: %s round %d, target %.1f ps, %d delay buffers added, register mean %.1f ps, %.1f ps a buffer" \
+      $port $round $target [expr {$::delay_count - $before}] [register_mean $port] $::delay_step]
+    if {$::delay_count == $before} break
+  }
+  return $target
+}
+
+estimate_parasitics -placement
+set core_target [balance_clock clk_core latest 6]
+# the AXI registers exchange data with clk_core every cycle, so clk_cfg is delayed to the same insertion delay
+balance_clock clk_cfg $core_target 6
+puts "cts: $delay_count delay buffers in all"
 detailed_placement
 
 write_db $build_dir/cts_tree.odb

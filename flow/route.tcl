@@ -6,6 +6,8 @@ read_sdc flow/rpc_func.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # ASAP7's technology LEF has no antenna rules, so there is nothing for repair_antennas to act on; the check runs at sign-off
-detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# a report after every pass shows which rules the router is still working on
+detailed_route -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 
 write_db $build_dir/route.odb

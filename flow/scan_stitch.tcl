@@ -30,10 +30,20 @@ dict for {flop clock} $domain_of {
 proc flop_x {inst} { lindex [$inst getLocation] 0 }
 proc flop_y {inst} { lindex [$inst getLocation] 1 }
 
-# a chain must not end on a synchronizer's first stage or on a flop that already drives a port
+# a chain must not end on a synchronizer's first stage, on a flop that already drives a port, or on a flop
+# whose data cone starts at a register of another clock (the held bank mask is loaded that way from clk_core)
 proc good_end {inst first_stages} {
   if {[dict exists $first_stages $inst]} { return 0 }
-  return [expr {[llength [[[$inst findITerm QN] getNet] getBTerms]] == 0}]
+  if {[llength [[[$inst findITerm QN] getNet] getBTerms]] > 0} { return 0 }
+  set own [get_property [get_property [get_pins [$inst getName]/CLK] clocks] name]
+  foreach start [get_fanin -to [get_pins [$inst getName]/D] -flat -startpoints_only -only_cells] {
+    set clock_pin [get_pins -quiet [get_full_name $start]/CLK]
+    if {$clock_pin eq ""} continue
+    foreach clock [get_property $clock_pin clocks] {
+      if {[get_property $clock name] ne $own} { return 0 }
+    }
+  }
+  return 1
 }
 
 # order the flops of one region: down the western half, up the eastern half
