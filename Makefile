@@ -63,8 +63,13 @@ $(BUILD)/cts.hash: $(BUILD)/cts_tree.odb $(CTS_REPAIR_INPUTS) FORCE
 $(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) FORCE
 	$(content_hash)
 
+# the number of router passes is part of the route stage's inputs
+ROUTE_PASSES ?= 64
+export ROUTE_PASSES
 $(BUILD)/route.hash: $(BUILD)/groute.odb $(ROUTE_INPUTS) FORCE
-	$(content_hash)
+	@mkdir -p $(BUILD)/log
+	@(sha256sum $(filter-out FORCE,$^); echo "router passes $(ROUTE_PASSES)") > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/final.hash: $(BUILD)/route.odb $(FINISH_INPUTS) FORCE
 	$(content_hash)
