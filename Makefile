@@ -116,6 +116,12 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/log/gds.log 2>&1 || (tail $(BUILD)/log/gds.log; exit 1)
 
+# the routed layout picture for runs/, reduced to 64 colours
+PICTURE ?= runs/layout.png
+.PHONY: picture
+picture: $(BUILD)/final.odb
+	convert $(BUILD)/final.png -colors 64 $(PICTURE)
+
 $(BUILD)/place_congestion.txt: $(BUILD)/place.odb flow/config.tcl flow/congestion.tcl
 	$(OPENROAD) -log $(BUILD)/log/congestion.log flow/congestion.tcl
 	sed -n '/GRT-0096/,/GRT-0014/p' $(BUILD)/log/congestion.log > $@
@@ -130,7 +136,7 @@ signoff:
 	scripts/signoff.sh
 
 # the project's own checks, on the final database
-SIGNOFF_SPEF ?= build/signoff/rpc/parasitics/tt.spef
+SIGNOFF_SPEF ?= build/signoff/rpc/parasitics/TT.spef
 .PHONY: check-targets clock-skew idle-power scan-shift four-state
 check-targets:
 	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_targets.tcl

@@ -92,7 +92,7 @@ The first synthesis counted 45,627 cells at ``N_MOVES`` = 48, with 6,308 um2 of 
 64           52,523    48,094                 7,008
 ============ ========= ====================== ===============
 
-Without synthesis clock gates in the lock table (see Clock tree), synthesis gives 52,356 cells at ``N_MOVES`` = 56 (47,658 without buffers, 6,865 um2), and placement 51,260 cells (run R4). The clock and scan-enable trees add about 2,700 cells, and hold repair at the clock tree added 14,184 buffers in run R4, most of them on scan inputs and record macro inputs (see the run record). The block therefore comes to about 68,000 cells once routed, against the planned 50,000, and the planned size is corrected to that figure for this netlist. The logic itself is within 5% of the plan. The hold buffers are a cost of the clock tree as it now stands, not of the function, and a scan order that follows the clock tree would remove most of them.
+Without synthesis clock gates in the lock table (see Clock tree), synthesis gives 52,356 cells at ``N_MOVES`` = 56 (47,658 without buffers, 6,865 um2), and placement 51,260 cells (run R4). The clock and scan-enable trees add about 3,000 cells with the balancing chains, and hold repair at the clock tree added 14,184 buffers in run R4 and 5,170 in run R5 once the gated subtrees were balanced (see the run records). The block therefore comes to about 63,000 cells after the clock tree and 64,617 once routed (run R5), against the planned 50,000, and the planned size is corrected to about 65,000 cells for this netlist. The logic itself is within 5% of the plan. Most of the remaining hold buffers sit on scan inputs, where neighbouring flops of a chain hang on different leaves of the tree, and on registers behind input ports. A scan order that follows the tree's leaves would remove most of the first kind.
 
 Clocks, resets and modes
 ------------------------
@@ -108,11 +108,13 @@ Clock tree
 
 The clk_core tree is gated by unit group: lookup, requests and lock, update, scan, move in and move out. Each gate is enabled from its group's registered state and a registered wake-up request, and is open through reset so that the synchronous resets take effect. The west input registers stay on the free clock, so the first cycle of a lookup or request is never lost. Wide enable registers below the unit gates get clock gates from synthesis, except in the lock table, whose entry enables come from the allocation compare and would reach a gate too late. The lock table sits behind the request unit's gate, so it is still stopped in idle.
 
-One gate cell cannot drive a unit's 500 to 1,300 registers from the root: its subtree would be about 300 ps deep, and the enable would lose that much of the cycle. After placement each unit gate is therefore cloned into copies of about 150 registers each, grouped by their positions (k-means), and each copy is placed at the centre of its group. The copies share the enable and the test enable. The tree builder then builds each gated subtree and balances the gated subtrees against the ungated registers with delay buffers at the top of the tree. It does so only roughly: in run R4 the subtree means spread from 494.7 to 731.5 ps at SS, and the hold repair that this spread called for is the main open cost of the tree. Each subtree must be brought to one insertion delay after the tree is built, and the scan chains stitched in the order of the tree's leaves. The ungated part of the tree (the west input registers, the sequencer and the gates themselves) spans the whole die, so in idle the root and these branches toggle, and every gated subtree is stopped.
+One gate cell cannot drive a unit's 500 to 1,300 registers from the root: its subtree would be about 300 ps deep, and the enable would lose that much of the cycle. After placement each unit gate is therefore cloned into copies of about 150 registers each, grouped by their positions (k-means), and each copy is placed at the centre of its group. The copies share the enable and the test enable. The tree builder then builds each gated subtree and balances the gated subtrees against the ungated registers with delay buffers at the top of the tree. It does so only roughly, and in run R4 the subtree means spread from 494.7 to 731.5 ps at SS. The ungated part of the tree (the west input registers, the sequencer and the gates themselves) spans the whole die, so in idle the root and these branches toggle, and every gated subtree is stopped.
 
-The SRAM clock pins are taken off the tree before it is built, because the tree builder would give the macros a tree of their own. Afterwards each macro gets a clock buffer of its own beside its clock pin, fed from the level of its own net's tree that arrives about 60 ps before the earliest register that drives the macro, and never from above the macro's clock gate. The macro is meant to be clocked slightly ahead of its input registers, so that its 50 ps hold time needs few hold buffers and the read path gets the lead. Run R4 fell short of this where several macro buffers hung on one gate's output (see the run record).
+After the tree is built, every clock net is given the delay that all sinks below it still lack against one target, the latest mean arrival of any leaf net's registers. The delay is a chain of BUFx2 cells ahead of the buffer that drives the net, so it sits as high in the tree as the sinks allow and mostly behind the clock gates, where it does not toggle in idle. The step runs in rounds on placement estimates, the first filling half of each shortfall. In run R5 it added 615 buffers, brought the leaf-net means of clk_core to 562 to 634 ps at SS (290 to 330 ps at FF), and cut the hold buffers from 14,184 to 5,170. On global-route wires some leaves were about 80 ps apart again, so the step must also run once the wires are known.
 
-clk_cfg gets its own small tree. A chain of buffers at its root, next to the ``clk_cfg`` pin, delays it to the mean register latency of clk_core, because the AXI registers exchange data with clk_core every cycle. The constraints are read again after the tree is built, so that the port budgets count from the mean clock arrival at the registers.
+The SRAM clock pins are taken off the tree before it is built, because the tree builder would give the macros a tree of their own. Afterwards each macro gets a copy of its unit's clock gate beside its clock pin (ICGx4, since the pin takes 25 fF), or a buffer for the ungated staging macros, clocked from the nearest buffer of the ungated tree. Its target is 60 ps ahead of the registers, so that its 50 ps hold time needs few hold buffers and the read path gets the lead. In run R5 the six macros measured were clocked 24 to 57 ps ahead of the clk_core register mean at SS, since a copy cannot arrive earlier than its own delay allows.
+
+clk_cfg gets its own small tree, which the same step delays to clk_core's target, because the AXI registers exchange data with clk_core every cycle. The constraints are read again after the tree is built, so that the port budgets count from the mean clock arrival at the registers.
 
 Floorplan
 ---------
@@ -137,7 +139,7 @@ southern strip                  no macro
 
 No pin lies in the southern 18% of the east or west edge. East and west pins keep their coordinates in the reduced-outline revision, so they are placed above the strip height plus 15% of the reduced edge.
 
-The outline is computed by the floorplan script from the cell area of the scan-swapped netlist, the 4.5% that placement adds in buffers and sizing, the 12% that the clock and scan-enable trees, hold buffers and routing repair add after it, and the macros with their 2 um halos. The 4.5% was measured in runs P5 and R3. The 12% is an allowance, estimated from the clock trees of runs R1 and R2 without their hold buffers, and run R4 measured 21% once the hold buffers of its unbalanced subtrees were in (see Clock tree), so that run's cells fill 55.2% of the free area. The RTL is frozen as of commit 072ecb2, and the outline is frozen with it at these figures (runs R3 and R4):
+The outline is computed by the floorplan script from the cell area of the scan-swapped netlist, the 4.5% that placement adds in buffers and sizing, the 12% that the clock and scan-enable trees, hold buffers and routing repair add after it, and the macros with their 2 um halos. The 4.5% was measured in runs P5 and R3. The 12% is an allowance, estimated from the clock trees of runs R1 and R2 without their hold buffers, and run R4 measured 21% once the hold buffers of its unbalanced subtrees were in (see Clock tree), so that run's cells fill 55.2% of the free area. Run R5, with the subtrees balanced, measured 16.4% after the clock tree and 52.9% of the free area, within the 2 points that the utilization target allows. The RTL is frozen as of commit 072ecb2, and the outline is frozen with it at these figures (runs R3 and R4):
 
 ================================== ===============================
 Quantity                           Value

@@ -15,7 +15,11 @@ R1     P5, gates clustered at the root      CTS (4)   +15.0      0          +10 
 R2     R1, cloned gates, larger outline     CTS (4)   +15.3      0          +10    n/r          n/r    n/r          ``04-clock-tree.rst``
 R3     commit d70a7fb                       GRT (5)   -71.0      -313       -70.8  0            n/r    n/r          ``05-first-route.rst``
 R3p    R3, east and west pins redrawn       DRT (6)   n/r        n/r        n/r    0            23,827 n/r          ``05-first-route.rst``
-R4     commit fff9e71                       GRT (7)   -74.6      -2,771     -67.1  0            n/r    9,090        ``05-first-route.rst``
+R4     commit fff9e71                       GRT (7)   -74.6      -2,771     -67.1  0            26,450 9,090        ``05-first-route.rst``
+R5     commit 520f6f5, from placement       GRT (8)   -53.4      -3,970     -15.1  0            n/r    8,718        ``06-subtree-balance.rst``
+R5     R5, router cut to two passes         sign-off  -61.3 (9)  -2,932     -17.7  0            3,573  8,838        ``07-first-signoff.rst``
 ====== ==================================== ========= ========== ========== ====== ============ ====== ============ ======================================
 
-(1) at the start of timing repair, which was stopped. (2) global placement overflow at the fallback snapshot. (3) global route estimate in a scratch session, without layer adjustments. (4) hold repair met hold with 16,536 (R1) and 14,003 (R2) buffers, which detailed placement could not legalize, so no database was written. (5) after hold repair on global-route parasitics; detailed routing found no access point on 388 pins. (6) violations after the first of the router's passes, with the run still going. (7) after hold repair on global-route parasitics (685 buffers), with detailed routing still running when the record was written; the area is at the clock tree and includes 14,184 hold buffers.
+(1) at the start of timing repair, which was stopped. (2) global placement overflow at the fallback snapshot. (3) global route estimate in a scratch session, without layer adjustments. (4) hold repair met hold with 16,536 (R1) and 14,003 (R2) buffers, which detailed placement could not legalize, so no database was written. (5) after hold repair on global-route parasitics; detailed routing found no access point on 388 pins. (6) violations after the first of the router's passes, with the run still going. (7) after hold repair on global-route parasitics (685 buffers); the area is at the clock tree and includes 14,184 hold buffers. Its detailed routing was started again from the global-route database on eight threads, left 26,450 violations after its first pass (55 minutes), and was stopped in the second pass, which would have taken about 90 minutes. (8) after hold repair on global-route parasitics (1% cap); the area is at the clock tree and includes 5,170 hold buffers. (9) from ``signoff`` on parasitics extracted from the routed database, mode func; hold in shift was -124.6 ps at SS. The DRC column is the router's count after its second pass, and the area is the routed standard-cell area.
+
+``signoff.csv`` holds the main figures of run R5's sign-off, written by ``signoff run --record``, and later runs are compared with it. ``route_r5.png`` is R5's routed layout, written by ``make picture``.
