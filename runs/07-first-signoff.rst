@@ -50,6 +50,19 @@ The structure and crossings misses are entries of the configuration, not of the 
 
 The slew misses on the scan enable come from the flow: the clock-tree stage buffers the scan-enable tree first and makes the gate copies afterwards, so the copies' SE pins hang on nets that were already repaired. The repair must run after the copies are made. The port-buffer miss needs ``buffer_ports`` at placement. The clock-pin slew at TT is on leaves whose delay chains the balancing step put ahead of small buffers.
 
-The project's own checks ran after sign-off in the same ``make signoff``. ``check_targets`` gave 53.63% of the free area (8,838 um2), 0.63 points over the 51% +- 2 target, and 7.79% SLVT. The clock-skew and idle-power checks first failed because the Makefile named the extracted SPEF ``tt.spef``, while ``signoff`` writes ``TT.spef``; both were run again with the right name (see below).
+The project's own checks ran after sign-off in the same ``make signoff``. The clock-skew and idle-power checks first failed because the Makefile named the extracted SPEF ``tt.spef``, while ``signoff`` writes ``TT.spef``. The name was corrected and both were run again on the same database:
+
+=================== ==================================================================================== ========
+Check               Figure                                                                               Result
+=================== ==================================================================================== ========
+``check_targets``   utilization 53.63% of the free area (8,838 of 16,480 um2), target 51% +- 2;          fail
+                    SLVT 7.79% of 64,617 cells                                                            
+``clock_skew``      41 gated subtrees, means from 524.3 to 591.5 ps at SS (R4: 494.7 to 731.5 ps) and     figures
+                    from 292.3 to 352.6 ps at FF; the earliest is a record macro's gate copy
+``idle_power``      12.91% of full load (3.605 of 27.932 mW), typical corner, extracted parasitics       pass
+``scan_shift``      18 of 18 chains, 8,858 flops, 1,651 shift cycles at 100 MHz on the final netlist;     pass
+                    chain 17 now ends on ``u_pwr_aon/ack_sync``, a second synchronizer stage
+``four_state``      no control output unknown after each reset alone (RTL)                                pass
+=================== ==================================================================================== ========
 
 Not done in this run: the router's later passes, any ECO, and the reduced-outline revision.

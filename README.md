@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipelines, cloc
 
 ## Status
 
-The RTL, the testbench and the flow from synthesis to the stream are complete, and the RTL and the outline are frozen (below). Run R5, the flow of commit b8966e0 with the detailed router cut to two passes (`ROUTE_PASSES=1`), is the first run with a routed database and a GDS, and `make signoff` ran on it through to a verdict in both modes: SIGNOFF FAIL. The block is **not signed off**. The routed database still holds 3,573 of the router's violations, so the routing, DRC and LVS misses below are those of an unfinished route, and its timing is read on parasitics extracted from it. The figures name their runs in [runs/](runs/runs.rst). The bench, coverage and mutant figures come from that `make signoff` run on the RTL of commit 072ecb2 (unchanged since). Figures marked "estimated" rest on wires estimated from placement or global route.
+The RTL, the testbench and the flow from synthesis to the stream are complete, and the RTL and the outline are frozen (below). Run R5, the flow of commit b8966e0 with the detailed router cut to two passes (`ROUTE_PASSES=1`), is the first run with a routed database and a GDS, and `make signoff` ran on it through to a verdict in both modes: SIGNOFF FAIL. The block is **not signed off**. The routed database still holds 3,573 of the router's violations, so the routing, DRC and LVS misses below are those of an unfinished route, and its timing is read on parasitics extracted from it. Of the project's own checks in that run, scan shift, four-state and idle power pass and utilization fails (53.63%). The clock-skew and idle-power steps first failed on a wrong SPEF name in the Makefile and were run again on the same database after its fix. The figures name their runs in [runs/](runs/runs.rst). The bench, coverage and mutant figures come from that `make signoff` run on the RTL of commit 072ecb2 (unchanged since). Figures marked "estimated" rest on wires estimated from placement or global route.
 
 ![routed layout of run R5 after two router passes: record macros in the north-west, staging macros in the east column](runs/route_r5.png)
 
@@ -25,12 +25,12 @@ The RTL, the testbench and the flow from synthesis to the stream are complete, a
 | Signal layers | M2 to M7 | routed on M2 to M7; 3,573 router violations left after two passes (R5) | open: route unfinished |
 | Static IR drop | at most 3% per rail | 1.29% (9.05 mV) (R5, `signoff` ir, at the M8 feed points) | met (estimate: macro power from the specification's figures) |
 | SLVT share | at most 28% of cells | 7.79% (R5, routed) | met |
-| Idle standard-cell power | at most 15% of full load | IDLE_FIG | IDLE_STATE |
+| Idle standard-cell power | at most 15% of full load | 12.91% (3.605 of 27.932 mW, R5 routed, typical corner, extracted parasitics) | met |
 | Cells | about 50,000 | 52,356 synthesized, 64,617 after routing, of which 5,170 hold buffers from the clock-tree stage (R5) | planned size corrected in the plan |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | met, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (R5 `make signoff`) | met |
-| Four-state check after each reset | no control output unknown | FOUR_FIG | FOUR_STATE |
-| Scan shift through every chain | every chain shifts its traced length | SCAN_FIG | SCAN_STATE |
+| Four-state check after each reset | no control output unknown | 0 unknown over four resets | met (RTL) |
+| Scan shift through every chain | every chain shifts its traced length | 18 of 18 chains (8,858 flops) on R5's final netlist, 1,651 shift cycles at 100 MHz, chain ends off cross-clock loads | met |
 | Sign-off checks | SIGNOFF PASS | SIGNOFF FAIL (R5): 20 checks pass; routing, drc, lvs, slack, clocks and electrical fail, and structure and crossings failed on configuration entries that are now corrected and pass alone | open |
 
 **RTL freeze.** The RTL is frozen as of commit 072ecb2; the clock-tree and routing runs called for no RTL change (their misses lie in the clock tree and the route). The outline is frozen with it: core 207.576 x 138.510 um (28,751 um2), die 211.896 x 142.830 um (30,265 um2), 16,480 um2 of free placement area, and a southern strip of 7.56 um, of which the reduced-outline revision removes 5.56 um. The plan derives these figures from 51% of the free area at the routed size.
