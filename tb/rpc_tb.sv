@@ -288,6 +288,9 @@ module rpc_tb;
   longint  ch_gap_until [2];
   bit      ch_pause [2];
   int      ch_responses [2];
+  int      ch_grants [2];
+  int      claim_position [16384];
+  bit      done_held [16384];
   int      retries;
   int      latency_checks;
   logic [17:0] fill_generation;
@@ -453,6 +456,7 @@ module rpc_tb;
     for (int i = 0; i < 16384; i++) begin
       dmem[i][0] = '0;
       dmem[i][1] = '0;
+      done_held[i] = 0;
     end
     for (int t = 0; t < 64; t++) begin
       snap[t][0] = '0;
@@ -517,6 +521,7 @@ module rpc_tb;
       ch_gap_until[c] = 0;
       ch_pause[c] = 0;
       ch_responses[c] = 0;
+      ch_grants[c] = 0;
     end
     rd_q.delete();
     second_pending = 0;
@@ -849,6 +854,10 @@ module rpc_tb;
       ch_granted[c].push_back(g);
       ch_claims[c]++;
       last_grant_at[c] = cyc;
+
+      // each channel fills its four claim positions in turn, snoops 0 to 3 and fills 4 to 7
+      claim_position[g.set * 16 + g.way] = 4 * c + ch_grants[c] % 4;
+      ch_grants[c]++;
     end else if (ch_valid[c] && ch_expect[c] && cyc == ch_present_at[c] + 3) begin
       latency_checks++;
       fail($sformatf("%s request for set %0d way %0d presented at cycle %0d met no lock, claim or open set but was not granted two cycles later",
@@ -917,7 +926,8 @@ module rpc_tb;
 
     // done pulses in response order
     ch_done_next[c] = 1'b0;
-    if (ch_wait_done[c].size() > 0 && ch_wait_done[c][0].due <= cyc) begin
+    if (ch_wait_done[c].size() > 0 && ch_wait_done[c][0].due <= cyc
+        && !done_held[ch_wait_done[c][0].set * 16 + ch_wait_done[c][0].way]) begin
       ch_done_next[c] = 1'b1;
       ch_release[c].push_back(ch_wait_done[c].pop_front());
     end
@@ -1874,6 +1884,27 @@ module rpc_tb;
     lk_mode = 1;
     sweep();
     wake();
+
+    // passed-over sets claimed in every claim position as slots take them up
+    fresh_records();
+    load_lines(0, 255, 2, 0, 16'h00ff);
+    lk_mode = 0;
+    wait_lookups();
+    front_set = 0;
+    fork
+      drain(16'h00ff);
+      claim_at_take_up(3, 255);
+    join
+    $display("passed-over sets claimed at take-up, by claim position: %0d %0d %0d %0d %0d %0d %0d %0d", passed_at_position[0],
+             passed_at_position[1], passed_at_position[2], passed_at_position[3], passed_at_position[4], passed_at_position[5],
+             passed_at_position[6], passed_at_position[7]);
+    for (int p = 0; p < 8; p++) begin
+      if (passed_at_position[p] == 0)
+        fail($sformatf("no claim in position %0d held a set that the scan had passed over", p));
+    end
+    lk_mode = 1;
+    sweep();
+    wake();
     pass();
   endtask
 
@@ -1927,6 +1958,113 @@ module rpc_tb;
       end
       round++;
       core_cycles(350);
+    end
+  endtask
+
+  // A set that the scan passed over and that is claimed when a slot takes it up must wait for its done, whichever claim
+  // position holds it. Held claims on four sets ahead of the front stop every slot, and the passed-over sets of the
+  // hammered bank are claimed behind them. Once lookups leave, the claims ahead end one at a time, and each freed slot
+  // takes up a claimed passed-over set while nothing else waits for a record bank, so a read issued at once would go.
+  // The second round starts two positions on in each channel, so that its passed-over sets hold the other four.
+  int held_lines [$];
+  int passed_at_position [8];
+
+  task automatic hold_claims(input int sets [$]);
+    int way;
+    int channel;
+    longint start;
+    channel = 0;
+    foreach (sets[i]) begin
+      way = -1;
+      for (int l = 15; l >= 0; l--) begin
+        if (u_ref.hyp[sets[i]][0].valid[l] && u_ref.hyp[sets[i]][0].dirty[l]
+            && !u_ref.mask_copy[u_ref.hyp[sets[i]][0].remap[4*l +: 4]])
+          way = l;
+      end
+      if (way >= 0) begin
+        done_held[sets[i] * 16 + way] = 1;
+        held_lines.push_back(sets[i] * 16 + way);
+        request(channel, sets[i], way, channel);
+        channel = 1 - channel;
+      end
+    end
+    start = cyc;
+    while ((u_ref.posted.size() != 0 || ch_q[0].size() != 0 || ch_q[1].size() != 0 || ch_valid[0] || ch_valid[1])
+           && cyc - start < 40)
+      @(posedge clk_core);
+  endtask
+
+  task automatic claim_at_take_up(input int bank, input int last);
+    int ahead [$];
+    int behind [$];
+    int base [2];
+    int line;
+    int bubbles;
+    longint command_at;
+    longint start;
+    foreach (passed_at_position[p])
+      passed_at_position[p] = 0;
+    while (!(tp_drain_ack && u_ref.reloc_active))
+      @(posedge clk_core);
+    base = ch_grants;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      hammer_bank = bank;
+      lk_mode = 6;
+
+      // two positions on from the last round
+      for (int c = 0; c < 2; c++) begin
+        while (ch_grants[c] % 4 != (base[c] + 2 * round) % 4) begin
+          request(c, ahead[0], 0, c);
+          wait_requests(2000);
+        end
+      end
+      core_cycles(150);
+
+      // four sets in a row outside the bank
+      ahead.delete();
+      for (int s = (front_set + 24) / 8 * 8 + bank + 1; ahead.size() < 4; s++)
+        ahead.push_back(s);
+      if (ahead[3] > last)
+        fail($sformatf("round %0d of claims at take-up would reach set %0d, past the loaded sets", round, ahead[3]));
+      held_lines.delete();
+      hold_claims(ahead);
+      if (held_lines.size() != 4)
+        fail($sformatf("only %0d of the sets ahead of the front hold a line to move", held_lines.size()));
+
+      // until the scan stops on them
+      start = cyc;
+      do begin
+        bubbles = lk_bubbles;
+        command_at = last_cmd_at;
+        core_cycles(100);
+        if (cyc - start > 5000)
+          fail("the scan did not stop on the four held claims ahead of it");
+      end while (lk_bubbles != bubbles || last_cmd_at != command_at);
+
+      // the sets of the bank passed over on the way
+      behind.delete();
+      for (int s = ahead[0] - 1; s >= 0 && behind.size() < 4; s -= 8) begin
+        if (u_ref.hyp_count[s] == 1 && !u_ref.hyp[s][0].visited)
+          behind.push_back(s);
+      end
+      hold_claims(behind);
+      foreach (held_lines[i]) begin
+        line = held_lines[i];
+        if (i >= 4 && u_ref.line_claimed[line] && !u_ref.hyp[line / 16][0].visited)
+          passed_at_position[claim_position[line]]++;
+      end
+      lk_mode = 0;
+      core_cycles(20);
+
+      // each freed slot takes up a claimed passed-over set
+      foreach (held_lines[i]) begin
+        done_held[held_lines[i]] = 0;
+        if (i < 4)
+          core_cycles(80);
+      end
+      wait_requests(5000);
+      core_cycles(50);
     end
   endtask
 
@@ -2850,6 +2988,10 @@ module rpc_tb;
     pass();
   endtask
 
+  // ENTER is not timed against the return to RUN, since no port can tell the edge detect on cfg_enter from a level. The
+  // register block raises cfg_enter for two clk_core cycles only while seq_in_run is high, and the sequencer leaves RUN
+  // on the first of them (a core reset instead holds it in ON_REQ for at least 256 cycles), so the second never finds
+  // it in RUN.
   task automatic run_exit_enter();
     int state;
     int way;
