@@ -12,17 +12,20 @@ export QT_QPA_PLATFORM := offscreen
 SYNTH_INPUTS := flow/config.tcl flow/synth.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/rpc_func.sdc
-PLACE_INPUTS := flow/config.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/rpc_func.sdc
-CTS_INPUTS := flow/config.tcl flow/corners.tcl flow/cts.tcl flow/rpc_func.sdc
-CTS_REPAIR_INPUTS := flow/config.tcl flow/corners.tcl flow/cts_repair.tcl flow/rpc_func.sdc
-GROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/global_route.tcl flow/rpc_func.sdc
+PLACE_INPUTS := flow/config.tcl flow/setup.tcl flow/place.tcl flow/scan_chains.tcl flow/scan_stitch.tcl flow/rpc_func.sdc
+CTS_INPUTS := flow/config.tcl flow/corners.tcl flow/cts.tcl flow/scan_chains.tcl flow/scan_restitch.tcl flow/rpc_func.sdc
+CTS_REPAIR_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/cts_repair.tcl flow/cts_shift.tcl flow/rpc_func.sdc \
+  flow/rpc_shift.sdc
+GROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/global_route.tcl flow/rpc_func.sdc
 ROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/route.tcl flow/rpc_func.sdc
+ECO_INPUTS := flow/config.tcl flow/corners.tcl flow/eco.tcl flow/rpc_func.sdc
 FINISH_INPUTS := flow/config.tcl flow/corners.tcl flow/finish.tcl flow/rpc_func.sdc
+STRIP_INPUTS := flow/config.tcl flow/corners.tcl flow/strip.tcl flow/pdn.tcl flow/rpc_func.sdc
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: synth floorplan place cts-tree cts groute route finish gds congestion check-floorplan FORCE
+.PHONY: synth floorplan place cts-tree cts groute route eco finish gds congestion check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -31,6 +34,7 @@ cts: $(BUILD)/cts.odb
 cts-tree: $(BUILD)/cts_tree.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 congestion: $(BUILD)/place_congestion.txt
@@ -57,8 +61,14 @@ $(BUILD)/place.hash: $(BUILD)/floorplan.odb $(PLACE_INPUTS) FORCE
 $(BUILD)/cts_tree.hash: $(BUILD)/place.odb $(CTS_INPUTS) FORCE
 	$(content_hash)
 
+# in the strip revision the database before global route comes from the base's final one
+ifdef STRIP_BASE
+$(BUILD)/cts.hash: $(STRIP_BASE)/final.odb $(STRIP_INPUTS) FORCE
+	$(content_hash)
+else
 $(BUILD)/cts.hash: $(BUILD)/cts_tree.odb $(CTS_REPAIR_INPUTS) FORCE
 	$(content_hash)
+endif
 
 $(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) FORCE
 	$(content_hash)
@@ -71,7 +81,10 @@ $(BUILD)/route.hash: $(BUILD)/groute.odb $(ROUTE_INPUTS) FORCE
 	@(sha256sum $(filter-out FORCE,$^); echo "router passes $(ROUTE_PASSES)") > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD)/final.hash: $(BUILD)/route.odb $(FINISH_INPUTS) FORCE
+$(BUILD)/eco.hash: $(BUILD)/route.odb $(ECO_INPUTS) FORCE
+	$(content_hash)
+
+$(BUILD)/final.hash: $(BUILD)/eco.odb $(FINISH_INPUTS) FORCE
 	$(content_hash)
 
 $(BUILD)/synth.v: $(BUILD)/synth.hash
@@ -88,9 +101,17 @@ $(BUILD)/place.odb: $(BUILD)/place.hash
 $(BUILD)/cts_tree.odb: $(BUILD)/cts_tree.hash
 	$(OPENROAD) -log $(BUILD)/log/cts_tree.log flow/cts.tcl
 
+ifdef STRIP_BASE
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	BASE_DIR=$(STRIP_BASE) $(OPENROAD) -log $(BUILD)/log/strip.log flow/strip.tcl
+	head -4 $(BUILD)/cts_timing.txt
+else
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(OPENROAD) -log $(BUILD)/log/cts.log flow/cts_repair.tcl
+	$(OPENROAD) -log $(BUILD)/log/cts_shift.log flow/cts_shift.tcl
 	head -12 $(BUILD)/cts_timing.txt
+	head -2 $(BUILD)/cts_shift_timing.txt
+endif
 
 $(BUILD)/groute.odb: $(BUILD)/groute.hash
 	$(OPENROAD) -log $(BUILD)/log/groute.log flow/global_route.tcl
@@ -98,6 +119,16 @@ $(BUILD)/groute.odb: $(BUILD)/groute.hash
 
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(OPENROAD) -log $(BUILD)/log/route.log flow/route.tcl
+
+# the routed database's last timing misses are repaired on the parasitics that sign-off extracts from it
+SIGNOFF_CONFIG ?= signoff/rpc.toml
+SIGNOFF_JOBS ?= 8
+export SIGNOFF_JOBS
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics -D flow=$(BUILD) -D stage=route \
+	  --out $(BUILD)/eco_parasitics > $(BUILD)/log/eco_parasitics.log 2>&1 || (tail $(BUILD)/log/eco_parasitics.log; exit 1)
+	ECO_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics $(OPENROAD) -log $(BUILD)/log/eco.log flow/eco.tcl
+	cat $(BUILD)/eco_timing.txt
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/log/finish.log flow/finish.tcl
@@ -125,6 +156,50 @@ picture: $(BUILD)/final.odb
 $(BUILD)/place_congestion.txt: $(BUILD)/place.odb flow/config.tcl flow/congestion.tcl
 	$(OPENROAD) -log $(BUILD)/log/congestion.log flow/congestion.tcl
 	sed -n '/GRT-0096/,/GRT-0014/p' $(BUILD)/log/congestion.log > $@
+
+# hand-off views: stream, abstract, netlist, timing models and parasitics of each corner, constraints of each mode, pin order
+VIEWS_INPUTS := flow/config.tcl flow/views.tcl flow/rpc_func.sdc flow/rpc_shift.sdc
+VIEW_SPEF_DIR := $(BUILD)/views_parasitics/parasitics
+.PHONY: views
+views: $(BUILD)/views/rpc.lef
+
+$(BUILD)/views.hash: $(BUILD)/final.odb $(BUILD)/final.gds $(VIEWS_INPUTS) FORCE
+	$(content_hash)
+
+$(BUILD)/views/rpc.lef: $(BUILD)/views.hash
+	mkdir -p $(BUILD)/views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics -D flow=$(BUILD) \
+	  --out $(BUILD)/views_parasitics > $(BUILD)/log/views_parasitics.log 2>&1 || (tail $(BUILD)/log/views_parasitics.log; exit 1)
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner VIEW_SPEF_DIR=$(VIEW_SPEF_DIR) $(OPENROAD) -log $(BUILD)/log/views_$$corner.log flow/views.tcl; \
+	  cp $(VIEW_SPEF_DIR)/$$corner.spef $(BUILD)/views/rpc_$$corner.spef; \
+	done
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEW_SPEF_DIR=$(VIEW_SPEF_DIR) $(OPENROAD) -log $(BUILD)/log/views_$$mode.log flow/views.tcl; \
+	done
+	cp $(BUILD)/final.gds $(BUILD)/views/rpc.gds
+	cp $(BUILD)/final.v $(BUILD)/views/rpc.v
+	VIEW_SPEF_DIR=$(VIEW_SPEF_DIR) $(OPENROAD) -log $(BUILD)/log/views.log flow/views.tcl
+
+# the strip revision: the base's final database with the southern strip given up, in a build folder of its own
+STRIP ?= build/strip
+.PHONY: strip strip-views
+strip: $(BUILD)/final.odb
+	$(MAKE) BUILD=$(STRIP) STRIP_BASE=$(BUILD) SIGNOFF_CONFIG=signoff/rpc_strip.toml gds
+
+strip-views: strip
+	$(MAKE) BUILD=$(STRIP) STRIP_BASE=$(BUILD) SIGNOFF_CONFIG=signoff/rpc_strip.toml views
+
+# the strip revision's own checks: macros, pins and outline against the base, and its utilization
+.PHONY: check-strip strip-targets strip-sources
+check-strip:
+	BASE_DB=$(BUILD)/final.odb STRIP_DB=$(STRIP)/final.odb $(OPENROAD) scripts/check_strip.tcl
+
+strip-targets:
+	CHECK_DB=$(STRIP)/final.odb CHECK_SETTINGS=scripts/strip_targets.tcl $(OPENROAD) scripts/check_targets.tcl
+
+strip-sources:
+	SOURCES_DB=$(STRIP)/floorplan.odb SOURCES_OUT=signoff/power_sources_strip.toml $(OPENROAD) scripts/power_sources.tcl
 
 # feed points of the top's M8 straps, written into the sign-off configuration
 .PHONY: power-sources signoff

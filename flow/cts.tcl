@@ -11,13 +11,8 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
-
-# scan enable tree
-# scan_en is constant in the functional constraints, so repair_design would leave its 9,000 loads on the port
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design -match_cell_footprint
-set_case_analysis 0 [get_ports scan_en]
+# one site either side of every cell leaves the router room for pin access on M1 and M2
+set_placement_padding -global -left 1 -right 1
 
 # unit-group clock gates, cloned near their registers
 # one gate drives 500 to 1,300 registers across its unit, so its subtree is about 350 ps deep and its enable would have
@@ -132,6 +127,46 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# leaf buffers beside their registers
+# the tree builder left some leaf buffers 25 um from their registers across a bank channel, and those clock pins
+# missed the 60 ps slew limit at TT in run R5
+set leaf_reach [ord::microns_to_dbu 10.0]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set registers {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match clkload* [[$iterm getInst] getName]]} continue
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    } else {
+      incr other
+    }
+  }
+  if {[llength $registers] == 0 || $other} continue
+  lassign [centre $registers] x y
+  set box [[$driver getInst] getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($driver_x - $x) + abs($driver_y - $y) > $leaf_reach} {
+    [$driver getInst] setLocation [expr {int($x)}] [expr {int($y) / $row_height * $row_height}]
+    incr moved
+  }
+}
+puts "cts: $moved leaf buffers moved to their registers"
+
 # clock network below a net: buffers and clock gates pass the clock on, registers and macros end it
 proc walk_clock {net} {
   global clock_children clock_sinks
@@ -157,13 +192,6 @@ proc walk_clock {net} {
   }
   dict set clock_children $net $children
   dict set clock_sinks $net $sinks
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
 }
 
 # each macro clock pin gets a copy of its unit's clock gate beside it, or a buffer where the macro is not gated, clocked
@@ -243,6 +271,15 @@ dict for {name gate} $macro_gates {
   incr index
 }
 global_connect
+
+# scan enable tree
+# scan_en is constant in the functional constraints, so repair_design would leave its 9,000 loads on the port;
+# it runs after the gate clones and macro copies, whose SE pins joined the tree late in run R5
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -match_cell_footprint
+set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 
 # subtree balancing
@@ -264,7 +301,7 @@ proc sink_arrival {sink} {
 
 # smallest shortfall of any sink group below a net, with the registers of one net counted by their mean
 proc shortfall {net target} {
-  global clock_children clock_sinks shortfalls macro_clock_lead
+  global clock_children clock_sinks shortfalls macro_clock_lead port_nets port_clock_lead
   set least Inf
   set sum 0.0
   set count 0
@@ -278,7 +315,8 @@ proc shortfall {net target} {
     }
   }
   if {$count > 0} {
-    set least [expr {min($least, $target - $sum / $count)}]
+    set lead [expr {[dict exists $port_nets $net] ? $port_clock_lead : 0.0}]
+    set least [expr {min($least, $target - $lead - $sum / $count)}]
   }
   foreach child [dict get $clock_children $net] {
     set least [expr {min($least, [shortfall $child $target])}]
@@ -385,6 +423,12 @@ proc balance_clock {port target rounds} {
         }
       }
     }
+    set ::port_nets {}
+    dict for {net sinks} $clock_sinks {
+      foreach sink $sinks {
+        if {[dict exists $::port_registers [[lindex $sink 1] getName]]} { dict set ::port_nets $net 1 }
+      }
+    }
     set before $::delay_count
     shortfall $root $target
     place_delays $root 0.0 [expr {$round == 0 ? 0.5 : 0.8}]
@@ -397,11 +441,26 @@ proc balance_clock {port target rounds} {
   return $target
 }
 
+# registers that capture input ports
+# their leaf nets are balanced ahead of the mean, so that input paths with a minimum input delay of zero meet hold
+# without buffers on the port; sign-off's port window allows 53 ps either side of the mean
+set port_clock_lead 25.0
+set data_inputs [lmap port [all_inputs -no_clocks] {
+  expr {[string match {scan_*} [get_name $port]] || [string match {rst_*} [get_name $port]] ? [continue] : $port}
+}]
+set port_registers {}
+foreach inst [get_fanout -from $data_inputs -flat -endpoints_only -only_cells] {
+  dict set port_registers [[sta::sta_to_db_inst $inst] getName] 1
+}
+puts "cts: [dict size $port_registers] registers capture input ports"
+
 estimate_parasitics -placement
 set core_target [balance_clock clk_core latest 6]
 # the AXI registers exchange data with clk_core every cycle, so clk_cfg is delayed to the same insertion delay
 balance_clock clk_cfg $core_target 6
 puts "cts: $delay_count delay buffers in all"
 detailed_placement
+
+source flow/scan_restitch.tcl
 
 write_db $build_dir/cts_tree.odb

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/clock_cells.tcl
 
 read_db $build_dir/cts_tree.odb
 set ::clock_tree_built 1
@@ -8,6 +9,8 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
+# one site either side of every cell leaves the router room for pin access on M1 and M2
+set_placement_padding -global -left 1 -right 1
 estimate_parasitics -placement
 
 report_clock_skew > $build_dir/cts_skew_before.txt
@@ -19,11 +22,11 @@ set hold_buffer_percent 30
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 # hold buffers gather at the macro pins, so they may travel further than the default to a free site
-detailed_placement -max_displacement {2000 400}
+legalize_around_clocks -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 
-write_db $build_dir/cts.odb
+write_db $build_dir/cts_func.odb
 
 # clock tree and timing at both corners
 estimate_parasitics -placement

@@ -1,6 +1,6 @@
 source flow/corners.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc flow/rpc_func.sdc
 

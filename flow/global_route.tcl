@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/clock_cells.tcl
 
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
@@ -6,10 +7,13 @@ read_sdc flow/rpc_func.sdc
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+# one site either side of every cell leaves the router room for pin access on M1 and M2
+set_placement_padding -global -left 1 -right 1
 
 # global route
-# M2 carries the cells' pin access under the M1 and M2 rails, so it gets the largest reduction
-set_global_routing_layer_adjustment M2 0.45
+# M2 carries the cells' pin access under the M1 and M2 rails, so it gets the largest reduction; at 0.45, M2 held
+# 6,675 of the router's 23,410 first-pass violations as end-of-line keep-outs (run R5)
+set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion.rpt -verbose
@@ -22,14 +26,14 @@ set hold_buffer_percent 1
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize_around_clocks
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_design.rpt
 
 repair_timing -setup -setup_margin $setup_margin -verbose
 # hold was repaired at the clock tree, so only a few buffers are allowed here; what is left goes to the routed ECO
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 global_route -start_incremental
-detailed_placement
+legalize_around_clocks
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_timing.rpt
 
 set report $build_dir/groute_timing.txt

@@ -7,8 +7,48 @@ source $platform_dir/setRC.tcl
 # the platform gives clock wires 51 ohm/um, while the tree will run on M5 at 19
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+# one site either side of every cell leaves the router room for pin access on M1 and M2
+set_placement_padding -global -left 1 -right 1
 
 global_placement -timing_driven -density $place_density
+
+# port buffers
+# a port that meets logic gets a buffer of its own beside the pin; ports into flops, buffers or macros
+# and tied outputs need none
+set block [ord::get_db_block]
+set port_buffer_master [[ord::get_db] findMaster [lindex $buffer_cell 0]]
+set core_box [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [string match clk_* $name] || $name eq "scan_en"} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|SDF|DFF|TIE)} [$master getName]]} { set logic 1 }
+  }
+  if {!$logic} continue
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$port_buffers]
+  set outer [odb::dbNet_create $block port_net_$port_buffers]
+  $bterm disconnect
+  $bterm connect $outer
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm Y] connect $outer
+    [$buffer findITerm A] connect $net
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core_box xMin]), [$core_box xMax] - 1000)}]
+  set y [expr {min(max([$box yCenter], [$core_box yMin]), [$core_box yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+global_connect
+puts "place: $port_buffers port buffers"
 
 source flow/scan_stitch.tcl
 

@@ -2,6 +2,10 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# every multi-threaded step runs at a fixed thread count, so that a run repeats exactly
+export THREADS=${THREADS:-14}
+export SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
+
 passed=0
 failed=0
 names=()
@@ -29,12 +33,26 @@ done
 step flow make gds
 step sources make power-sources
 
+step views make views
+
 # sign-off in both modes at every corner
-step signoff signoff run signoff/rpc.toml --out build/signoff/rpc ${SIGNOFF_ARGS:-}
+step signoff signoff run signoff/rpc.toml -j "$SIGNOFF_JOBS" --out build/signoff/rpc ${SIGNOFF_ARGS:-}
 
 # the project's own checks on the final database
 for check in check-targets clock-skew idle-power scan-shift four-state; do
   step "$check" make "$check"
+done
+
+# the strip revision, an ECO on the base's final database, with its own sign-off and checks
+strip=build/strip
+step strip make strip STRIP=$strip
+step strip-sources make strip-sources STRIP=$strip
+step strip-views make strip-views STRIP=$strip
+step signoff-strip signoff run signoff/rpc_strip.toml -j "$SIGNOFF_JOBS" --out build/signoff/rpc_strip ${SIGNOFF_STRIP_ARGS:-}
+step check-strip make check-strip STRIP=$strip
+step strip-targets make strip-targets STRIP=$strip
+for check in clock-skew idle-power scan-shift; do
+  step "$check-strip" make "$check" BUILD=$strip SIGNOFF_SPEF=build/signoff/rpc_strip/parasitics/TT.spef
 done
 
 [ ${#names[@]} -eq 0 ] || echo "failed steps: ${names[*]}"

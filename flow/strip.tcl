@@ -1,0 +1,142 @@
+source flow/corners.tcl
+
+# the base's routed database, without its fill, wires and grid
+set base_dir $::env(BASE_DIR)
+read_db $base_dir/final.odb
+set ::clock_tree_built 1
+read_sdc flow/rpc_func.sdc
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_placement_padding -global -left 1 -right 1
+set block [ord::get_db_block]
+
+remove_fillers
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    continue
+  }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+foreach name {VDD VSS} {
+  foreach bpin [[$block findBTerm $name] getBPins] { odb::dbBPin_destroy $bpin }
+}
+
+# strip height
+# the south neighbour takes a full-width strip of 7% of the base's free placement area, rounded up to whole rows
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [ord::microns_to_dbu $macro_halo]
+set halo_area 0.0
+set macro_floor [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo_area [expr {$halo_area + double([$box getDX] + 2 * $halo) * ([$box getDY] + 2 * $halo)}]
+  set macro_floor [expr {min($macro_floor, [$box yMin] - $halo)}]
+}
+set free_area [expr {double([$core dx]) * [$core dy] - $halo_area}]
+set strip_rows [expr {int(ceil($strip_fraction * $free_area / [$core dx] / $row_height))}]
+set strip [expr {$strip_rows * $row_height}]
+set core_floor [expr {[$core yMin] + $strip}]
+set die_floor [expr {[$die yMin] + $strip}]
+# the base left the strip plus one halo below the lowest macros, unrounded, so whole rows may take a little of that halo
+if {$core_floor >= $macro_floor + $halo} {
+  error "strip: the reduced core edge at [ord::dbu_to_microns $core_floor] um reaches a macro"
+}
+puts [format "strip: %.3f um left below the lowest macros" [ord::dbu_to_microns [expr {$macro_floor + $halo - $core_floor}]]]
+puts [format "strip: %d rows, %.3f um, %.1f um2 of %.1f um2 free (%.2f%%)" $strip_rows [ord::dbu_to_microns $strip] \
+  [expr {[ord::dbu_to_microns $strip] * [ord::dbu_to_microns [$core dx]]}] [expr {$free_area / 1e6}] \
+  [expr {100.0 * $strip * [$core dx] / $free_area}]]
+
+# outline, rows and tracks
+# the chip frame is kept, so north, east and west pins and the macros keep their coordinates; the die's lower
+# edge moves up by the strip, and the tracks keep their positions
+$block setDieArea [odb::new_Rect [$die xMin] $die_floor [$die xMax] [$die yMax]]
+$block setCoreArea [odb::new_Rect [$core xMin] $core_floor [$core xMax] [$core yMax]]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] < $core_floor} { odb::dbRow_destroy $row }
+}
+foreach grid [$block getTrackGrids] {
+  set layer [$grid getTechLayer]
+  set patterns_x {}
+  for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} { lappend patterns_x [$grid getGridPatternX $index] }
+  set patterns_y {}
+  for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} { lappend patterns_y [$grid getGridPatternY $index] }
+  odb::dbTrackGrid_destroy $grid
+  set grid [odb::dbTrackGrid_create $block $layer]
+  foreach pattern $patterns_x {
+    $grid addGridPatternX {*}$pattern
+  }
+  foreach pattern $patterns_y {
+    lassign $pattern origin count step
+    set skip [expr {$origin < $die_floor ? ($die_floor - $origin + $step - 1) / $step : 0}]
+    $grid addGridPatternY [expr {$origin + $skip * $step}] [expr {$count - $skip}] $step
+  }
+}
+
+# south pins move up with the edge, in their order and at their pitch
+set moved_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {VDD VSS}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] != [$die yMin]} continue
+      set layer [[$box getTechLayer] getName]
+      set size [list [ord::dbu_to_microns [$box getDX]] [ord::dbu_to_microns [$box getDY]]]
+      set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns $die_floor]]
+      place_pin -pin_name [$bterm getName] -layer $layer -location $location -pin_size $size -force_to_die_boundary
+      incr moved_pins
+    }
+  }
+}
+puts "strip: $moved_pins south pins moved up"
+
+# standard cells
+# taps in the strip go, and the cells there move up to the new lowest row, where legalization finds them the
+# nearest free sites; the rest of the placement and the tree stay as they were
+set tapped 0
+set lifted 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  lassign [$inst getLocation] x y
+  if {$y >= $core_floor} continue
+  if {[$master getName] eq $tap_cell} {
+    odb::dbInst_destroy $inst
+    incr tapped
+    continue
+  }
+  $inst setLocation $x $core_floor
+  $inst setPlacementStatus PLACED
+  incr lifted
+}
+puts "strip: $tapped taps removed, $lifted cells lifted out of the strip"
+
+# grid
+source flow/pdn.tcl
+write_db $build_dir/floorplan.odb
+
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+
+# repair on the placement estimate, as the base's clock-tree stage does
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 15 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
+detailed_placement -max_displacement {2000 400}
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/cts.odb
+
+estimate_parasitics -placement
+set report $build_dir/cts_timing.txt
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report
