@@ -22,7 +22,7 @@ set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set name [$bterm getName]
-  if {$net eq "NULL" || [string match clk_* $name] || $name eq "scan_en"} continue
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match clk_* $name] || $name eq "scan_en"} continue
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
