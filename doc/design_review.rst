@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a case that failed on the plan as it then stood, with the fix that was made and the test or run that covers it. Rows R are from the first review, M from the protocol models, and C from the review of later changes to the architecture (the pin register on the request channels, the scan read that does the closing update, updates of one set taken in turn, and the clock structure that the first clock trees called for). Bench runs are named by their ``+test`` argument. Murphi properties are in the message model (``model/rpc_messages.m``) and the pipeline model (``model/rpc_pipeline.m``).
+The plan was reviewed against the requirements by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a case that failed on the plan as it then stood, with the fix that was made and the test or run that covers it. Rows R are from the first review, M from the protocol models, C from the review of later changes to the architecture, and T from mutants that no test can catch (the pin register on the request channels, the scan read that does the closing update, updates of one set taken in turn, and the clock structure that the first clock trees called for). Bench runs are named by their ``+test`` argument. Murphi properties are in the message model (``model/rpc_messages.m``) and the pipeline model (``model/rpc_pipeline.m``).
 
 ==== ======== ======================================================= ======================================================= ==========================================
 Id   Severity Failing case                                            Fix                                                     Covered by
@@ -85,6 +85,11 @@ C6   high     A macro clock pin on the nearest leaf or trunk buffer   Each macro
               was clocked 240 to 250 ps after its write-data          the level of its own net's tree that arrives just       macro inputs
               registers, and its 50 ps hold time took 1,585 inputs    before its earliest driving register, never above its
               and 7,000 hold buffers (runs R1, R2).                   clock gate.
+T1   low      The sequencer's ENTER edge detect made level-sensitive  None needed: the register block raises cfg_enter for    mutants check (survivor), comment above
+              (enter_q stuck at 0, mutant 1 of the main draw)         two clk_core cycles only while the sequencer is in RUN, bench exit_enter
+              survives every bench run.                               the sequencer leaves RUN on the first, and RUN is the
+                                                                      only state that reads the edge, so no port can tell the
+                                                                      detect from a level.
 ==== ======== ======================================================= ======================================================= ==========================================
 
 Cases traced without a fault: a lookup racing a move commit on the same line, back-to-back lookups, single snoops and fills, two moves in one set, the staging-macro schedule, the bank-off handshake in normal use, an always-on reset with banks off, the lock table full while snoops arrive, EXIT during SCAN, and scan shift.

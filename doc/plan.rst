@@ -114,6 +114,8 @@ After the tree is built, every clock net is given the delay that all sinks below
 
 The SRAM clock pins are taken off the tree before it is built, because the tree builder would give the macros a tree of their own. Afterwards each macro gets a copy of its unit's clock gate beside its clock pin (ICGx4, since the pin takes 25 fF), or a buffer for the ungated staging macros, clocked from the nearest buffer of the ungated tree. Its target is 60 ps ahead of the registers, so that its 50 ps hold time needs few hold buffers and the read path gets the lead. In run R5 the six macros measured were clocked 24 to 57 ps ahead of the clk_core register mean at SS, since a copy cannot arrive earlier than its own delay allows.
 
+Three further steps follow from run R5. A leaf buffer that the tree builder left more than 10 um from the centre of its registers is moved there before the balancing, since some leaves across a bank channel missed the 60 ps clock-pin slew limit at TT (118 buffers moved in run R6). Leaf nets with a register that captures an input port are balanced 25 ps ahead of the target, because an input path with a minimum delay of zero from the mean arrival otherwise needs hold buffers on the port, and the port window allows 53 ps either side of the mean. After the timing repair of each later stage, legalization keeps every clock-tree cell where the balancing left it, because in the first try of run R6 hold buffers pushed a macro's delay chain away from its clock pin and made that macro 54 ps later at FF.
+
 clk_cfg gets its own small tree, which the same step delays to clk_core's target, because the AXI registers exchange data with clk_core every cycle. The constraints are read again after the tree is built, so that the port budgets count from the mean clock arrival at the registers.
 
 Floorplan
@@ -157,7 +159,7 @@ pins, east                         305 at 0.374 um pitch
 pins, north                        160 at 1.297 um pitch
 ================================== ===============================
 
-The strip that the reduced-outline revision removes is 7% of the free area over the core width, 5.56 um. The southern strip of the floorplan adds the 2 um macro halo above it, so that no macro halo crosses the new edge, which gives 7.56 um. The reduced die edge is 137.27 um, and its southern 15% ends 26.15 um above the base die's south edge, which is 18.3% of the base edge. The floorplan check holds east and west pins above the higher of 18% of the base edge and that figure, so it checks both revisions at once. Pins are placed from 1 um above 18% of the base edge, and the lowest lies at 18.8%.
+The strip that the reduced-outline revision removes is 7% of the free area over the core width, 5.56 um, which the strip script rounds up to 21 placement rows, 5.670 um (7.14%). The southern strip of the floorplan adds the 2 um macro halo above 5.56 um, which gives 7.56 um, so the rounding leaves 1.914 um of halo below the lowest macros in the reduced outline. The reduced die edge is 137.16 um, and its southern 15% ends 26.24 um above the base die's south edge, which is 18.4% of the base edge. The floorplan check holds east and west pins above the higher of 18% of the base edge and that figure, so it checks both revisions at once. Pins are placed from 1 um above 18% of the base edge, and the lowest lies at 18.8%.
 
 Power grid
 ----------
@@ -180,7 +182,7 @@ The top feeds the block from M8 straps that run east and west across it. The pla
 Scan
 ----
 
-Flops are swapped to scan flops after synthesis and stitched by location after global placement, each chain in one clock domain and none ending on a synchronizer's first stage. About 16 chains of at most 600 flops run on clk_core, one on clk_cfg and one on clk_aon. Clock gates take ``scan_en`` on their test enable.
+Flops are swapped to scan flops after synthesis and stitched by location after global placement, each chain in one clock domain and none ending on a synchronizer's first stage. Once the clock tree is built, the chains are stitched again in the order of the tree's leaves: the flops of one leaf net follow each other, and leaves that share a parent are next to each other, so consecutive flops share most of their clock path and the shift path needs few hold buffers (1,685 scan inputs needed them in run R5, where chains were stitched by location only). The chain ends keep the same rules. Sixteen chains of at most 600 flops run on clk_core, one on clk_cfg and one on clk_aon. Clock gates take ``scan_en`` on their test enable, and the scan-enable tree is built after the clock gates are cloned and copied, so that it drives their test enables too (run R5 left those pins at 0.6 ns of slew).
 
 Protocol models
 ---------------

@@ -1,0 +1,105 @@
+Integration notes
+=================
+
+The block ``rpc`` is delivered in two revisions with the same netlist logic and the same pins. The base revision ``rpc`` has the outline frozen at RTL freeze. The strip revision ``rpc_strip`` gives a full-width strip at the south edge to the data-array partition. It is made from the base's final database by ``make strip`` (``flow/strip.tcl``): the standard cells of the strip move into the rows that are left, the timing and the routing are repaired, and the macros and the north, east and west pins stay exactly where they are in the base.
+
+Outline and origin
+------------------
+
+All coordinates here are in the base's frame, whose origin is the lower-left corner of the base die. The strip revision keeps that frame. Its die starts 5.670 um above the base's, so either revision is placed in the chip without moving its north edge. In an abstract (LEF) the origin is the lower-left corner of that revision's own die, so the top places the strip revision's abstract 5.670 um higher than the base's.
+
+========= ================= =================== ================= =========================
+Revision  Die (um)          Die lower-left (um) Core (um)         Free placement area (um2)
+========= ================= =================== ================= =========================
+rpc       211.896 x 142.830 (0, 0)              207.576 x 138.510 16,480
+rpc_strip 211.896 x 137.160 (0, 5.670)          207.576 x 132.840 15,306
+========= ================= =================== ================= =========================
+
+The strip is 21 placement rows of 0.27 um, 5.670 um high and 1,177 um2 over the core width, which is 7.14% of the base's free placement area. The specification asks for 7% (1,153.6 um2), and the strip is rounded up to whole rows. Below the lowest macros the strip revision keeps 1.914 um of the 2 um macro halo. The free areas are those of the project's target check.
+
+Pins
+----
+
+Pins on the west and east edges are on M4, and pins on the north and south edges on M5. Along each edge the pins follow the order of their prefixes in the table, and within a bus the order of the bits.
+
+===== ==================================== ==== ========== ========================================================
+Edge  Prefixes                             Pins Pitch (um) In the strip revision
+===== ==================================== ==== ========== ========================================================
+west  ``fl_ sn_ lk_ tp_``                  83   1.373      unchanged
+south ``dr_rd_ dw_ dr_cmd_``               623  0.333      moved up 5.670 um with the edge, same x, order and pitch
+east  ``wb_``                              305  0.374      unchanged
+north ``scan_ clk_ rst_ s_axi_ cfg_ pwr_`` 160  1.297      unchanged
+===== ==================================== ==== ========== ========================================================
+
+No east or west pin lies in the southern 15% of its edge in either revision. The lowest is 26.9 um above the base's lower edge, and the strip revision's 15% ends 26.24 um above it.
+
+The pin order file (``rpc.pins`` among the views) has one line for each signal pin with six fields: the port name, the edge (``N``, ``E``, ``S`` or ``W``), the position along the edge counted from 0 at the west end of the north and south edges and at the south end of the east and west edges, the layer, and the x and y of the pin's centre in um in the base's frame. Lines that begin with ``#`` are comments.
+
+Power
+-----
+
+The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, one pair every 10.8 um across the block's width. The top feeds them from M8 straps that run east and west. The sign-off drop analysis assumes one VDD strap at y = 5.4 + 21.6 k um and one VSS strap at y = 16.2 + 21.6 k um in the base's frame, each with a feed point where it crosses an M7 strap of its net (``signoff/power_sources.toml`` and ``signoff/power_sources_strip.toml``). M8 and M9 are otherwise free over the block. The SRAM macros are taken at 1.2 mW (128x64) and 3.5 mW (64x256) at full access rate, the specification's figures. The block's static drop on that feed was 1.29% of the supply (9.05 mV, run R5), against the 3% that the specification allows for each rail, so the top's own grid may use the rest of the rail's budget.
+
+Clocks
+------
+
+======== ========== ===================================================================================================
+Clock    Frequency  Relation
+======== ========== ===================================================================================================
+clk_core 937.5 MHz  reference
+clk_cfg  468.75 MHz divided from clk_core outside the block, rising edges aligned with every other clk_core rising edge
+clk_aon  19.2 MHz   asynchronous
+======== ========== ===================================================================================================
+
+The block's clock trees are built and balanced inside it, and clk_cfg is balanced to clk_core's insertion delay. The top balances its clock ports against the mean clock arrival at the block's registers, which ``make views`` writes for each corner (``rpc_SS_insertion.txt`` and the like). In run R5 the mean arrival of clk_core was 561 ps at SS, 410 ps at TT and 325 ps at FF. Each port was signed off against its budget from that mean arrival:
+
+=================== ======== ===== ======
+Ports               Clock    Input Output
+=================== ======== ===== ======
+``lk_ sn_ fl_ tp_`` clk_core 40%   45%
+``dr_ dw_``         clk_core 50%   40%
+``wb_``             clk_core 50%   50%
+``s_axi_ cfg_``     clk_cfg  50%   50%
+``pwr_``            clk_aon  50%   50%
+=================== ======== ===== ======
+
+A budget is the share of the clock period that logic outside the block may use, and the minimum delay at every port is zero. In shift mode every clock port runs at 100 MHz, and every port has 50% of that period.
+
+Resets
+------
+
+Each clock domain has its own active-low reset port (``rst_core_n``, ``rst_cfg_n``, ``rst_aon_n``), asserted asynchronously and released through a two-stage synchronizer. While a domain is in reset, its ready and valid outputs are low and its ports take no transfer. What a reset of one domain alone does at the ports is stated in the Interface document, section Clocks and resets. A core reset abandons relocation and initializes the records for 128 cycles, a configuration reset restores the registers and loses an AXI4-Lite transfer in progress, and an always-on reset drops ``pwr_req`` and repeats the handshake afterwards with the same bank mask.
+
+Rules for the neighbours
+------------------------
+
+The neighbours must keep the rules of the Interface document, section Rules for the neighbours, which the testbench models keep. In short:
+
+- The tag pipeline sends done in response order, and keeps the drain and power-off handshakes (sections Snoops and fills, and Drain and power-off handshakes).
+- The data array applies accepted writes ahead of later reads of the same location, and the fabric orders an accepted writeback ahead of later reads of the same line.
+- On ``rst_core_n`` the data array empties its return queue, and the fabric drops partial lines and restarts its credits at 8 (section East edge: fabric writeback).
+- The tag pipeline accepts the one-cycle ``lk_ready`` bubble that follows 16 cycles in which a record access lost its bank (section Lookups).
+- ``pwr_bank_off`` is acted on only while ``pwr_req`` is high.
+
+Scan
+----
+
+The block has 18 scan chains, with ``scan_en`` common to all of them and ``scan_in[17:0]`` and ``scan_out[17:0]`` on the north edge. Chains 0 to 15 run on clk_core, chain 16 on clk_cfg and chain 17 on clk_aon, with at most 600 flops each. The chains are stitched after the clock tree in the order of its leaves, so their membership and lengths come from the layout (run R6: 545 flops in chains 0 to 14, 543 in chain 15, 117 in chain 16 and 23 in chain 17). ASAP7's scan flop has only an inverted output, so each flop inverts the shifted data. Shift runs at 100 MHz on every clock with ``scan_en`` high.
+
+Views
+-----
+
+``make views`` builds the base's views from its final database into ``build/flow/views/``, and ``make strip-views`` builds the strip revision's into ``build/strip/views/``. Neither is committed.
+
+================================================= ==============================================================================================================================
+File                                              Content
+================================================= ==============================================================================================================================
+``rpc.gds``                                       the merged stream
+``rpc.lef``                                       abstract with the pins on their layers and every layer up to M7 obstructed, so that the top routes over the block on M8 and M9
+``rpc_SS.lib``, ``rpc_TT.lib``, ``rpc_FF.lib``    timing models, each written in a session with only its corner loaded, from the constraints without the ports' driving cell
+``rpc_SS_insertion.txt`` and the like             mean clock arrival at the registers of each clock, at that corner
+``rpc.v``                                         final netlist
+``rpc_SS.spef``, ``rpc_TT.spef``, ``rpc_FF.spef`` parasitics that sign-off extracts from the final layout, for each corner
+``rpc_func.sdc``, ``rpc_shift.sdc``               constraints of each mode as the block was signed off with them
+``rpc.pins``                                      pin order, in the format above
+================================================= ==============================================================================================================================
