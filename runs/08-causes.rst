@@ -61,7 +61,9 @@ Setup met at +10.1 ps after the global-route repair and fell to -71.6 ps once ho
     leaves 1007: placement 590.1 to 648.1 ps, global route 600.5 to 707.1 ps
     mean absolute drift 21.3 ps
 
-Every leaf is later on global-route wires, by 7 to 69 ps. The ten latest are the ``buffer_code`` subtrees of record banks 4, 6 and 7, whose registers lie along the 8 um channels between the bank macros (50 to 69 ps later). So the balancing must run again on global-route wires, or these subtrees must be balanced with their channel wires counted, before the spread can come back to the 58 ps of the placement estimate. That step is not yet in the flow.
+Every leaf is later on global-route wires, by 7 to 69 ps. The ten latest are the ``buffer_code`` subtrees of record banks 4, 6 and 7, whose registers lie along the 8 um channels between the bank macros (50 to 69 ps later).
+
+The global-route guides of R6 show why. The clock trees are estimated on M5 (``set_wire_rc -clock -layer M5``) and their routing layers are set to M4 to M7, but the guides of the 886 leaf nets put 13.1 of their 20.2 mm on M2 and M3, and even the trunk nets have 27% of their wire there, so the clock layer range does not hold in global route. Leaf nets average 15 um from end to end, and 247 of them exceed 20 um. The long leaves of the bank channels (``clknet_4_2__leaf_u_bank[6]/_296_``: 44 um, with 51 um of guides on M2 and M3) are the latest. A leaf on M2 and M3 has several times the resistance that the estimate gives it, so the leaves drift by their length. The next run must keep the clock nets on their layers in global route, or estimate them on the layers that they get, and keep the leaf nets short (the tree builder's sink clustering diameter), rather than delay every other leaf.
 
 A first answer was tried on a copy of R6's tree database (run R6g, not adopted): the balancing step ran again right after the first global route, on global-route parasitics, with the latest leaf mean (707.1 ps) as the target. It added 282 delay buffers in two rounds, but the register mean rose from 624 to 740 ps, past the target, and the clock gates' enable paths, whose gates sit above the added delay, missed by more: at the start of the global-route repair the total negative slack was -104.9 ns against -21.7 ns in R6 (worst -197.1 against -186.1 ps, 1,593 against 1,287 endpoints). Balancing up to the latest leaf deepens the whole tree for a few late subtrees, so the next attempt is to make those subtrees faster (their leaf buffers and wires along the bank channels) rather than to delay all the others.
 

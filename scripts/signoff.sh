@@ -6,9 +6,9 @@ cd "$(dirname "$0")/.."
 export THREADS=${THREADS:-14}
 export SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
 
-passed=0
-failed=0
-names=()
+mkdir -p build
+results=build/signoff_steps.txt
+: > "$results"
 
 step() {
   local name=$1
@@ -16,11 +16,10 @@ step() {
   echo "== $name"
   local start=$SECONDS
   if "$@"; then
-    passed=$((passed + 1))
+    echo "pass $name" >> "$results"
     echo "== $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    names+=("$name")
+    echo "FAIL $name" >> "$results"
     echo "== $name: FAIL ($((SECONDS - start)) s)"
   fi
 }
@@ -31,23 +30,25 @@ done
 
 # the layout, from synthesis to the stream
 step flow make gds
-step sources make power-sources
 
-step views make views
-
-# sign-off in both modes at every corner
-step signoff signoff run signoff/rpc.toml -j "$SIGNOFF_JOBS" --out build/signoff/rpc ${SIGNOFF_ARGS:-}
-
-# the project's own checks on the final database
-for check in check-targets clock-skew idle-power scan-shift four-state; do
-  step "$check" make "$check"
-done
+# the base's sign-off and checks run beside the strip revision's flow, which starts from the base's final database
+base_signoff() {
+  step sources make power-sources
+  step views make views
+  step signoff signoff run signoff/rpc.toml -j "$SIGNOFF_JOBS" --out build/signoff/rpc ${SIGNOFF_ARGS:-}
+  for check in check-targets clock-skew idle-power scan-shift four-state; do
+    step "$check" make "$check"
+  done
+}
+base_signoff > build/signoff_base.log 2>&1 &
+base=$!
 
 # the strip revision, an ECO on the base's final database, with its own sign-off and checks
 strip=build/strip
-step strip make strip STRIP=$strip
+strip_make="make BUILD=$strip STRIP_BASE=build/flow SIGNOFF_CONFIG=signoff/rpc_strip.toml"
+step strip $strip_make gds
 step strip-sources make strip-sources STRIP=$strip
-step strip-views make strip-views STRIP=$strip
+step strip-views $strip_make views
 step signoff-strip signoff run signoff/rpc_strip.toml -j "$SIGNOFF_JOBS" --out build/signoff/rpc_strip ${SIGNOFF_STRIP_ARGS:-}
 step check-strip make check-strip STRIP=$strip
 step strip-targets make strip-targets STRIP=$strip
@@ -55,6 +56,10 @@ for check in clock-skew idle-power scan-shift; do
   step "$check-strip" make "$check" BUILD=$strip SIGNOFF_SPEF=build/signoff/rpc_strip/parasitics/TT.spef
 done
 
-[ ${#names[@]} -eq 0 ] || echo "failed steps: ${names[*]}"
+wait $base
+cat build/signoff_base.log
+failed=$(grep -c '^FAIL' "$results")
+passed=$(grep -c '^pass' "$results")
+[ "$failed" -eq 0 ] || echo "failed steps: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -36,7 +36,7 @@ The block is **not signed off**, in either revision. The RTL, the testbench and 
 
 **What is closed.** The R5 misses that had a cause in the flow are answered in R6, measured up to global route: the scan-enable tree is built after the clock-gate copies, every port that meets logic has its own buffer, clock leaf buffers sit at their registers, the scan chains are stitched again in clock-leaf order, the registers behind input ports are clocked 25 ps early, and hold is repaired in shift mode too (3,693 hold buffers against 5,170, 51.16% of the free area against 52.90%, both after the tree). The mutant that the hammer run reached in five of eight claim positions is caught. The ECO stage (`make eco`), the strip revision (`make strip`, `signoff/rpc_strip.toml` with its `[frozen]` table, the strip check), the hand-off views (`make views`, `make strip-views`) and the integration notes exist; each has run only on R5's databases (views: FF model, constraints, abstract and pin order), not in a full `make signoff`.
 
-**What is open**, in order: R6's detailed route to the router's convergence, then its ECO, stream and `make signoff`; the clock leaves that drift apart on global-route wires (the record-bank subtrees along the bank channels arrive 50 to 69 ps later than on the placement estimate); the strip revision's route and sign-off; a `make signoff` that builds both revisions within about six hours, which needs the strip flow to run beside the base's sign-off rather than after it. Known weaknesses:
+**What is open**, in order: R6's detailed route to the router's convergence, then its ECO, stream and `make signoff`; the clock leaves that drift apart on global-route wires (the record-bank subtrees along the bank channels arrive 50 to 69 ps later than on the placement estimate, because global route puts 65% of the leaf wire on M2 and M3 while the tree is estimated on M5); the strip revision's route and sign-off; a `make signoff` that builds both revisions within about six hours, which needs the strip flow to run beside the base's sign-off rather than after it. Known weaknesses:
 
 - R6's routability fixes (cell padding, a larger M2 reduction in global route) changed the router's first pass little: 23,120 violations after pass 0 against 23,410 in R5, and 3,384 after pass 1 against 3,573. Each pass takes about an hour on fourteen threads.
 - Balancing the clock again on global-route wires to the latest leaf (run R6g) made the tree deeper and the clock-gate enable paths worse, so it was not adopted; the late subtrees themselves are still to be made faster.
