@@ -80,4 +80,16 @@ The router ran from R6's global-route database with all of its passes allowed, o
     Short                0    107      5    115      0     61      0      3      0      0      0
     eolKeepOut           0   1077      0    184      0    180      0     21      0      3      0
 
-The padding and the larger M2 reduction cut M2's end-of-line keep-outs after pass 0 from 6,675 to 5,958 and M2's shorts from 1,293 to 1,054, but the totals moved by about 1% and 5%, so the first passes are not limited by M2 pin access alone. Pass 1's markers are spread over the die as in R5, along the west band, the south-west band and the centre column, with no 10 um square holding more than 68. A supply net (the M1 and M2 rails) is one of the two sources of 712 of them, and a clock net of 259.
+Pass 2 took 39 minutes (8.2 CPU hours) and left 2,549 violations, led by 828 end-of-line keep-outs on M2 and 497 spacing markers on M3. At a quarter fewer markers a pass, and with each pass of this size taking most of an hour, the full route would need several more hours on this machine; it had not finished when this record was written, so R6 has no routed database.
+
+The padding and the larger M2 reduction cut M2's end-of-line keep-outs after pass 0 from 6,675 to 5,958 and M2's shorts from 1,293 to 1,054, but the totals moved by about 1% and 5%, so the first passes are not limited by M2 pin access alone. The clock nets that global route put on M2 and M3 (below) add to the same layers. Pass 1's markers are spread over the die as in R5, along the west band, the south-west band and the centre column, with no 10 um square holding more than 68. A supply net (the M1 and M2 rails) is one of the two sources of 712 of them, and a clock net of 259.
+
+Strip revision on R5
+--------------------
+
+The strip script ran on R5's final database (run S5, for the scripts only, since R5's route is unfinished): it removed 21 rows (5.670 um, 1,177 um2, 7.14% of the free area), 113 taps and moved 623 south pins up, lifted 4,195 cells out of the strip, rebuilt the grid and legalized. The strip check passed on it (macros, pins, outline and pin zone), and failed as it should on the case that moves one macro and one pin. Utilization of the reduced free area was 58.06% (R5's cells, 53.63% in the base), and its global route had no overflow, with 41.2% of the adjusted resources used against 33.9% in R6's base. The strip revision of R6 is not yet made.
+
+What went unchecked
+-------------------
+
+R6 has no routed database, so none of sign-off's checks, the scan-shift simulation of the restitched chains, idle power or clock skew were run on it. The ECO stage ran only on R5's routed database up to its reroute. The views were written from R5's final database (FF model, functional constraints, abstract and pin order only).
