@@ -80,7 +80,7 @@ The router ran from R6's global-route database with all of its passes allowed, o
     Short                0    107      5    115      0     61      0      3      0      0      0
     eolKeepOut           0   1077      0    184      0    180      0     21      0      3      0
 
-Pass 2 took 39 minutes (8.2 CPU hours) and left 2,549 violations, led by 828 end-of-line keep-outs on M2 and 497 spacing markers on M3. Then the router converged quickly: pass 3 took 26 minutes and left 70, pass 4 took 4 minutes and left 11, and passes 5 and 6 took 40 seconds each and left 6 (four M3 spacing markers and two M4 shorts). The run was stopped in its seventh pass, three hours after it started and before it wrote a database, so R6 has no routed database yet. Six markers that survive two passes may need the router's later passes or a repair of their nets. Of pass 2's markers, 600 have a supply net (the M1 and M2 rails that follow the rows) as one of their two sources and 149 a clock net, and the end-of-line keep-outs on M2 (828) lead, so the next attempt at the router's run time (most of it in passes 0 to 3) is the M2 wiring next to the rails and the clock wires that global route leaves on M2 and M3.
+Pass 2 took 39 minutes (8.2 CPU hours) and left 2,549 violations, led by 828 end-of-line keep-outs on M2 and 497 spacing markers on M3. Then the router converged quickly: pass 3 took 26 minutes and left 70, pass 4 took 4 minutes and left 11, passes 5 and 6 took 40 seconds each and left 6 (four M3 spacing markers and two M4 shorts), and pass 7 took 13 minutes and left none. The whole route took 2 hours 59 minutes (35.3 CPU hours, 27.8 GB at its peak) and wrote R6's routed database with no violation. The ECO stage, fill, stream and sign-off have not yet run on it. ``route_r6.png`` is that database's layout, drawn from it directly. Of pass 2's markers, 600 have a supply net (the M1 and M2 rails that follow the rows) as one of their two sources and 149 a clock net, and the end-of-line keep-outs on M2 (828) lead, so the next attempt at the router's run time (most of it in passes 0 to 3) is the M2 wiring next to the rails and the clock wires that global route leaves on M2 and M3.
 
 The padding and the larger M2 reduction cut M2's end-of-line keep-outs after pass 0 from 6,675 to 5,958 and M2's shorts from 1,293 to 1,054, but the totals moved by about 1% and 5%, so the first passes are not limited by M2 pin access alone. The clock nets that global route put on M2 and M3 (below) add to the same layers. Pass 1's markers are spread over the die as in R5, along the west band, the south-west band and the centre column, with no 10 um square holding more than 68. A supply net (the M1 and M2 rails) is one of the two sources of 712 of them, and a clock net of 259.
 
@@ -92,4 +92,4 @@ The strip script ran on R5's final database (run S5, for the scripts only, since
 What went unchecked
 -------------------
 
-R6 has no routed database, so none of sign-off's checks, the scan-shift simulation of the restitched chains, idle power or clock skew were run on it. The ECO stage ran only on R5's routed database up to its reroute. The views were written from R5's final database (FF model, functional constraints, abstract and pin order only).
+R6's routed database has had no ECO, fill, stream or sign-off yet, so none of sign-off's checks, the scan-shift simulation of the restitched chains, idle power or clock skew were run on it. The ECO stage ran only on R5's routed database up to its reroute. The views were written from R5's final database (FF model, functional constraints, abstract and pin order only).

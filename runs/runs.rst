@@ -21,10 +21,10 @@ R5     R5, router cut to two passes         sign-off  -61.3 (9)  -2,932     -17.
 R6     commit c20e626, from placement       CTS       +12.9      0          +8.0   n/r          n/r    8,431        ``08-causes.rst``
 R6     R6                                   GRT (10)  -71.6      -473       -14.3  0            n/r    n/r          ``08-causes.rst``
 R6g    R6's tree, balanced again on GRT     GRT (11)  -197.1     -104,852   n/r    0            n/r    n/r          ``08-causes.rst``
-R6     R6, router's full passes             DRT (12)  n/r        n/r        n/r    0            6      n/r          ``08-causes.rst``
+R6     R6, router's full passes             DRT (12)  n/r        n/r        n/r    0            0      n/r          ``08-causes.rst``
 S5     strip script on R5's final database  GRT (13)  n/r        n/r        n/r    0            n/r    8,888        ``08-causes.rst``
 ====== ==================================== ========= ========== ========== ====== ============ ====== ============ ======================================
 
-(1) at the start of timing repair, which was stopped. (2) global placement overflow at the fallback snapshot. (3) global route estimate in a scratch session, without layer adjustments. (4) hold repair met hold with 16,536 (R1) and 14,003 (R2) buffers, which detailed placement could not legalize, so no database was written. (5) after hold repair on global-route parasitics; detailed routing found no access point on 388 pins. (6) violations after the first of the router's passes, with the run still going. (7) after hold repair on global-route parasitics (685 buffers); the area is at the clock tree and includes 14,184 hold buffers. Its detailed routing was started again from the global-route database on eight threads, left 26,450 violations after its first pass (55 minutes), and was stopped in the second pass, which would have taken about 90 minutes. (8) after hold repair on global-route parasitics (1% cap); the area is at the clock tree and includes 5,170 hold buffers. (9) from ``signoff`` on parasitics extracted from the routed database, mode func; hold in shift was -124.6 ps at SS. The DRC column is the router's count after its second pass, and the area is the routed standard-cell area. (10) after hold repair on global-route parasitics (615 buffers, 1% cap); setup had met at +10.1 ps before it. (11) at the start of the global-route repair, not adopted. (12) violations after passes 5 and 6 of the router's full run (3,384 after pass 1, 2,549 after pass 2, 70 after pass 3), which was stopped in pass 7 before it wrote a database. (13) strip revision's global route on R5's cells; the area is the standard-cell area of the check, at 58.06% of the reduced free area.
+(1) at the start of timing repair, which was stopped. (2) global placement overflow at the fallback snapshot. (3) global route estimate in a scratch session, without layer adjustments. (4) hold repair met hold with 16,536 (R1) and 14,003 (R2) buffers, which detailed placement could not legalize, so no database was written. (5) after hold repair on global-route parasitics; detailed routing found no access point on 388 pins. (6) violations after the first of the router's passes, with the run still going. (7) after hold repair on global-route parasitics (685 buffers); the area is at the clock tree and includes 14,184 hold buffers. Its detailed routing was started again from the global-route database on eight threads, left 26,450 violations after its first pass (55 minutes), and was stopped in the second pass, which would have taken about 90 minutes. (8) after hold repair on global-route parasitics (1% cap); the area is at the clock tree and includes 5,170 hold buffers. (9) from ``signoff`` on parasitics extracted from the routed database, mode func; hold in shift was -124.6 ps at SS. The DRC column is the router's count after its second pass, and the area is the routed standard-cell area. (10) after hold repair on global-route parasitics (615 buffers, 1% cap); setup had met at +10.1 ps before it. (11) at the start of the global-route repair, not adopted. (12) the router's full run: 23,120 violations after pass 0, 3,384 after pass 1, 2,549 after pass 2, 70 after pass 3, 6 after passes 5 and 6, none after pass 7, in 2 hours 59 minutes on fourteen threads; no ECO, fill or sign-off yet. (13) strip revision's global route on R5's cells; the area is the standard-cell area of the check, at 58.06% of the reduced free area.
 
-``signoff.csv`` holds the main figures of run R5's sign-off, written by ``signoff run --record``, and later runs are compared with it. ``route_r5.png`` is R5's routed layout, written by ``make picture``.
+``signoff.csv`` holds the main figures of run R5's sign-off, written by ``signoff run --record``, and later runs are compared with it. ``route_r5.png`` is R5's routed layout, written by ``make picture``, and ``route_r6.png`` R6's, drawn from its routed database.

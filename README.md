@@ -6,9 +6,9 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipelines, cloc
 
 ## Status
 
-The block is **not signed off**, in either revision. The RTL, the testbench and the flow from synthesis to the stream are complete, and the RTL and the outline are frozen (below). The last `make signoff` verdict is run R5's (flow of commit b8966e0, detailed router cut to two passes): SIGNOFF FAIL, with routing, drc, lvs, slack, clocks and electrical open. Run R6 (flow of commit c20e626 from placement) answers R5's misses at their causes, and its figures up to global route are in the table. Its detailed route with the router's full passes came down to 6 violations after pass 5 (3,384 after pass 1, 2,549 after pass 2, 70 after pass 3), in under three hours on fourteen threads, and was stopped in pass 7 before it wrote a database, so R6 has no routed database, no stream and no sign-off yet. The figures name their runs in [runs/](runs/runs.rst) (R6 in [runs/08-causes.rst](runs/08-causes.rst)). The bench, coverage and mutant figures are from a clean-clone run of the CI steps on commit dde0604 (testbench of commit e933e17, RTL of commit 072ecb2). Figures marked "estimated" rest on wires estimated from placement or global route.
+The block is **not signed off**, in either revision. The RTL, the testbench and the flow from synthesis to the stream are complete, and the RTL and the outline are frozen (below). The last `make signoff` verdict is run R5's (flow of commit b8966e0, detailed router cut to two passes): SIGNOFF FAIL, with routing, drc, lvs, slack, clocks and electrical open. Run R6 (flow of commit c20e626 from placement) answers R5's misses at their causes, and its figures up to global route are in the table. Its detailed route with the router's full passes converged to no violation after pass 7 (3,384 after pass 1, 2,549 after pass 2, 70 after pass 3), in 2 hours 59 minutes on fourteen threads. The ECO stage, fill, stream and sign-off have not yet run on that routed database. The figures name their runs in [runs/](runs/runs.rst) (R6 in [runs/08-causes.rst](runs/08-causes.rst)). The bench, coverage and mutant figures are from a clean-clone run of the CI steps on commit dde0604 (testbench of commit e933e17, RTL of commit 072ecb2). Figures marked "estimated" rest on wires estimated from placement or global route.
 
-![routed layout of run R5 after two router passes: record macros in the north-west, staging macros in the east column](runs/route_r5.png)
+![routed layout of run R6 after the router's full passes: record macros in the north-west, staging macros in the east column](runs/route_r6.png)
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -20,7 +20,7 @@ The block is **not signed off**, in either revision. The RTL, the testbench and 
 | Outline | about 3:2, long side south, 51% of the free area | core 207.576 x 138.510 um; 51.16% of the free area after the tree (R6), 53.63% after routing (R5) | frozen; utilization open until R6 is routed |
 | Southern strip | 7% of the free area over the core width | 7.56 um in the base; the strip revision gives up 21 rows, 5.670 um, 7.14% | met |
 | East and west pins | none in the southern 15% of the edge, in both outlines | lowest at 26.9 um in the base's frame; the strip revision's limit is 26.24 um | met (strip check on run S5, the strip script on R5's database) |
-| Signal layers | M2 to M7 | R6: global route without overflow on M2 to M7; 6 router violations after passes 5 and 6, run stopped before it wrote a database | open: route unfinished |
+| Signal layers | M2 to M7 | R6: global route without overflow; detailed route on M2 to M7 with no router violation after pass 7 | route met in R6; not yet signed off |
 | Static IR drop | at most 3% per rail | 1.29% (9.05 mV) (R5, `signoff` ir, at the M8 feed points) | met in R5 (estimate: macro power from the specification's figures) |
 | SLVT share | at most 28% of cells | 8.19% (R6 after the tree), 7.79% (R5 routed) | met |
 | Idle standard-cell power | at most 15% of full load | 12.91% (3.605 of 27.932 mW, R5 routed, typical corner, extracted parasitics) | met in R5 |
@@ -36,9 +36,9 @@ The block is **not signed off**, in either revision. The RTL, the testbench and 
 
 **What is closed.** The R5 misses that had a cause in the flow are answered in R6, measured up to global route: the scan-enable tree is built after the clock-gate copies, every port that meets logic has its own buffer, clock leaf buffers sit at their registers, the scan chains are stitched again in clock-leaf order, the registers behind input ports are clocked 25 ps early, and hold is repaired in shift mode too (3,693 hold buffers against 5,170, 51.16% of the free area against 52.90%, both after the tree). The mutant that the hammer run reached in five of eight claim positions is caught. The ECO stage (`make eco`), the strip revision (`make strip`, `signoff/rpc_strip.toml` with its `[frozen]` table, the strip check), the hand-off views (`make views`, `make strip-views`) and the integration notes exist; each has run only on R5's databases (views: FF model, constraints, abstract and pin order), not in a full `make signoff`.
 
-**What is open**, in order: R6's detailed route run again to its end (it reached 6 violations after pass 5 and was stopped before writing a database), then its ECO, stream and `make signoff`; the clock leaves that drift apart on global-route wires (the record-bank subtrees along the bank channels arrive 50 to 69 ps later than on the placement estimate, because global route puts 65% of the leaf wire on M2 and M3 while the tree is estimated on M5); the strip revision's route and sign-off; a `make signoff` that builds both revisions within about six hours, which needs the strip flow to run beside the base's sign-off rather than after it. Known weaknesses:
+**What is open**, in order: R6's ECO, stream and sign-off on its routed database; the clock leaves that drift apart on global-route wires (the record-bank subtrees along the bank channels arrive 50 to 69 ps later than on the placement estimate, because global route puts 65% of the leaf wire on M2 and M3 while the tree is estimated on M5); the strip revision's route and sign-off; a `make signoff` that builds both revisions within about six hours, which needs the strip flow to run beside the base's sign-off rather than after it. Known weaknesses:
 
-- R6's routability fixes (cell padding, a larger M2 reduction in global route) changed the router's first passes little: 23,120 violations after pass 0 against 23,410 in R5, and 3,384 after pass 1 against 3,573. Passes 0 to 3 take 40, 55, 39 and 26 minutes on fourteen threads, after which the router reached 6 violations within minutes; 6 markers (M3 spacing, M4 shorts) survived passes 5 and 6. Global route also puts 65% of the clock leaf wire on M2 and M3, against the clock layer range of M4 to M7.
+- R6's routability fixes (cell padding, a larger M2 reduction in global route) changed the router's first passes little: 23,120 violations after pass 0 against 23,410 in R5, and 3,384 after pass 1 against 3,573. Passes 0 to 3 take 40, 55, 39 and 26 minutes on fourteen threads, after which the router needed four short passes to reach none. The router's run time (three hours) is most of the base's flow time. Global route also puts 65% of the clock leaf wire on M2 and M3, against the clock layer range of M4 to M7.
 - Balancing the clock again on global-route wires to the latest leaf (run R6g) made the tree deeper and the clock-gate enable paths worse, so it was not adopted; the late subtrees themselves are still to be made faster.
 - R6's placement buffered the two supply ports by mistake; the buffers were removed from its global-route database before routing, and the placement script was corrected (commit dde0604).
 - R6 ran with six threads up to global route, and `make signoff` pins fourteen, so a clean rebuild is a new run rather than a repeat of R6.
