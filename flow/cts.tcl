@@ -124,8 +124,11 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# leaf nets are routed as signal nets, mostly on M2 and M3, so a long leaf is several times slower than its M5
+# estimate; the 44 um leaves along the bank channels of run R6 were 50 to 69 ps late after global route
+set leaf_diameter 20
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter $leaf_diameter -repair_clock_nets
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {

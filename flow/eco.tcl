@@ -28,7 +28,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set setup_margin 5
 set hold_margin 3
-repair_timing -setup -setup_margin $setup_margin -verbose
+# rebuffering builds its trees from the global routes, which a routed database does not hold for every pin (run R6
+# stopped with RSZ-0074 on a net of fanout 10), so the setup repair sizes, swaps and clones but does not rebuffer
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 set changed {}
