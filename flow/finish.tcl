@@ -13,6 +13,19 @@ filler_placement $fillers
 global_connect
 check_placement
 
+set block [ord::get_db_block]
+# port nets take their ports' names, since the netlist writer names a port's net after the port and a second net of
+# that name then drives it too; run R6's placement had moved each buffered port onto a new net (port_net_N)
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} continue
+  set other [$block findNet [$bterm getName]]
+  if {$other ne "NULL"} {
+    $other rename "[$net getName]_inner"
+  }
+  $net rename [$bterm getName]
+}
+
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build_dir/final.v

@@ -13,8 +13,8 @@ set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -density $place_density
 
 # port buffers
-# a port that meets logic gets a buffer of its own beside the pin; ports into flops, buffers or macros
-# and tied outputs need none
+# every switching port gets a buffer of its own beside the pin; ports that meet only buffers and tied outputs need
+# none, and the scan ports get theirs when the chains are stitched after the clock tree
 set block [ord::get_db_block]
 set port_buffer_master [[ord::get_db] findMaster [lindex $buffer_cell 0]]
 set core_box [$block getCoreArea]
@@ -26,19 +26,22 @@ foreach bterm [$block getBTerms] {
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![regexp {^(BUF|SDF|DFF|TIE)} [$master getName]]} { set logic 1 }
+    if {![regexp {^(BUF|TIE)} [$master getName]]} { set logic 1 }
   }
   if {!$logic} continue
+  # the port keeps its net, and so its name in the netlist, and the cells move to a new net behind the buffer
   set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$port_buffers]
-  set outer [odb::dbNet_create $block port_net_$port_buffers]
-  $bterm disconnect
-  $bterm connect $outer
+  set inner [odb::dbNet_create $block port_net_$port_buffers]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $outer
-    [$buffer findITerm Y] connect $net
-  } else {
-    [$buffer findITerm Y] connect $outer
     [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $inner
   }
   set box [$bterm getBBox]
   set x [expr {min(max([$box xCenter], [$core_box xMin]), [$core_box xMax] - 1000)}]

@@ -122,17 +122,46 @@ dict for {clock chain_list} $scan_clocks {
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { [$inst findITerm SI] disconnect }
 }
+# each scan port gets a buffer of its own beside the pin, as every other switching port does
+set buffer_master [[ord::get_db] findMaster [lindex $buffer_cell 0]]
+set core_box [$block getCoreArea]
+proc port_buffer {bterm name} {
+  global block buffer_master core_box
+  set buffer [$block findInst $name]
+  if {$buffer ne "NULL"} { return $buffer }
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core_box xMin]), [$core_box xMax] - 1000)}]
+  set y [expr {min(max([$box yCenter], [$core_box yMin]), [$core_box yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 dict for {chain flops} $chains {
   set flops [chain_with_good_end $chain $flops $first_stages]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [port_buffer $scan_in scan_in_buffer_$chain]
+  if {[[$buffer findITerm A] getNet] eq "NULL"} {
+    [$buffer findITerm A] connect [$scan_in getNet]
+    [$buffer findITerm Y] connect [odb::dbNet_create $block scan_in_net_$chain]
+  }
+  set net [[$buffer findITerm Y] getNet]
   foreach flop $flops {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
   }
   # buffers that repair put between the old chain ends and the ports lose their load and go below
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  $scan_out disconnect
-  $scan_out connect $net
+  set buffer [port_buffer $scan_out scan_out_buffer_$chain]
+  if {[[$buffer findITerm Y] getNet] eq "NULL"} {
+    set port_net [odb::dbNet_create $block scan_out_net_$chain]
+    $scan_out disconnect
+    $scan_out connect $port_net
+    [$buffer findITerm Y] connect $port_net
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
   puts [format "scan: chain %2d restitched in clock-leaf order, %4d flops, ends on %s" $chain [llength $flops] [[lindex $flops end] getName]]
 }
 
