@@ -6,8 +6,6 @@ set ::clock_tree_built 1
 read_sdc flow/rpc_func.sdc
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_placement_padding -global -left 1 -right 1
 set block [ord::get_db_block]
 set spef_dir $::env(ECO_SPEF_DIR)
 read_spef -corner ss $spef_dir/SS.spef
@@ -19,55 +17,42 @@ report_worst_slack -max > $report
 report_tns >> $report
 report_worst_slack -min >> $report
 
-# cells as they stand, so that only new and resized cells move and only their nets are routed again
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [$inst getMaster]
 }
 
-global_route -start_incremental
+# setup by threshold-voltage swaps only, which keep each cell's outline and pins, so that every routed wire stands
+# an ECO that added cells had to route again: on run R6 the router took 47 minutes a pass over the whole die and
+# then stopped with DRT-1231 on a pin that the ECO had not touched
 set setup_margin 5
-set hold_margin 3
-# rebuffering builds its trees from the global routes, which a routed database does not hold for every pin (run R6
-# stopped with RSZ-0074 on a net of fanout 10), so the setup repair sizes, swaps and clones but does not rebuffer
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
 
-set changed {}
-set locked {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
+  if {![dict exists $masters $name]} {
+    error "eco: $name was added"
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  set before [dict get $masters $name]
+  set after [$inst getMaster]
+  if {$before eq $after} continue
+  if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
+    error "eco: $name changed its outline from [$before getName] to [$after getName]"
   }
+  incr swapped
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  error "eco: cells were removed"
 }
-puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+puts "eco: $swapped cells swapped to a faster threshold voltage"
 
 write_db $build_dir/eco.odb
 
-puts "eco: after repair, on the placement estimate for the new wires"
+# hold needs added delay, so it is repaired before detailed routing and here only reported
+puts "eco: after repair"
 report_worst_slack -max >> $report
 report_tns >> $report
 report_worst_slack -min >> $report
+report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -corner ff -fields {slew cap fanout} -digits 1 >> $report
