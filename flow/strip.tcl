@@ -19,6 +19,9 @@ foreach net [$block getNets] {
     continue
   }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  # the base's guides would stand for routes to pins that have moved (EST-0026 in run S6)
+  $net clearGuides
+  $net clearTracks
 }
 foreach name {VDD VSS} {
   foreach bpin [[$block findBTerm $name] getBPins] { odb::dbBPin_destroy $bpin }
@@ -96,6 +99,26 @@ foreach bterm [$block getBTerms] {
 puts "strip: $moved_pins south pins moved up"
 
 # standard cells
+# hold buffers in the strip go, since legalization would scatter their chains over the rows above, 50 um apart in
+# run S6; hold repair builds them again after legalization
+# the buffers go to remove_buffers as objects, since their escaped names match no pattern, and never as an empty
+# list, which would remove every buffer
+set strip_holds {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {$y < $core_floor && [regexp {(^|/)hold[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend strip_holds [sta::find_instance [$inst getName]]
+  }
+}
+set cells_before [llength [$block getInsts]]
+if {[llength $strip_holds]} {
+  remove_buffers {*}$strip_holds
+}
+if {$cells_before - [llength [$block getInsts]] != [llength $strip_holds]} {
+  error "strip: remove_buffers took [expr {$cells_before - [llength [$block getInsts]]}] cells, not the [llength $strip_holds] hold buffers"
+}
+puts "strip: [llength $strip_holds] hold buffers in the strip removed"
+
 # taps in the strip go, and the cells there move up to the new lowest row, where legalization finds them the
 # nearest free sites; the rest of the placement and the tree stay as they were
 set tapped 0
