@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc flow/rpc_func.sdc
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 set spef_dir $::env(ECO_SPEF_DIR)
 read_spef -corner ss $spef_dir/SS.spef
@@ -25,8 +26,12 @@ foreach inst [$block getInsts] {
 # setup by threshold-voltage swaps only, which keep each cell's outline and pins, so that every routed wire stands
 # an ECO that added cells had to route again: on run R6 the router took 47 minutes a pass over the whole die and
 # then stopped with DRT-1231 on a pin that the ECO had not touched
+# the global router follows every swap of a master, so it runs in incremental mode around the repair (a swap without
+# it stopped with signal 11 in GlobalRouter::addDirtyNet)
 set setup_margin 5
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
+global_route -end_incremental
 
 set swapped 0
 foreach inst [$block getInsts] {
