@@ -6,8 +6,10 @@ set ::clock_tree_built 1
 read_sdc flow/rpc_func.sdc
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
+# the placement estimate stays the source for nets that a repair touches, since global route in incremental mode
+# destroys the routed wires of every net that it reroutes (201 nets in run R6)
+estimate_parasitics -placement
 set spef_dir $::env(ECO_SPEF_DIR)
 read_spef -corner ss $spef_dir/SS.spef
 read_spef -corner ff $spef_dir/FF.spef
@@ -26,12 +28,8 @@ foreach inst [$block getInsts] {
 # setup by threshold-voltage swaps only, which keep each cell's outline and pins, so that every routed wire stands
 # an ECO that added cells had to route again: on run R6 the router took 47 minutes a pass over the whole die and
 # then stopped with DRT-1231 on a pin that the ECO had not touched
-# the global router follows every swap of a master, so it runs in incremental mode around the repair (a swap without
-# it stopped with signal 11 in GlobalRouter::addDirtyNet)
 set setup_margin 5
-global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
-global_route -end_incremental
 
 set swapped 0
 foreach inst [$block getInsts] {
@@ -51,6 +49,11 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
   error "eco: cells were removed"
 }
 puts "eco: $swapped cells swapped to a faster threshold voltage"
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    error "eco: net [$net getName] lost its routed wire"
+  }
+}
 
 write_db $build_dir/eco.odb
 
