@@ -18,7 +18,7 @@ CTS_REPAIR_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/
   flow/rpc_shift.sdc
 GROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/global_route.tcl flow/rpc_func.sdc
 ROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/route.tcl flow/rpc_func.sdc
-ECO_INPUTS := flow/config.tcl flow/corners.tcl flow/eco.tcl flow/rpc_func.sdc
+ECO_INPUTS := flow/config.tcl flow/corners.tcl flow/eco.tcl flow/eco_apply.tcl flow/rpc_func.sdc
 FINISH_INPUTS := flow/config.tcl flow/corners.tcl flow/finish.tcl flow/rpc_func.sdc
 STRIP_INPUTS := flow/config.tcl flow/corners.tcl flow/strip.tcl flow/pdn.tcl flow/rpc_func.sdc
 FLOW_HOME ?= /opt/orfs/flow
@@ -128,6 +128,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics -D flow=$(BUILD) -D stage=route \
 	  --out $(BUILD)/eco_parasitics > $(BUILD)/log/eco_parasitics.log 2>&1 || (tail $(BUILD)/log/eco_parasitics.log; exit 1)
 	ECO_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics $(OPENROAD) -log $(BUILD)/log/eco.log flow/eco.tcl
+	$(OPENROAD) -log $(BUILD)/log/eco_apply.log flow/eco_apply.tcl
 	cat $(BUILD)/eco_timing.txt
 
 $(BUILD)/final.odb: $(BUILD)/final.hash

@@ -6,10 +6,8 @@ set ::clock_tree_built 1
 read_sdc flow/rpc_func.sdc
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
-# the placement estimate stays the source for nets that a repair touches, since global route in incremental mode
-# destroys the routed wires of every net that it reroutes (201 nets in run R6)
-estimate_parasitics -placement
 set spef_dir $::env(ECO_SPEF_DIR)
 read_spef -corner ss $spef_dir/SS.spef
 read_spef -corner ff $spef_dir/FF.spef
@@ -28,10 +26,14 @@ foreach inst [$block getInsts] {
 # setup by threshold-voltage swaps only, which keep each cell's outline and pins, so that every routed wire stands
 # an ECO that added cells had to route again: on run R6 the router took 47 minutes a pass over the whole die and
 # then stopped with DRT-1231 on a pin that the ECO had not touched
+# a swap outside the global router's incremental mode stopped with signal 11 in GlobalRouter::addDirtyNet
 set setup_margin 5
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
 
-set swapped 0
+# the swaps go to a list that flow/eco_apply.tcl puts on the routed database, since the repair's own updates of the
+# global routes destroy the routed wires of the nets that they touch (201 nets open in run R6)
+set swaps [open $build_dir/eco_swaps.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
@@ -43,19 +45,12 @@ foreach inst [$block getInsts] {
   if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
     error "eco: $name changed its outline from [$before getName] to [$after getName]"
   }
-  incr swapped
+  puts $swaps [list $name [$after getName]]
 }
+close $swaps
 if {[llength [$block getInsts]] != [dict size $masters]} {
   error "eco: cells were removed"
 }
-puts "eco: $swapped cells swapped to a faster threshold voltage"
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    error "eco: net [$net getName] lost its routed wire"
-  }
-}
-
-write_db $build_dir/eco.odb
 
 # hold needs added delay, so it is repaired before detailed routing and here only reported
 puts "eco: after repair"
