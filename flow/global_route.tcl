@@ -22,15 +22,19 @@ write_db $build_dir/groute_initial.odb
 # repair with global-route parasitics, then legalize and reroute only the nets that moved
 set setup_margin 10
 set hold_margin 5
-set hold_buffer_percent 1
+set hold_buffer_percent 3
 estimate_parasitics -global_routing
-repair_design
+# the routed wires came out longer than global route's: after routing, 337 pins of run R6 were over the 0.32 ns slew
+# limit at SS (0.69 ns on a bank's select net that the placement estimate put at 0.22 ns), though this repair had
+# met it on global-route wires
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 legalize_around_clocks
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_design.rpt
 
 repair_timing -setup -setup_margin $setup_margin -verbose
-# hold was repaired at the clock tree, so only a few buffers are allowed here; what is left goes to the routed ECO
+# hold was repaired at the clock tree, so few buffers are needed here, but the routed ECO adds none; R6's repair
+# spent 615 buffers, about its cap of 1%, and left -14.3 ps, and sign-off found -10.8 ps on 40 macro inputs after routing
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 global_route -start_incremental
 legalize_around_clocks
