@@ -102,9 +102,11 @@ R7's worst setup path after global route is the enable of bank 4's clock gate (`
 Strip revision on R6's routed database
 --------------------------------------
 
-The strip script ran on R6's routed database before its ECO (run S6): 21 rows, 623 south pins, 113 taps removed and 4,164 cells lifted out of the strip; legalization moved cells by 1.1 um on average and 49.1 um at most, and raised the placement's wire length by 11%. Its repair met setup at +12.7 ps on the placement estimate, and its global route ended at -208.7 ps of setup, -14.5 ns in all, and -22.3 ps of hold. The worst path runs from ``dr_rd_data[209]`` through six hold buffers that legalization had scattered over the rows above the strip (nets of 13 to 21 fF). The global route's repair also reported ``EST-0026`` (missing route to a pin) on 24 pins, with the base's route guides still in the database. The strip script now removes the hold buffers that lie in the strip (hold repair builds them again after legalization) and clears every net's guides (commit 79e20ed); it has not yet run again.
+The strip script ran on R6's routed database before its ECO (run S6): 21 rows, 623 south pins, 113 taps removed and 4,164 cells lifted out of the strip; legalization moved cells by 1.1 um on average and 49.1 um at most, and raised the placement's wire length by 11%. Its repair met setup at +12.7 ps on the placement estimate, and its global route ended at -208.7 ps of setup, -14.5 ns in all, and -22.3 ps of hold. The worst path runs from ``dr_rd_data[209]`` through six hold buffers that legalization had scattered over the rows above the strip (nets of 13 to 21 fF). The global route's repair also reported ``EST-0026`` (missing route to a pin) on 24 pins, with the base's route guides still in the database. The strip script now removes the hold buffers that lie in the strip (hold repair builds them again after legalization) and clears every net's guides (commit 79e20ed).
+
+With those fixes the script ran on R6e's final database (run S7): it removed the 1,349 hold buffers that lay in the strip, lifted 2,815 cells (S6: 4,164), legalization raised the wire length by 9% (S6: 11%) and moved cells by 48.5 um at most, and the repair put back 1,184 hold buffers. On the placement estimate setup ended at -6.0 ps and hold at -66.5 ps (S6: +12.7 and -66.5 ps), so a hold miss that the repair cannot reach remains, in both runs. S7's global route was still running when this record was written.
 
 What went unchecked
 -------------------
 
-R7 is being routed and has had no ECO or sign-off. DRC ran on the 66 of 330 windows that sign-off's deck draws, in R6r and R6e alike. The strip script's fixes and the new scan-port buffers have not yet run in a flow; the buffers at the restitch were tried on R7's tree database in a scratch session (36 buffers, the same count when run twice), and the placement's port buffers on R7's floorplan (the netlist then has no loop through a port). The ECO by threshold-voltage swaps has run only on R6.
+R7 is being routed and has had no ECO or sign-off. DRC ran on the 66 of 330 windows that sign-off's deck draws, in R6r and R6e alike. The strip script's fixes have run only up to S7's global route, and the new scan-port buffers not yet in a flow; the buffers at the restitch were tried on R7's tree database in a scratch session (36 buffers, the same count when run twice), and the placement's port buffers on R7's floorplan (the netlist then has no loop through a port). The ECO by threshold-voltage swaps has run only on R6.

@@ -28,8 +28,9 @@ R6e    R6r, ECO by threshold-voltage swaps  sign-off  +6.4 (18)  0          -10.
 R7     commit 2412e0c, from placement       CTS       +3.3       0          +8.2   n/r          n/r    8,330        ``09-routed-signoff.rst``
 R7     R7                                   GRT (16)  -20.9      -20.9      -11.0  0            n/r    n/r          ``09-routed-signoff.rst``
 S6     strip script on R6's routed database GRT (17)  -208.7     -14,546    -22.3  0            n/r    8,584        ``09-routed-signoff.rst``
+S7     strip script of 79e20ed on R6e       CTS (19)  -6.0       -6.0       -66.5  n/r          n/r    8,509        ``09-routed-signoff.rst``
 ====== ==================================== ========= ========== ========== ====== ============ ====== ============ ======================================
 
-(1) at the start of timing repair, which was stopped. (2) global placement overflow at the fallback snapshot. (3) global route estimate in a scratch session, without layer adjustments. (4) hold repair met hold with 16,536 (R1) and 14,003 (R2) buffers, which detailed placement could not legalize, so no database was written. (5) after hold repair on global-route parasitics; detailed routing found no access point on 388 pins. (6) violations after the first of the router's passes, with the run still going. (7) after hold repair on global-route parasitics (685 buffers); the area is at the clock tree and includes 14,184 hold buffers. Its detailed routing was started again from the global-route database on eight threads, left 26,450 violations after its first pass (55 minutes), and was stopped in the second pass, which would have taken about 90 minutes. (8) after hold repair on global-route parasitics (1% cap); the area is at the clock tree and includes 5,170 hold buffers. (9) from ``signoff`` on parasitics extracted from the routed database, mode func; hold in shift was -124.6 ps at SS. The DRC column is the router's count after its second pass, and the area is the routed standard-cell area. (10) after hold repair on global-route parasitics (615 buffers, 1% cap); setup had met at +10.1 ps before it. (11) at the start of the global-route repair, not adopted. (12) the router's full run: 23,120 violations after pass 0, 3,384 after pass 1, 2,549 after pass 2, 70 after pass 3, 6 after passes 5 and 6, none after pass 7, in 2 hours 59 minutes on fourteen threads; no ECO, fill or sign-off yet. (13) strip revision's global route on R5's cells; the area is the standard-cell area of the check, at 58.06% of the reduced free area. (14) from ``signoff`` on parasitics extracted from the routed database, mode func; shift hold was -84.1 ps at SS on scan-input paths. (15) the router's count; sign-off's drc found no marker beyond a stock block's on the 66 of 330 windows that its deck ran on, and its LVS traced every net (R6r and R6e). (16) after hold repair on global-route parasitics (225 buffers, 1% cap). (17) after the repair on global-route parasitics; the worst path runs through hold buffers that legalization scattered above the strip. (18) from ``signoff`` after the ECO's 79 threshold-voltage swaps, mode func; shift hold was -84.1 ps at SS, as in R6r.
+(1) at the start of timing repair, which was stopped. (2) global placement overflow at the fallback snapshot. (3) global route estimate in a scratch session, without layer adjustments. (4) hold repair met hold with 16,536 (R1) and 14,003 (R2) buffers, which detailed placement could not legalize, so no database was written. (5) after hold repair on global-route parasitics; detailed routing found no access point on 388 pins. (6) violations after the first of the router's passes, with the run still going. (7) after hold repair on global-route parasitics (685 buffers); the area is at the clock tree and includes 14,184 hold buffers. Its detailed routing was started again from the global-route database on eight threads, left 26,450 violations after its first pass (55 minutes), and was stopped in the second pass, which would have taken about 90 minutes. (8) after hold repair on global-route parasitics (1% cap); the area is at the clock tree and includes 5,170 hold buffers. (9) from ``signoff`` on parasitics extracted from the routed database, mode func; hold in shift was -124.6 ps at SS. The DRC column is the router's count after its second pass, and the area is the routed standard-cell area. (10) after hold repair on global-route parasitics (615 buffers, 1% cap); setup had met at +10.1 ps before it. (11) at the start of the global-route repair, not adopted. (12) the router's full run: 23,120 violations after pass 0, 3,384 after pass 1, 2,549 after pass 2, 70 after pass 3, 6 after passes 5 and 6, none after pass 7, in 2 hours 59 minutes on fourteen threads; no ECO, fill or sign-off yet. (13) strip revision's global route on R5's cells; the area is the standard-cell area of the check, at 58.06% of the reduced free area. (14) from ``signoff`` on parasitics extracted from the routed database, mode func; shift hold was -84.1 ps at SS on scan-input paths. (15) the router's count; sign-off's drc found no marker beyond a stock block's on the 66 of 330 windows that its deck ran on, and its LVS traced every net (R6r and R6e). (16) after hold repair on global-route parasitics (225 buffers, 1% cap). (17) after the repair on global-route parasitics; the worst path runs through hold buffers that legalization scattered above the strip. (18) from ``signoff`` after the ECO's 79 threshold-voltage swaps, mode func; shift hold was -84.1 ps at SS, as in R6r. (19) the strip script, which stands for the clock-tree stage in the strip revision's build, after its repair on the placement estimate; its global route had not ended.
 
 ``signoff.csv`` holds the main figures of run R5's sign-off, written by ``signoff run --record``, and later runs are compared with it. ``route_r5.png`` is R5's routed layout, written by ``make picture``, and ``route_r6.png`` R6's, drawn from its routed database.
