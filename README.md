@@ -31,7 +31,7 @@ The block is **not signed off**, in either revision. The RTL, the testbench and 
 | Four-state check after each reset | no control output unknown | 0 unknown over four resets | met (RTL) |
 | Scan shift through every chain | every chain shifts its traced length | 18 of 18 chains, 8,858 flops, on R6e's final netlist | met in R6e |
 | Sign-off checks, base | SIGNOFF PASS | SIGNOFF FAIL (R6e): slack (hold), electrical, clocks and record fail or are open | open |
-| Sign-off checks, strip revision | SIGNOFF PASS | not run: the strip script on R6's routed database (run S6) reached global route without overflow at -208.7 ps of setup (estimated), and its fixes have not yet run | open |
+| Sign-off checks, strip revision | SIGNOFF PASS | not run: the strip script on R6's routed database (run S6) reached global route without overflow at -208.7 ps of setup (estimated), and with its fixes (run S7) it reached -6.0 ps of setup and -66.5 ps of hold on the placement estimate | open |
 
 **RTL freeze.** The RTL is frozen as of commit 072ecb2; the clock-tree and routing runs called for no RTL change (their misses lie in the clock tree and the route). The outline is frozen with it: core 207.576 x 138.510 um (28,751 um2), die 211.896 x 142.830 um (30,265 um2, the locked limit's goal is at most 30,266 um2), 16,480 um2 of free placement area, and a southern strip of 7.56 um, of which the strip revision removes 5.670 um (21 rows). The plan derives these figures from 51% of the free area at the routed size.
 
@@ -43,7 +43,7 @@ The block is **not signed off**, in either revision. The RTL, the testbench and 
 - The ECO stage can only swap threshold voltages. An ECO that added cells took 47 minutes a router pass over the whole die on R6 and then stopped with DRT-1231 on a pin it had not touched, and the repair's own global-route updates destroy the routed wires of the nets they touch, so the swaps are found in one session and applied to the routed database in another. Hold and slew must therefore be met before detailed routing.
 - R6e's stages after routing were run by hand on R6's folder (R6's stage hashes no longer match the flow), and R6 was placed with the flow of commit c20e626: its ports that meet only flops, its resets and its scan ports have no buffer, and its global-route repair had no slew margin.
 - The global router keeps only the clock nets that drive no register to the clock layer range, so leaf nets are routed as signal nets, mostly on M2 and M3. R7 answers this with short leaves; the clock tree is still estimated on M5.
-- The strip revision's legalization scattered the base's hold-buffer chains above the strip (S6: -208.7 ps after global route). The strip script now removes the hold buffers in the strip before the cells are lifted, and clears the base's route guides; it has not yet run again.
+- The strip revision's legalization scattered the base's hold-buffer chains above the strip (S6: -208.7 ps after global route). The strip script now removes the hold buffers in the strip before the cells are lifted, and clears the base's route guides; on R6e's database (run S7) it then lifted 2,815 cells instead of 4,164 and ended at -6.0 ps of setup and -66.5 ps of hold on the placement estimate, a hold miss that its repair did not reach, and its global route had not ended at these figures.
 - Balancing the clock again on global-route wires to the latest leaf (run R6g) made the tree deeper and the clock-gate enable paths worse, so it was not adopted.
 - R6's placement buffered the two supply ports by mistake; the buffers were removed from its global-route database before routing, and the placement script was corrected (commit dde0604).
 - R6 ran with six threads up to global route, and `make signoff` pins fourteen, so a clean rebuild is a new run rather than a repeat of R6.
