@@ -40,6 +40,15 @@ global_route -start_incremental
 legalize_around_clocks
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_timing.rpt
 
+# legalizing the hold buffers and rerouting their nets moves hold again: run R7's repair ended at +5.2 ps, and the
+# rerouted database read -11.0 ps at FF on a record macro's data input; a second round on the new wires takes up
+# what moved
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+global_route -start_incremental
+legalize_around_clocks
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_hold.rpt
+
 set report $build_dir/groute_timing.txt
 estimate_parasitics -global_routing
 report_worst_slack -max > $report
