@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/clock_cells.tcl
 
 # the base's routed database, without its fill, wires and grid
 set base_dir $::env(BASE_DIR)
@@ -151,7 +152,13 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 15 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
-detailed_placement -max_displacement {2000 400}
+# the repair's cells are legalized around the clock tree, which the first legalization has placed: in run S7 a plain
+# legalization here moved clock buffers too and took hold from +10.0 to -66.5 ps; a second round takes up what the
+# legalization moved
+legalize_around_clocks -max_displacement {2000 400}
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
+legalize_around_clocks -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 
