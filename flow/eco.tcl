@@ -31,6 +31,56 @@ set setup_margin 5
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
 
+# hold by swaps to a slower threshold voltage (SLVT to LVT, LVT to RVT), which add delay on the data path without a
+# cell (run R6's routed database with sign-off's parasitics: hold from -10.8 to +2.0 ps at FF with 114 swaps, setup
+# unchanged at +6.4 ps): on each path that misses hold, from its endpoint back to the register that launches it, a cell of the data
+# path is swapped while the setup slack at its output stays above the floor, until the path meets hold; clock cells
+# and macros are left alone
+source flow/clock_cells.tcl
+set hold_margin 2.0
+set hold_setup_floor 20.0
+set tree {}
+foreach inst [clock_cells $block] { dict set tree [$inst getName] 1 }
+proc slower_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base vt]} { return NULL }
+  if {$vt eq "R"} { return NULL }
+  return [[ord::get_db] findMaster $base[dict get {SL L L R} $vt]]
+}
+set hold_swaps 0
+set hold_reverted 0
+for {set round 1} {$round <= 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
+  if {![llength $ends]} break
+  set swaps_before $hold_swaps
+  # the paths are read before any swap, since a swap frees the timer's paths
+  set path_pins [lmap end $ends { [$end path] pins }]
+  foreach pins $path_pins {
+    set endpoint [lindex $pins 0]
+    foreach pin [lrange $pins 1 end] {
+      if {[get_property $endpoint slack_min] >= $hold_margin} break
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[dict exists $tree [$inst getName]] || [[$inst getMaster] isBlock]} break
+      set master [$inst getMaster]
+      set slower [slower_master $master]
+      if {$slower ne "NULL"} {
+        $inst swapMaster $slower
+        if {[get_property $pin slack_max] < $hold_setup_floor} {
+          $inst swapMaster $master
+          incr hold_reverted
+        } else {
+          incr hold_swaps
+        }
+      }
+      # the launching register ends the data path
+      if {[$master findMTerm CLK] ne "NULL"} break
+    }
+  }
+  puts "eco: hold round $round, [llength $ends] endpoints within $hold_margin ps, [expr {$hold_swaps - $swaps_before}] swaps"
+  if {$hold_swaps == $swaps_before} break
+}
+puts "eco: $hold_swaps cells swapped to a slower threshold voltage for hold, $hold_reverted swaps undone for setup"
+
 # the swaps go to a list that flow/eco_apply.tcl puts on the routed database, since the repair's own updates of the
 # global routes destroy the routed wires of the nets that they touch (201 nets open in run R6)
 set swaps [open $build_dir/eco_swaps.txt w]
@@ -52,7 +102,8 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
   error "eco: cells were removed"
 }
 
-# hold needs added delay, so it is repaired before detailed routing and here only reported
+# hold misses that need more than a slower threshold voltage can give stay in the report, since a buffer would need
+# the router
 puts "eco: after repair"
 report_worst_slack -max >> $report
 report_tns >> $report
