@@ -18,9 +18,9 @@ CTS_REPAIR_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/
   flow/rpc_shift.sdc
 GROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/global_route.tcl flow/rpc_func.sdc
 ROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/route.tcl flow/rpc_func.sdc
-ECO_INPUTS := flow/config.tcl flow/corners.tcl flow/eco.tcl flow/eco_apply.tcl flow/rpc_func.sdc
+ECO_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/eco.tcl flow/eco_apply.tcl flow/rpc_func.sdc
 FINISH_INPUTS := flow/config.tcl flow/corners.tcl flow/finish.tcl flow/rpc_func.sdc
-STRIP_INPUTS := flow/config.tcl flow/corners.tcl flow/strip.tcl flow/pdn.tcl flow/rpc_func.sdc
+STRIP_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/strip.tcl flow/pdn.tcl flow/rpc_func.sdc
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= /opt/eda/bin/python3
