@@ -29,7 +29,11 @@ estimate_parasitics -global_routing
 # met it on global-route wires
 repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
-legalize_around_clocks
+# the search for a legal site reaches across the die, as in the clock-tree stage: in the strip revision (run S8) five
+# flops and a port buffer of the south-east corner, below the staging macros, found none within the default 500 sites
+# and 100 rows, and legalization stopped (DPL-0036)
+set legalize_reach {-max_displacement {2000 400}}
+legalize_around_clocks {*}$legalize_reach
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_design.rpt
 
 repair_timing -setup -setup_margin $setup_margin -verbose
@@ -37,7 +41,7 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 # spent 615 buffers, about its cap of 1%, and left -14.3 ps, and sign-off found -10.8 ps on 40 macro inputs after routing
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 global_route -start_incremental
-legalize_around_clocks
+legalize_around_clocks {*}$legalize_reach
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_timing.rpt
 
 # legalizing the hold buffers and rerouting their nets moves hold again: run R7's repair ended at +5.2 ps, and the
@@ -46,7 +50,7 @@ global_route -end_incremental -congestion_report_file $build_dir/route_congestio
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 global_route -start_incremental
-legalize_around_clocks
+legalize_around_clocks {*}$legalize_reach
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_hold.rpt
 
 set report $build_dir/groute_timing.txt
