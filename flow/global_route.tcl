@@ -11,11 +11,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_placement_padding -global -left 1 -right 1
 
 # global route
-# M2 carries the cells' pin access under the M1 and M2 rails, so it gets the largest reduction; at 0.45, M2 held
-# 6,675 of the router's 23,410 first-pass violations as end-of-line keep-outs (run R5)
-set_global_routing_layer_adjustment M2 0.55
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+# M2 carries the cells' pin access under the M1 and M2 rails, so it keeps the largest reduction; the router's first
+# pass left about 23,000 violations at 0.45 (run R5) and at 0.55 (R6 to R8) alike. The larger reductions of R6 to R8
+# (0.55, 0.30, 0.20) made the global router detour around the record banks to reach no overflow: fresh global routes
+# of R8's database, each without overflow, read -100.3 ps of setup and -42.4 ps of hold with them, -25.5 and +2.4 ps
+# with 0.40, 0.15 and 0.10, and -160.0 and -43.6 ps with the platform's 0.25 on every layer (more wire on M2)
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.10
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion.rpt -verbose
 write_db $build_dir/groute_initial.odb
 
