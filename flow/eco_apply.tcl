@@ -31,6 +31,6 @@ foreach net [$block getNets] {
     error "eco: net [$net getName] has no routed wire"
   }
 }
-puts "eco: $swapped cells swapped to a faster threshold voltage"
+puts "eco: $swapped cells swapped to another threshold voltage"
 
 write_db $build_dir/eco.odb

@@ -54,3 +54,46 @@ M2, M3, M4 to M7 reduction  setup (ps)   TNS (ps)     hold (ps)  wire length  M2
 The middle set keeps M2's larger reduction, under which the cells' pins are reached, and gives the upper layers back to the global router; the platform's uniform 0.25 puts a quarter more wire on M2, the slowest layer. The measure of guides over three times a net's span gave 2,372, 2,053 and 2,160 nets. The first row also shows how far global route is from a repeatable estimate here: R8's own stage, incremental after its repairs, read -99.9 ps of setup and +5.0 ps of hold on the same cells. The flow now uses the middle set (commit 67dbb1b); R5 (0.45 on M2) and R6 (0.55) left the same number of router violations after the first pass, so M2's reduction did not decide the router's work, and whether the new set does is for the next route to show.
 
 The strip revision was routed globally again from S8's strip database with the new reductions (run S9): the first global route took 5.6 minutes (S8: 27.3 minutes of overflow iterations), the slew repair added 200 buffers on 113 nets (S8: 580 on 305), and the stage ended at -38.9 ps of setup on one endpoint (TNS -38.9 ps) and +5.1 ps of hold (S8: -446.6 ps, TNS -44.0 ns, and +3.6 ps), with a global-route wire length of 811,237 um.
+
+Route and ECO of R8
+-------------------
+
+R8's router converged: 23,344 violations after pass 0 (39 minutes), 3,313 after pass 1 (67 minutes), then 2,488, 63, 10, 7, 6, 6 and none after pass 8, in 3 hours 15 minutes on fourteen threads (R6: 2 hours 59 minutes), with 660,134 um of wire. The layer reductions were still R6's, and the first passes did not move (R6: 23,120 and 3,384).
+
+On sign-off's parasitics of the routed database (``make eco``), setup was -84.5 ps at SS (TNS -2.69 ns) and hold -5.7 ps at FF. The ECO's setup swaps brought setup to +5.7 ps, and its hold swaps (84 kept, 28 undone because they took a cell's setup slack under the 20 ps floor; 137 cells swapped in all) left hold at -5.5 ps on 15 endpoints within 2 ps of the margin. The worst of them runs from ``u_update/scan_result_remap[59]`` through one inverter to ``u_scan/slot_remap[187]/D``; the only cell on it that a slower threshold voltage could slow is the launching flop, whose output also starts setup paths with less slack than the floor. In a scratch run of the stage with a floor of 8 ps, 89 swaps were kept, 8 undone, 5 endpoints stayed within the margin and hold stayed at -5.5 ps on the same path, so the floor is not what limits it: these misses need delay on the path, which only the stages before routing can add.
+
+The project's own checks on R8's final database: utilization 51.32% of the free area (8,458 um2 in 16,480 um2) and SLVT 8.67% of cells (5,133 of 59,221, ``make check-targets``), and scan shift through all 18 chains (8,858 flops, 1,651 shift cycles at 100 MHz, ``make scan-shift``).
+
+Sign-off of R8
+--------------
+
+``signoff run signoff/rpc.toml -j 12`` on R8's final database (the ECO's 137 swaps, fill and stream of commit ff320a6), 33 minutes::
+
+    SIGNOFF OPEN rpc (not signed off): 24 passed; open: slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+================== ======== =====================================================================================
+Check              Verdict  What it found
+================== ======== =====================================================================================
+routing, lvs       pass     no open, short or spacing marker; every net traced through the stream
+drc                pass     no marker of a rule that stock blocks keep, on the 66 of 330 windows that the deck
+                            ran on (27,172 markers in 15 rules that stock blocks break too)
+structure, equiv,  pass     the netlist with a buffer at every port (no port fault, no loop)
+rtl, gatesim
+power, ir, mutants pass
+slack              open     hold -5.5 ps at FF on 6 of 19,555 endpoints in func (-13.9 ps in all), and the same
+                            path in shift; setup met at every corner in both modes (+5.7 ps at SS); shift hold
+                            on the scan inputs met
+clocks             open     clock-pin slew at TT 106.0 ps on 2 of 8,864 pins, both on
+                            ``u_request/lock_snoop_way[15]``, whose clock arrives 73.3 ps before the mean
+                            (port skew limit 53.3 ps)
+electrical         open     slew over 0.32 ns on 76 pins at SS (``u_lookup/_1727_/A`` 0.397 ns), 30 at TT and
+                            35 at FF (``u_bank[5]/_586_/A2`` 0.337 ns); no unbuffered port
+record             open     ``runs/signoff.csv`` holds R5's figures
+================== ======== =====================================================================================
+
+Against R6e, the fixes of this run closed the 20 unbuffered ports, the shift hold on the scan inputs (-84.1 ps to met) and the 7 clock pins over the slew limit on bank 7's leaves (R8's 2 pins lie on another register), and took the slew misses from 336 pins to 76; hold at FF moved from -10.8 ps on 40 endpoints to -5.5 ps on 6. Idle power on R8 was 12.04% of full load (3.236 of 26.875 mW at the typical corner, ``make idle-power`` on sign-off's TT parasitics).
+
+What went unchecked
+-------------------
+
+The smaller layer reductions (commit 67dbb1b) and the legalization reach (commit 1fd349d) have run only in global route: on R8's database in scratch sessions and in the strip revision's S9; neither has been routed. The ECO's hold swaps ran on R6's and R8's routed databases. The clock-skew figures (``make clock-skew``) were not run on R8. DRC ran on the 66 of 330 windows that sign-off's deck draws. The views were not written again from R8. The strip revision was not routed.
