@@ -93,7 +93,7 @@ record             open     ``runs/signoff.csv`` holds R5's figures
 
 Against R6e, the fixes of this run closed the 20 unbuffered ports, the shift hold on the scan inputs (-84.1 ps to met) and the 7 clock pins over the slew limit on bank 7's leaves (R8's 2 pins lie on another register), and took the slew misses from 336 pins to 76; hold at FF moved from -10.8 ps on 40 endpoints to -5.5 ps on 6. Idle power on R8 was 12.04% of full load (3.236 of 26.875 mW at the typical corner, ``make idle-power`` on sign-off's TT parasitics).
 
-The two clock pins over the slew limit are one register's: ``u_request/lock_snoop_way[15]`` is clocked from ``clknet_2_0__leaf_clk_core_regs``, a net two levels above the leaves whose other 14 loads are the tree's delay buffers, where the tree stage hangs registers behind input ports to bring their clock ahead of the mean. Its clock arrives 73.3 ps before the mean, more than the 53.3 ps that the port window allows, and the net's wire gives it 106.0 ps of slew at TT. The tree stage's port-register placement is the place to look next.
+The two clock pins over the slew limit are one register's: ``u_request/lock_snoop_way[15]`` is clocked from ``clknet_2_0__leaf_clk_core_regs``, a net above the leaves whose other loads are the tree's delay buffers (15 mentions of the net in the final netlist). Its clock arrives 73.3 ps before the mean, more than the 53.3 ps that the port window allows, and the net's wire gives it 106.0 ps of slew at TT. Which step of the tree stage put a register on that net has not been traced yet.
 
 What went unchecked
 -------------------
