@@ -10,6 +10,57 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # one site either side of every cell leaves the router room for pin access on M1 and M2
 set_placement_padding -global -left 1 -right 1
 
+# every register hangs on a leaf net: the clock-tree stage left three registers on upper nets of the tree among the
+# leaf buffers' inputs (read on R8's database), and on run R8 one of them, u_request/lock_snoop_way[15], read 106 ps
+# of clock-pin slew at TT against 60 ps and was clocked 73.3 ps ahead of the mean against a port window of 53.3 ps;
+# each moves to the output net of the nearest leaf buffer below the same net, which has the same clock gating
+proc register_clock_pins {net} {
+  lmap iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock]
+      && ![string match ICG* [$master getName]] ? $iterm : [continue]}
+  }
+}
+proc hang_registers_on_leaves {block} {
+  set moved {}
+  foreach inst [clock_cells $block] {
+    set net NULL
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} { set net [$output getNet] }
+    }
+    if {$net eq "NULL"} continue
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$load getMaster] getName]]} continue
+      set below [[$load findITerm Y] getNet]
+      if {$below ne "NULL" && [llength [register_clock_pins $below]]} { lappend leaves $load }
+    }
+    if {![llength $leaves]} continue
+    foreach iterm [register_clock_pins $net] {
+      set register [$iterm getInst]
+      lassign [$register getLocation] x y
+      set best ""
+      set best_distance Inf
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      lappend moved [$register getName]
+      puts [format "global route: %s moved from %s to the leaf net of %s, %.1f um away" [$register getName] \
+        [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    }
+  }
+  return $moved
+}
+hang_registers_on_leaves [ord::get_db_block]
+
 # global route
 # M2 carries the cells' pin access under the M1 and M2 rails, so it keeps the largest reduction; the router's first
 # pass left about 23,000 violations at 0.45 (run R5) and at 0.55 (R6 to R8) alike. The larger reductions of R6 to R8
