@@ -75,7 +75,9 @@ write_db $build_dir/groute_initial.odb
 
 # repair with global-route parasitics, then legalize and reroute only the nets that moved
 set setup_margin 10
-set hold_margin 5
+# run R8 met hold at +5.0 ps here and read -5.7 ps at FF on its routed database with sign-off's parasitics, a drift of
+# 10.7 ps that the routed ECO's swaps could not take up (the launching flop of the worst path had no setup to give)
+set hold_margin 12
 set hold_buffer_percent 3
 estimate_parasitics -global_routing
 # the routed wires came out longer than global route's: after routing, 337 pins of run R6 were over the 0.32 ns slew
@@ -107,6 +109,15 @@ global_route -start_incremental
 legalize_around_clocks {*}$legalize_reach
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_hold.rpt
 
+# the timing repairs resize and add cells after the design repair: on run R8's routed database 76 pins in 17 nets
+# were over the slew limit at SS, most of them behind weak drivers on 50 to 200 um of wire, so the design repair
+# runs once more on the final global routes
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 20
+global_route -start_incremental
+legalize_around_clocks {*}$legalize_reach
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_final.rpt
+
 set report $build_dir/groute_timing.txt
 estimate_parasitics -global_routing
 report_worst_slack -max > $report
@@ -114,5 +125,6 @@ report_tns >> $report
 report_worst_slack -min >> $report
 report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -corner ff -fields {slew cap fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
 write_db $build_dir/groute.odb
 
