@@ -6,47 +6,48 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipelines, cloc
 
 ## Status
 
-The block is **not signed off**, in either revision. The RTL, the testbench and the flow from synthesis to the stream are complete, and the RTL and the outline are frozen (below). The latest sign-off is run R8's: the flow of commit ff320a6 from placement in a clean checkout of that commit on fourteen threads (synthesis and floorplan taken from R7's folder, whose inputs are the same), the router converged to no violation after pass 8, then the ECO, fill and stream of that commit, and `signoff run signoff/rpc.toml` on the result. Its verdict is SIGNOFF OPEN with 24 checks passed and four open: slack (hold -5.5 ps at FF on 6 of 19,555 endpoints; setup is met at every corner in both modes, and shift hold on the scan inputs is met), clocks (clock-pin slew of 106.0 ps at TT on 2 of 8,864 pins, and the port skew of that same register), electrical (slew on 76 pins at SS, up to 0.397 ns against 0.32 ns; every port is now buffered) and record (`runs/signoff.csv` still holds R5's figures). Routing, DRC, LVS, the gate-level bench, equivalence, power, IR drop and the mutants pass on it. The flow has changed since R8 in its global route (smaller layer reductions and a longer legalization reach, commits 1fd349d and 67dbb1b), so a clean `make signoff` of the last commit is a new run, not a repeat of R8. The figures name their runs in [runs/](runs/runs.rst) (R8, S8 and S9 in [runs/10-full-run.rst](runs/10-full-run.rst), R6r, R6e and R7 in [runs/09-routed-signoff.rst](runs/09-routed-signoff.rst)). The bench, coverage and mutant figures are from a clean-clone run of the CI steps on the flow of commit 4f8ef10 (testbench of commit e933e17, RTL of commit 072ecb2), and R8's sign-off found the same. Figures marked "estimated" rest on wires estimated from placement or global route.
+The base revision `rpc` meets every sign-off check on run R9's final database; the strip revision is **not signed off**. R9 is the flow of commit 463fb11 from global route on (global route, detailed route to convergence, ECO, fill and stream) in a clean checkout of that commit on fourteen threads, on R8's synthesis, floorplan, placement and clock-tree databases, whose inputs are the same in both commits. `signoff run signoff/rpc.toml` on R9's final database, with the pending rows of R8 still in place, passed every check and failed only because those rows had nothing left to fail under; with the rows removed (commit 74b6874), the run on the same database gave **SIGNOFF PASS** (`SIGNOFF PASS rpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, the record being written by that run rather than compared). `runs/signoff.csv` is recorded from R9. R9 is not yet the end-to-end `make signoff` of a clean checkout that the release asks for: its first stages came from R8's folder, and the strip revision has not been routed since run S5. The figures name their runs in [runs/](runs/runs.rst) (R9 and S10 in [runs/11-run-r9.rst](runs/11-run-r9.rst), R8, S8 and S9 in [runs/10-full-run.rst](runs/10-full-run.rst)). The bench, coverage and mutant figures are from a clean-clone run of the CI steps on the flow of commit 4f8ef10 (testbench of commit e933e17, RTL of commit 072ecb2), and R9's sign-off found the same. Figures marked "estimated" rest on wires estimated from placement or global route.
 
-![routed layout of run R8 after its ECO: record macros in the north-west, staging macros in the east column](runs/route_r8.png)
+![routed layout of run R9 after its ECO: record macros in the north-west, staging macros in the east column](runs/route_r9.png)
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Lookups per 1,000 cycles (workload) | at least 1,000 | 1,000 | met in the bench |
 | Move lines per 1,000 cycles (workload) | at least 500 | 500 | met in the bench |
-| Setup at SS, 0.63 V, 100 C, 937.5 MHz | slack at least 0 | R8 `signoff`: +5.7 ps at SS after the ECO's swaps, met at TT and FF and in shift; before the ECO -84.5 ps (sign-off's parasitics of the routed database) | met in R8 |
-| Hold at SS and FF | slack at least 0 | R8 `signoff`: -5.5 ps at FF on 6 of 19,555 endpoints (-13.9 ps in all), func and shift alike, from `u_update/scan_result_remap[59]` to `u_scan/slot_remap[187]`; the scan inputs' shift hold is met (R6e: -84.1 ps) | open |
+| Setup at SS, 0.63 V, 100 C, 937.5 MHz | slack at least 0 | R9 `signoff`: +3.8 ps at SS after the ECO's swaps, +146.4 ps at TT, +210.2 ps at FF, met in shift; before the ECO -43.7 ps (sign-off's parasitics of the routed database) | met in R9 |
+| Hold at SS and FF | slack at least 0 | R9 `signoff`: +2.0 ps at FF, +4.7 ps at SS, func and shift alike; before the ECO -4.7 ps at FF | met in R9 |
 | Uncertainty, derates | 32 ps setup, 8 ps hold, 5% OCV | in the constraints (`signoff` sdc) | met |
-| Outline | about 3:2, long side south, 51% of the free area | core 207.576 x 138.510 um; 51.32% of the free area (R8 routed, 8,458 um2 in 16,480 um2) | met in R8 |
+| Outline | about 3:2, long side south, 51% of the free area | core 207.576 x 138.510 um; 51.05% of the free area (R9 routed, 8,414 um2 in 16,480 um2) | met in R9 |
 | Southern strip | 7% of the free area over the core width | 7.56 um in the base; the strip revision gives up 21 rows, 5.670 um, 7.14% | met |
 | East and west pins | none in the southern 15% of the edge, in both outlines | lowest at 26.9 um in the base's frame; the strip revision's limit is 26.24 um | met (strip check on run S5, the strip script on R5's database) |
-| Signal layers | M2 to M7 | R8: routed on M2 to M7, no open, short or spacing marker (`signoff` routing), LVS clean | met in R8 |
-| DRC | no class of marker beyond a stock ASAP7 block's | R8 `signoff` drc: none beyond a stock block's classes on the 66 of 330 windows that the deck ran on (27,172 markers in 15 classes that stock blocks have too) | met in R8, on the sampled windows |
-| Static IR drop | at most 3% per rail | R8 `signoff` ir passes at the M8 feed points (120 VSS and 133 VDD points); R6e's figures were 1.29% on VSS (9.06 mV) and 1.15% on VDD (8.02 mV) | met in R8 (estimate: macro power from the specification's figures) |
-| SLVT share | at most 28% of cells | 8.67% (R8 routed, 5,133 of 59,221 cells) | met |
-| Idle standard-cell power | at most 15% of full load | 12.04% (3.236 of 26.875 mW, R8 routed, typical corner, sign-off's TT parasitics) | met in R8 |
-| Cells | about 50,000 | 52,356 synthesized; 59,221 in R8 as the target check counts them | planned size corrected in the plan |
+| Signal layers | M2 to M7 | R9: routed on M2 to M7, no open, short or spacing marker (`signoff` routing), LVS clean | met in R9 |
+| DRC | no class of marker beyond a stock ASAP7 block's | R9 `signoff` drc: none beyond a stock block's classes on the 66 of 330 windows that the deck ran on (25,880 markers in 15 classes that stock blocks have too) | met in R9, on the sampled windows |
+| Static IR drop | at most 3% per rail | R9 `signoff` ir: 1.29% on VSS (9.06 mV, at a bank 4 macro) and 1.24% on VDD (8.68 mV), at the M8 feed points (120 VSS and 133 VDD points) | met in R9 (estimate: macro power from the specification's figures) |
+| SLVT share | at most 28% of cells | 8.49% (R9 routed, 5,012 of 59,023 cells) | met in R9 |
+| Idle standard-cell power | at most 15% of full load | 12.03% (3.215 of 26.712 mW, R9 routed, typical corner, sign-off's TT parasitics) | met in R9 |
+| Cells | about 50,000 | 52,356 synthesized; 59,023 in R9 as the target check counts them | planned size corrected in the plan |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | met, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | met; the survivor cannot be seen at the ports (below) |
 | Four-state check after each reset | no control output unknown | 0 unknown over four resets | met (RTL) |
-| Scan shift through every chain | every chain shifts its traced length | 18 of 18 chains, 8,858 flops, on R8's final netlist | met in R8 |
-| Sign-off checks, base | SIGNOFF PASS | SIGNOFF OPEN (R8): slack (hold), clocks, electrical and record open, 24 checks pass | open |
-| Sign-off checks, strip revision | SIGNOFF PASS | not run: the strip script on R6e's database with the current global route (run S9) ended global route at -38.9 ps of setup on one endpoint and +5.1 ps of hold (estimated); not routed | open |
+| Scan shift through every chain | every chain shifts its traced length | 18 of 18 chains, 8,858 flops, on R9's final netlist | met in R9 |
+| Sign-off checks, base | SIGNOFF PASS | SIGNOFF PASS (R9, sign-off of commit 74b6874 on R9's final database): 28 checks passed, none open | met in R9 |
+| Sign-off checks, strip revision | SIGNOFF PASS | not run: the strip script on R9's final database (run S10) ended global route at -13.1 ps of setup (TNS -47.7 ps) and +10.5 ps of hold, estimated; not routed | open |
 
 **RTL freeze.** The RTL is frozen as of commit 072ecb2; the clock-tree and routing runs called for no RTL change (their misses lie in the clock tree and the route). The outline is frozen with it: core 207.576 x 138.510 um (28,751 um2), die 211.896 x 142.830 um (30,265 um2, the locked limit's goal is at most 30,266 um2), 16,480 um2 of free placement area, and a southern strip of 7.56 um, of which the strip revision removes 5.670 um (21 rows). The plan derives these figures from 51% of the free area at the routed size.
 
-**What is closed.** The route converges: R6's router reached no violation after pass 7 and R8's after pass 8, and on both databases sign-off's routing, LVS and DRC found nothing beyond a stock block's markers. Every switching port is buffered (R8's electrical check lists no unbuffered port, against 20 in R6e). Setup closes on sign-off's parasitics through the ECO stage, which makes only threshold-voltage swaps on the routed database and runs no router (R8: -84.5 ps to +5.7 ps). Shift hold on the scan inputs closes: the flow's shift session had timed no register behind a clock gate (OpenSTA passes no edge through a gate held open by case analysis), and now leaves `scan_en` free and repairs the scan inputs with 100 ps of margin (R6e: -84.1 ps; R8: met). Utilization (51.32%), SLVT share (8.67%), idle power (12.04%), scan shift through the restitched chains and the four-state check pass on R8. The strip revision (`make strip`, `signoff/rpc_strip.toml` with its `[frozen]` table, the strip check) and the hand-off views exist; the views were written from R6e's database (all corners, both modes, abstract, netlist, parasitics and pin order), one corner a session.
+**What is closed.** Every check of `signoff` on the base revision, on R9's final database: the route converges (R9's router reached no violation after pass 5, in 2 hours 39 minutes), routing, LVS and DRC find nothing beyond a stock block's markers, every switching port is buffered, setup and hold are met at every corner in both modes, no pin is over the slew or load limits, every register's clock pin is under 60 ps of slew at TT (50.6 ps at worst) and every port register lies inside its port window (39.1 ps against 53.3 ps), and the record holds R9's figures. The fixes that closed R8's last misses are in the global-route stage: smaller layer reductions (commit 67dbb1b), every register hung on a leaf net of its clock tree (commit e37ee54; R8's `u_request/lock_snoop_way[15]` sat on an upper net), a 12 ps hold margin against the 10.7 ps that hold drifted from global route to the routed parasitics in R8, and a second design repair after the timing repairs (commit 463fb11). The ECO stage makes only threshold-voltage swaps on the routed database and runs no router (R9: setup -43.7 to +3.8 ps, hold -4.7 to +2.0 ps, 96 swaps). Utilization (51.05%), SLVT share (8.49%), idle power (12.03%), scan shift through the restitched chains and the four-state check pass on R9. The strip revision (`make strip`, `signoff/rpc_strip.toml` with its `[frozen]` table, the strip check) and the hand-off views exist; the base's views were written from R9's final database (all corners, both modes, abstract, netlist, parasitics and pin order), one corner a session.
 
-**What is open**, in order: hold on 6 endpoints at FF (R8: -5.5 ps), which the ECO's swaps to a slower threshold voltage could not reach because the only cell that they could slow, the launching flop, also starts setup paths under the floor; slew after routing on 76 pins at SS (up to 0.397 ns, R6e: 336 pins up to 0.592 ns); clock-pin slew at TT on 2 pins of one register (`u_request/lock_snoop_way[15]`, 106.0 ps) and that register's port skew (73.3 ps against 53.3 ps); the record of figures, to be written from the run that signs off; the first routed run with the smaller global-route layer reductions (commit 67dbb1b), which took a fresh global route of R8's database from -100.3 to -25.5 ps of setup and from -42.4 to +2.4 ps of hold; the strip revision's route and sign-off (run S9 ended global route at -38.9 ps of setup and +5.1 ps of hold); and a `make signoff` that builds both revisions within about six hours, against a base flow of about six hours today (R8's router alone took 3 hours 15 minutes). Known weaknesses:
+**What is open**, in order: the strip revision's route and sign-off (not routed since S5; the strip script on R9's database is run S10); a `make signoff` from a clean checkout that builds both revisions end to end within about six hours, with the base within about 4.5 hours (R9's stages from synthesis to the base's verdict add up to about 4 hours 25 minutes: about 10 minutes to placement as in CI, 28 minutes of clock tree, 15 of global route, 2 hours 39 of detailed route, 13 of ECO and stream, and 30 of sign-off; but they ran in two folders and two sessions, and the strip revision's own route would add about as much again, so the release run is not yet within six hours); and release 1.0 with the strip revision's views and figures. Known weaknesses:
 
-- The router's first passes did not move with R6's routability fixes (cell padding, a larger M2 reduction in global route): 23,120 violations after pass 0 in R6, 23,408 in R7 and 23,344 in R8, against 23,410 in R5. Its three hours (R8: 3 hours 15 minutes on fourteen threads, 35.6 CPU hours) are most of the base's flow time. Its markers concentrate on M2 next to the supply rails and on clock wires that global route leaves on M2 and M3.
+- The base's margins are thin: setup +3.8 ps at SS and hold +2.0 ps at FF after the ECO, on sign-off's parasitics. The ECO's swaps stop at the margins that the stage sets (5 ps of setup margin in its repair, 2 ps of hold margin).
+- The router's first pass still leaves about 25,000 violations (R9: 26,604, more on M2 and M3 than R8's 23,344 with the larger reductions), and its first two passes take 84 minutes; the router is most of the flow's time (R9: 2 hours 39 minutes on fourteen threads, 30.6 CPU hours, 28.8 GB at its peak). Its markers concentrate on M2 next to the supply rails.
 - The ECO stage can only swap threshold voltages. An ECO that added cells took 47 minutes a router pass over the whole die on R6 and then stopped with DRT-1231 on a pin it had not touched, and the repair's own global-route updates destroy the routed wires of the nets they touch, so the swaps are found in one session and applied to the routed database in another. A swap to a slower threshold voltage gives a hold path a few picoseconds at FF, so larger hold misses and every slew miss must be met before detailed routing.
-- Global route is not a repeatable estimate of this layout: a fresh global route of R8's database read -42.4 ps of hold where the flow's own stage, incremental after its repairs, read +5.0 ps on the same cells, and setup moved from +4.0 ps at the end of the stage's setup repair to -99.9 ps after its hold rounds and their reroutes. With the layer reductions of R6 to R8 the global router detoured around the record banks; the reductions are now smaller (commit 67dbb1b), which took a fresh global route of R8's database to -25.5 ps of setup and +2.4 ps of hold, not yet in a routed run.
-- R8 took its synthesis and floorplan from R7's folder (same inputs), and its route was run with the global-route layer reductions that the flow has since changed, so R8 is not the `make signoff` of the last commit. R6e's stages after routing were run by hand on R6's folder.
+- Global route is not a repeatable estimate of this layout: a fresh global route of R8's database read -42.4 ps of hold where the flow's own stage, incremental after its repairs, read +5.0 ps on the same cells, and in R9 setup moved from +10.5 ps at the end of the stage's setup repair to -73.1 ps after its hold rounds and their reroutes (R8: +4.0 to -99.9 ps). The routed ECO has so far taken up what moved (R9: -43.7 ps on sign-off's parasitics).
+- Three registers hung on upper nets of their clock trees after the clock-tree stage; the global-route stage now moves them to the nearest leaf net, and which step of the clock-tree stage leaves them there has not been traced.
+- R9 took its synthesis, floorplan, placement and clock tree from R8's folder (same inputs, commit ff320a6), so it is not the `make signoff` of one clean checkout from synthesis, though make would have built the same databases.
 - The global router keeps only the clock nets that drive no register to the clock layer range, so leaf nets are routed as signal nets, mostly on M2 and M3. R7 answers this with short leaves; the clock tree is still estimated on M5.
-- The strip revision's legalization scattered the base's hold-buffer chains above the strip (S6: -208.7 ps after global route). The strip script now removes the hold buffers in the strip before the cells are lifted, clears the base's route guides, legalizes its repair around the placed clock tree and repairs hold twice; on R6e's database that took hold after its repair from -66.5 ps (S7) to +8.0 ps (S8, placement estimate), and with the smaller layer reductions its global route ended at -38.9 ps of setup and +5.1 ps of hold (S9, estimated, against -446.6 ps in S8, whose global route detoured a bank net to about 508 um for a span of 26.8 um). The strip revision has not been routed since S5.
+- The strip revision's legalization scattered the base's hold-buffer chains above the strip (S6: -208.7 ps after global route). The strip script now removes the hold buffers in the strip before the cells are lifted, clears the base's route guides, legalizes its repair around the placed clock tree and repairs hold twice; on R6e's database that took hold after its repair from -66.5 ps (S7) to +8.0 ps (S8, placement estimate), and with the smaller layer reductions its global route ended at -38.9 ps of setup and +5.1 ps of hold (S9, estimated); on R9's signed-off database it ended at -13.1 ps and +10.5 ps (S10, estimated). The strip revision has not been routed since S5.
 - Balancing the clock again on global-route wires to the latest leaf (run R6g) made the tree deeper and the clock-gate enable paths worse, so it was not adopted.
-- `runs/signoff.csv` still holds R5's figures, so sign-off's record check fails on R8, whose figures moved by more than 2% (setup from -61.3 to +5.7 ps, hold from -124.6 to -5.5 ps, cell area from 8,838 to 8,458 um2, wire length from 617,616 to 660,134 um). It is to be recorded again from the run that signs off.
 - One mutant survives in the main draw: the sequencer's ENTER edge detect made level-sensitive. The register block raises `cfg_enter` for two clk_core cycles only while the sequencer is in RUN, the sequencer leaves RUN on the first of them, and RUN is the only state that reads the edge, so no port can tell the two apart. Two clock-gate enables stuck at 1 change only response fields while their valid is low, which the interface leaves unspecified.
 - The four-state check runs on the RTL only. It finds registers that stay unknown after reset, not a missing reset on a register that already holds a known value.
 - The Murphi models are cut to one lock entry and one or two sets to finish in five minutes; each states at its top what it leaves out.
@@ -55,7 +56,7 @@ The block is **not signed off**, in either revision. The RTL, the testbench and 
 - Flat timing across levels is not needed while the design is one flat level, and no script for it exists.
 - DRC ran on 66 of the die's 330 windows, the sample that sign-off's deck draws.
 
-The misses of `signoff` and of the project's own checks stand in `signoff/pending`.
+The misses of `signoff` and of the project's own checks stand in `signoff/pending`, which holds no row for `rpc`; the strip revision has no sign-off run to list misses from.
 
 ## Building and testing
 
@@ -86,7 +87,7 @@ After the base, `make signoff` builds the strip revision (`make strip` into `bui
 | `make check-strip` | `scripts/check_strip.tcl` | strip height against 7% of the base's free area, macros at the base's positions and orientations, north, east and west pins unchanged, south pins moved up with the edge in the same order and pitch, no east or west pin in the southern 15% of the reduced edge |
 | `make strip-targets` | `scripts/check_targets.tcl` with `scripts/strip_targets.tcl` | utilization of the reduced free area (55% within 2 points) and SLVT share |
 
-The routed database's last timing misses are repaired by `make eco`: sign-off extracts the routed database (`signoff run --only parasitics -D stage=route`), `flow/eco.tcl` repairs setup on those parasitics by swaps to a faster threshold voltage, then hold by swaps to a slower one on the data paths that miss it (each kept only while the swapped cell's output keeps 20 ps of setup slack), and lists the swaps, and `flow/eco_apply.tcl` puts them on the routed database, so that every routed wire stands and no router runs. On R6's routed database it swapped 79 cells and took setup at SS from -79.8 ps to met (run R6e), and the hold swaps, added later, took hold at FF from -10.8 to +2.0 ps with 114 more (a scratch run of the stage on the same database, recorded in [runs/10-full-run.rst](runs/10-full-run.rst)). `make views` writes the hand-off views of the base into `build/flow/views/` (see the integration notes).
+The routed database's last timing misses are repaired by `make eco`: sign-off extracts the routed database (`signoff run --only parasitics -D stage=route`), `flow/eco.tcl` repairs setup on those parasitics by swaps to a faster threshold voltage, then hold by swaps to a slower one on the data paths that miss it (each kept only while the swapped cell's output keeps 20 ps of setup slack), and lists the swaps, and `flow/eco_apply.tcl` puts them on the routed database, so that every routed wire stands and no router runs. On R6's routed database it swapped 79 cells and took setup at SS from -79.8 ps to met (run R6e), and the hold swaps, added later, took hold at FF from -10.8 to +2.0 ps with 114 more (a scratch run of the stage on the same database, recorded in [runs/10-full-run.rst](runs/10-full-run.rst)). On R9's routed database it swapped 96 cells (63 for setup, 33 for hold) and took setup from -43.7 to +3.8 ps and hold from -4.7 to +2.0 ps, the database that sign-off passed ([runs/11-run-r9.rst](runs/11-run-r9.rst)). `make views` writes the hand-off views of the base into `build/flow/views/` (see the integration notes).
 
 Each check was seen to fail on a bad input made by a script under `tests/cases/` (or, for the four-state check, by a copy of `rpc_seq.sv` without one register's reset). The strip check failed on `tests/cases/check_strip/macro_pin_moved.tcl`, which moves one record macro by one site and `wb_credit` by one track (`macros FAIL 17 of 18 macros at the base's position and orientation`, `pins FAIL ... 1 differ: wb_credit`, exit 1). The stages can be run one at a time: `make synth`, `floorplan`, `place`, `cts-tree`, `cts`, `groute`, `route`, `eco`, `finish` and `gds`. Every stage keeps its database under `build/flow/` (another folder with `BUILD=`, and `-D flow=` for `signoff`) and runs again only when the content of its inputs changes. `ROUTE_PASSES=N` stops the detailed router after pass N for a first look at a layout (run R5 used 1), and `make picture` writes the routed layout picture into `runs/`. `make bench` runs the testbench alone (`tests/run_bench.sh`, Verilator), and `make model` runs the Murphi models of the lock and update protocol (not in CI; needs Debian's `rumur`).
 
