@@ -39,7 +39,7 @@ The base revision `rpc` meets every sign-off check on run R9's final database; t
 
 **What is open**, in order: the strip revision's route and sign-off (not routed since S5; the strip script on R9's database is run S10); a `make signoff` from a clean checkout that builds both revisions end to end within about six hours, with the base within about 4.5 hours (R9's stages from synthesis to the base's verdict add up to about 4 hours 25 minutes: about 10 minutes to placement as in CI, 28 minutes of clock tree, 15 of global route, 2 hours 39 of detailed route, 13 of ECO and stream, and 30 of sign-off; but they ran in two folders and two sessions, and the strip revision's own route would add about as much again, so the release run is not yet within six hours); and release 1.0 with the strip revision's views and figures. Known weaknesses:
 
-- The base's margins are thin: setup +3.8 ps at SS and hold +2.0 ps at FF after the ECO, on sign-off's parasitics. The ECO's swaps stop at the margins that the stage sets (5 ps of setup margin in its repair, 2 ps of hold margin).
+- The base's margins are thin: setup +3.8 ps at SS and hold +2.0 ps at FF after the ECO, on sign-off's parasitics. The ECO's repair aims at 5 ps of setup and 2 ps of hold margin; its setup swaps ran out of candidates at +3.8 ps (RSZ-0062), and a slower threshold voltage gives a hold path only a few picoseconds.
 - The router's first pass still leaves about 25,000 violations (R9: 26,604, more on M2 and M3 than R8's 23,344 with the larger reductions), and its first two passes take 84 minutes; the router is most of the flow's time (R9: 2 hours 39 minutes on fourteen threads, 30.6 CPU hours, 28.8 GB at its peak). Its markers concentrate on M2 next to the supply rails.
 - The ECO stage can only swap threshold voltages. An ECO that added cells took 47 minutes a router pass over the whole die on R6 and then stopped with DRT-1231 on a pin it had not touched, and the repair's own global-route updates destroy the routed wires of the nets they touch, so the swaps are found in one session and applied to the routed database in another. A swap to a slower threshold voltage gives a hold path a few picoseconds at FF, so larger hold misses and every slew miss must be met before detailed routing.
 - Global route is not a repeatable estimate of this layout: a fresh global route of R8's database read -42.4 ps of hold where the flow's own stage, incremental after its repairs, read +5.0 ps on the same cells, and in R9 setup moved from +10.5 ps at the end of the stage's setup repair to -73.1 ps after its hold rounds and their reroutes (R8: +4.0 to -99.9 ps). The routed ECO has so far taken up what moved (R9: -43.7 ps on sign-off's parasitics).
