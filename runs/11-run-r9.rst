@@ -77,4 +77,4 @@ R9 did not run synthesis, floorplan, placement or the clock tree: it used R8's d
 Strip revision on R9 (run S10)
 ------------------------------
 
-S10 is the strip script of commit 74b6874 (the same script as in commit 463fb11) on R9's final database, in R9's folder (``make BUILD=build/strip STRIP_BASE=build/flow groute`` on four threads). It removed 1,112 hold buffers in the strip and 113 taps, lifted 3,054 cells out of the strip's 21 rows (5.670 um, 7.14% of the free area) and moved the 623 south pins up with the edge; its repair added 903 and 1 hold buffers and ended at -7.7 ps of setup and +8.8 ps of hold on the placement estimate. Its global route ended without overflow (first route 791,875 um; 71 buffers on 41 nets for slew, 280 endpoints in the setup repair, 45 and 13 hold buffers, 15 buffers on 8 nets in the last design repair) at -13.1 ps of setup at SS (TNS -47.7 ps, ``u_move/commit_tag[2]`` to ``u_update/commit_source[3]``) and +10.5 ps of hold at FF (S9 on R6e's database: -38.9 and +5.1 ps). Its detailed route was started on ten threads and was not finished in this run record's session; S10 has no routed database and no sign-off.
+S10 is the strip script of commit 74b6874 (the same script as in commit 463fb11) on R9's final database, in R9's folder (``make BUILD=build/strip STRIP_BASE=build/flow groute`` on four threads). It removed 1,112 hold buffers in the strip and 113 taps, lifted 3,054 cells out of the strip's 21 rows (5.670 um, 7.14% of the free area) and moved the 623 south pins up with the edge; its repair added 903 and 1 hold buffers and ended at -7.7 ps of setup and +8.8 ps of hold on the placement estimate. Its global route ended without overflow (first route 791,875 um; 71 buffers on 41 nets for slew, 280 endpoints in the setup repair, 45 and 13 hold buffers, 15 buffers on 8 nets in the last design repair) at -13.1 ps of setup at SS (TNS -47.7 ps, ``u_move/commit_tag[2]`` to ``u_update/commit_source[3]``) and +10.5 ps of hold at FF (S9 on R6e's database: -38.9 and +5.1 ps). Its detailed route was started on ten threads: the first pass left 36,825 violations in 46 minutes (M2 end-of-line keep-outs 8,241, M2 shorts 2,520, M3 metal spacing 2,375; the base's R9: 26,604 in 34 minutes on fourteen threads), and the run was then ended, so S10 has no routed database and no sign-off. At 55% of the reduced area the strip's first pass has 38% more violations than the base's.

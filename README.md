@@ -46,7 +46,7 @@ The base revision `rpc` meets every sign-off check on run R9's final database; t
 - Three registers hung on upper nets of their clock trees after the clock-tree stage; the global-route stage now moves them to the nearest leaf net, and which step of the clock-tree stage leaves them there has not been traced.
 - R9 took its synthesis, floorplan, placement and clock tree from R8's folder (same inputs, commit ff320a6), so it is not the `make signoff` of one clean checkout from synthesis, though make would have built the same databases.
 - The global router keeps only the clock nets that drive no register to the clock layer range, so leaf nets are routed as signal nets, mostly on M2 and M3. R7 answers this with short leaves; the clock tree is still estimated on M5.
-- The strip revision's legalization scattered the base's hold-buffer chains above the strip (S6: -208.7 ps after global route). The strip script now removes the hold buffers in the strip before the cells are lifted, clears the base's route guides, legalizes its repair around the placed clock tree and repairs hold twice; on R6e's database that took hold after its repair from -66.5 ps (S7) to +8.0 ps (S8, placement estimate), and with the smaller layer reductions its global route ended at -38.9 ps of setup and +5.1 ps of hold (S9, estimated); on R9's signed-off database it ended at -13.1 ps and +10.5 ps (S10, estimated). The strip revision has not been routed since S5.
+- The strip revision's legalization scattered the base's hold-buffer chains above the strip (S6: -208.7 ps after global route). The strip script now removes the hold buffers in the strip before the cells are lifted, clears the base's route guides, legalizes its repair around the placed clock tree and repairs hold twice; on R6e's database that took hold after its repair from -66.5 ps (S7) to +8.0 ps (S8, placement estimate), and with the smaller layer reductions its global route ended at -38.9 ps of setup and +5.1 ps of hold (S9, estimated); on R9's signed-off database it ended at -13.1 ps and +10.5 ps (S10, estimated), and the first pass of S10's detailed route left 36,825 violations (base R9: 26,604) before the run was ended. The strip revision has not been routed since S5.
 - Balancing the clock again on global-route wires to the latest leaf (run R6g) made the tree deeper and the clock-gate enable paths worse, so it was not adopted.
 - One mutant survives in the main draw: the sequencer's ENTER edge detect made level-sensitive. The register block raises `cfg_enter` for two clk_core cycles only while the sequencer is in RUN, the sequencer leaves RUN on the first of them, and RUN is the only state that reads the edge, so no port can tell the two apart. Two clock-gate enables stuck at 1 change only response fields while their valid is low, which the interface leaves unspecified.
 - The four-state check runs on the RTL only. It finds registers that stay unknown after reset, not a missing reset on a register that already holds a known value.
