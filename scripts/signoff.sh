@@ -34,11 +34,13 @@ step flow make gds
 # the base's sign-off and checks run beside the strip revision's flow, which starts from the base's final database
 base_signoff() {
   step sources make power-sources
-  step views make views
-  step signoff signoff run signoff/rpc.toml -j "$SIGNOFF_JOBS" --out build/signoff/rpc ${SIGNOFF_ARGS:-}
+  # the run records its figures in runs/signoff.csv unless SIGNOFF_ARGS says otherwise
+  step signoff signoff run signoff/rpc.toml -j "$SIGNOFF_JOBS" --out build/signoff/rpc ${SIGNOFF_ARGS---record}
   for check in check-targets clock-skew idle-power scan-shift four-state; do
     step "$check" make "$check"
   done
+  # the views come after the verdict, which they would delay by about 11 minutes (run R10)
+  step views make views
 }
 base_signoff > build/signoff_base.log 2>&1 &
 base=$!
