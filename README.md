@@ -70,7 +70,7 @@ The test command is `make ci` (it is what `.ci/run` calls). It runs, in this ord
 | early | `signoff run signoff/rpc.toml --early build/flow/place.odb` |
 | floorplan | `make check-floorplan`: utilization of the free area (scaled to the routed design), keep-outs, pin sides and zones, macro orientation, scan chains, routing layers |
 
-`make signoff` (`scripts/signoff.sh`) is the full sign-off and runs outside CI, with fourteen threads in every multi-threaded flow step and eight in `signoff`. It builds every stage into `build/flow/` (`make gds`: synthesis, floorplan, placement, clock tree, global route, detailed route, ECO, fill, stream), writes the views and the power feed points into `signoff/power_sources.toml`, runs `signoff run signoff/rpc.toml` in both modes at every corner, and then the project's own checks on the final database:
+`make signoff` (`scripts/signoff.sh`) is the full sign-off and runs outside CI, with fourteen threads in every multi-threaded flow step and eight in `signoff`. It builds every stage into `build/flow/` (`make gds`: synthesis, floorplan, placement, clock tree, global route, detailed route, ECO, fill, stream), writes the power feed points into `signoff/power_sources.toml`, runs `signoff run signoff/rpc.toml --record` in both modes at every corner, then the project's own checks on the final database, and last the views:
 
 | target | script | checks |
 |---|---|---|
