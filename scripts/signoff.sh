@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 # every multi-threaded step runs at a fixed thread count, so that a run repeats exactly
 export THREADS=${THREADS:-14}
 export SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
+# the levels to build and sign off; LEVELS=rpc builds and signs off the base alone
+LEVELS=${LEVELS:-rpc rpc_strip}
 
 mkdir -p build
 results=build/signoff_steps.txt
@@ -46,17 +48,23 @@ base_signoff > build/signoff_base.log 2>&1 &
 base=$!
 
 # the strip revision, an ECO on the base's final database, with its own sign-off and checks
-strip=build/strip
-strip_make="make BUILD=$strip STRIP_BASE=build/flow SIGNOFF_CONFIG=signoff/rpc_strip.toml"
-step strip $strip_make gds
-step strip-sources make strip-sources STRIP=$strip
-step strip-views $strip_make views
-step signoff-strip signoff run signoff/rpc_strip.toml -j "$SIGNOFF_JOBS" --out build/signoff/rpc_strip ${SIGNOFF_STRIP_ARGS:-}
-step check-strip make check-strip STRIP=$strip
-step strip-targets make strip-targets STRIP=$strip
-for check in clock-skew idle-power scan-shift; do
-  step "$check-strip" make "$check" BUILD=$strip SIGNOFF_SPEF=build/signoff/rpc_strip/parasitics/TT.spef
-done
+strip_steps() {
+  strip=build/strip
+  strip_make="make BUILD=$strip STRIP_BASE=build/flow SIGNOFF_CONFIG=signoff/rpc_strip.toml"
+  step strip $strip_make gds
+  step strip-sources make strip-sources STRIP=$strip
+  step strip-views $strip_make views
+  step signoff-strip signoff run signoff/rpc_strip.toml -j "$SIGNOFF_JOBS" --out build/signoff/rpc_strip ${SIGNOFF_STRIP_ARGS:-}
+  step check-strip make check-strip STRIP=$strip
+  step strip-targets make strip-targets STRIP=$strip
+  for check in clock-skew idle-power scan-shift; do
+    step "$check-strip" make "$check" BUILD=$strip SIGNOFF_SPEF=build/signoff/rpc_strip/parasitics/TT.spef
+  done
+}
+case " $LEVELS " in
+  *" rpc_strip "*) strip_steps ;;
+  *) echo "== strip revision not built: LEVELS is '$LEVELS'" ;;
+esac
 
 wait $base
 cat build/signoff_base.log
