@@ -70,8 +70,14 @@ $(BUILD)/cts.hash: $(BUILD)/cts_tree.odb $(CTS_REPAIR_INPUTS) FORCE
 	$(content_hash)
 endif
 
+# the strip revision's global-route stage then keeps the base's wires on the nets that the strip left unchanged
+ifdef STRIP_BASE
+$(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) flow/strip_wires.tcl FORCE
+	$(content_hash)
+else
 $(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) FORCE
 	$(content_hash)
+endif
 
 # the number of router passes is part of the route stage's inputs
 ROUTE_PASSES ?= 64
@@ -115,6 +121,9 @@ endif
 
 $(BUILD)/groute.odb: $(BUILD)/groute.hash
 	$(OPENROAD) -log $(BUILD)/log/groute.log flow/global_route.tcl
+ifdef STRIP_BASE
+	BASE_DIR=$(STRIP_BASE) $(OPENROAD) -log $(BUILD)/log/strip_wires.log flow/strip_wires.tcl
+endif
 	head -4 $(BUILD)/groute_timing.txt
 
 $(BUILD)/route.odb: $(BUILD)/route.hash

@@ -9,7 +9,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# the M6 straps lie at 0.513 um plus whole pitches above the base's core edge; a core whose lower edge lies
+# pdn_frame_shift um higher (the strip revision) counts the offset from there
+set m6_offset [expr {0.513 - ([info exists pdn_frame_shift] ? $pdn_frame_shift : 0.0)}]
+set m6_offset [expr {$m6_offset - 5.4 * floor($m6_offset / 5.4)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [format %.3f $m6_offset]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,7 +1,8 @@
 source flow/corners.tcl
 source flow/clock_cells.tcl
 
-# the base's routed database, without its fill, wires and grid
+# the base's routed database, without its fill and grid; the signal wires stay, and the global-route stage keeps them
+# on every net that the strip leaves unchanged (flow/strip_wires.tcl)
 set base_dir $::env(BASE_DIR)
 read_db $base_dir/final.odb
 set ::clock_tree_built 1
@@ -19,7 +20,6 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
     continue
   }
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   # the base's guides would stand for routes to pins that have moved (EST-0026 in run S6)
   $net clearGuides
   $net clearTracks
@@ -141,6 +141,9 @@ foreach inst [$block getInsts] {
 puts "strip: $tapped taps removed, $lifted cells lifted out of the strip"
 
 # grid
+# the horizontal straps keep their places in the chip's frame, so that the kept wires meet the grid they were routed
+# beside; pdngen counts a strap's offset from the core's lower edge, which moves up by the strip
+set pdn_frame_shift [ord::dbu_to_microns $strip]
 source flow/pdn.tcl
 write_db $build_dir/floorplan.odb
 

@@ -1,0 +1,96 @@
+# strip revision: keep the base's routed wires where nothing they connect has changed
+#
+# flow/strip.tcl keeps the wires of the base's final database, and the global-route stage repairs and routes the strip
+# revision as it does the base. This step then compares every routed net of the strip revision with the same net of
+# the base: a net keeps its wires only if it connects the same pins of the same cells, each of the same master at the
+# same location and orientation, and its port pins (if any) have the same shapes, if none of its wire lies below
+# the reduced core edge, and if it has no non-default rule. The clock tree's nets carry the tree builder's
+# non-default rule, and the router reads their routed wires back with spacing markers that it cannot repair: on the
+# platform's example design, a base routed to no violation read 4 markers on its two clock nets when routed again
+# without a change, and kept them over 20 passes, while the same nets routed afresh left none. Every other net loses its wires and is routed again from its global-route guides, so the
+# detailed router works on the nets that the strip changed and not on the whole die (a full route of the strip
+# revision took about as long as the base's, about 3 hours, run S10).
+source flow/corners.tcl
+
+read_db $build_dir/groute.odb
+set block [ord::get_db_block]
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(BASE_DIR)/final.odb
+set base_block [[$base_db getChip] getBlock]
+
+# the pins, cells, masters, locations and orientations that a net's wires connect
+proc net_signature {net} {
+  set parts {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend parts [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend parts [list [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $parts]
+}
+
+# the lowest point of a net's wires
+proc wire_floor {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set floor Inf
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set floor [expr {min($floor, [lindex [$decoder getPoint] 1])}]
+    }
+  }
+  return $floor
+}
+
+set core_floor [[$block getCoreArea] yMin]
+set kept 0
+set changed 0
+set low 0
+set rule 0
+set new 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    incr new
+    continue
+  }
+  set base_net [$base_block findNet [$net getName]]
+  if {$base_net eq "NULL" || [net_signature $net] ne [net_signature $base_net]} {
+    odb::dbWire_destroy $wire
+    incr changed
+  } elseif {[$net getNonDefaultRule] ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rule
+  } elseif {[wire_floor $wire] < $core_floor} {
+    odb::dbWire_destroy $wire
+    incr low
+  } else {
+    incr kept
+  }
+}
+puts "strip wires: $kept nets keep the base's wires; $changed changed nets, $rule nets with a non-default rule and\
+  $low nets that reach below the core edge lose them; $new nets had none; the detailed router routes\
+  [expr {$changed + $rule + $low + $new}] nets"
+if {$kept == 0} {
+  error "strip wires: no net kept the base's wires"
+}
+
+# guides for the nets that lost their wires: the global route again, with the base's layers and reductions
+# (flow/global_route.tcl)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.10
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion_strip.rpt -verbose
+
+write_db $build_dir/groute.odb

@@ -80,7 +80,7 @@ The test command is `make ci` (it is what `.ci/run` calls). It runs, in this ord
 | `make scan-shift` | `scripts/scan_shift.sh` | shift simulation of every chain on the final netlist, with lengths and inversions traced from the database |
 | `make four-state` | `tests/four_state/run.sh` | Icarus run of the RTL from unknown registers, with no control output unknown after each reset alone |
 
-After the base, `make signoff` builds the strip revision (unless `LEVELS=rpc` is given, which builds and signs off the base alone) (`make strip` into `build/strip/`: `flow/strip.tcl` on the base's final database, then global route, detailed route, ECO, fill and stream), its feed points, views and sign-off (`signoff/rpc_strip.toml`), and these checks on it:
+After the base, `make signoff` builds the strip revision, unless `LEVELS=rpc` is given, which builds and signs off the base alone. `make strip` builds it into `build/strip/`: `flow/strip.tcl` on the base's final database, then global route, detailed route, ECO, fill and stream. The strip script keeps the base's routed wires, and after the global-route stage `flow/strip_wires.tcl` removes them from every net that the strip changed (other pins, cells, masters, places or orientations than in the base), from every net with the clock tree's non-default rule, and from every net that reaches below the reduced core edge, so that the detailed router routes only those nets among the base's wires. The grid is built again on the reduced core with its horizontal straps at the base's places in the chip's frame. Then come the strip revision's feed points, views and sign-off (`signoff/rpc_strip.toml`), and these checks on it:
 
 | target | script | checks |
 |---|---|---|
