@@ -1,8 +1,9 @@
 source flow/corners.tcl
 source flow/clock_cells.tcl
 
-# the base's routed database, without its fill and grid; the signal wires stay, and the global-route stage keeps them
-# on every net that the strip leaves unchanged (flow/strip_wires.tcl)
+# the base's routed database, without its fill, wires and grid; the global-route stage puts the base's wires back on
+# every net that the strip leaves unchanged (flow/strip_wires.tcl). The wires cannot stay through the repairs below:
+# with them in place, the setup repair's rebuffering stopped with signal 11 in Resizer::makeBufferedNet (run S12)
 set base_dir $::env(BASE_DIR)
 read_db $base_dir/final.odb
 set ::clock_tree_built 1
@@ -20,6 +21,7 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
     continue
   }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   # the base's guides would stand for routes to pins that have moved (EST-0026 in run S6)
   $net clearGuides
   $net clearTracks

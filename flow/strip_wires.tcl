@@ -1,15 +1,17 @@
 # strip revision: keep the base's routed wires where nothing they connect has changed
 #
-# flow/strip.tcl keeps the wires of the base's final database, and the global-route stage repairs and routes the strip
-# revision as it does the base. This step then compares every routed net of the strip revision with the same net of
-# the base: a net keeps its wires only if it connects the same pins of the same cells, each of the same master at the
-# same location and orientation, and its port pins (if any) have the same shapes, if none of its wire lies below
-# the reduced core edge, and if it has no non-default rule. The clock tree's nets carry the tree builder's
-# non-default rule, and the router reads their routed wires back with spacing markers that it cannot repair: on the
-# platform's example design, a base routed to no violation read 4 markers on its two clock nets when routed again
-# without a change, and kept them over 20 passes, while the same nets routed afresh left none. Every other net loses its wires and is routed again from its global-route guides, so the
-# detailed router works on the nets that the strip changed and not on the whole die (a full route of the strip
-# revision took about as long as the base's, about 3 hours, run S10).
+# flow/strip.tcl removes the wires of the base's final database, and the global-route stage repairs and routes the
+# strip revision as it does the base. This step then compares every net of the strip revision with the same net of
+# the base, and copies the base's wires onto it only if it connects the same pins of the same cells, each of the same
+# master at the same location and orientation, if its port pins (if any) have the same shapes, if none of the base's
+# wire lies below the reduced core edge, and if it has no non-default rule. The clock tree's nets carry the tree
+# builder's non-default rule, and the router reads their routed wires back with spacing markers that it cannot
+# repair: on the platform's example design, a base routed to no violation read 4 markers on its two clock nets when
+# routed again without a change, and kept them over 20 passes, while the same nets routed afresh left none. Every
+# other net is routed from its global-route guides, so the detailed router works on the nets that the strip changed
+# and not on the whole die (a full route of the strip revision took about as long as the base's, about 3 hours, run
+# S10). The copy keeps the base's layers, points and vias; the nets it is made for connect the same cells, which keep
+# their names in the strip revision.
 source flow/corners.tcl
 
 read_db $build_dir/groute.odb
@@ -59,38 +61,29 @@ set rule 0
 set new 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    incr new
-    continue
+  if {[$net getWire] ne "NULL"} {
+    error "strip wires: [$net getName] has a wire before the base's are copied"
   }
   set base_net [$base_block findNet [$net getName]]
-  if {$base_net eq "NULL" || [net_signature $net] ne [net_signature $base_net]} {
-    odb::dbWire_destroy $wire
+  if {$base_net eq "NULL" || [$base_net getWire] eq "NULL"} {
+    incr new
+  } elseif {[net_signature $net] ne [net_signature $base_net]} {
     incr changed
-  } elseif {[$net getNonDefaultRule] ne "NULL"} {
-    odb::dbWire_destroy $wire
+  } elseif {[$net getNonDefaultRule] ne "NULL" || [$base_net getNonDefaultRule] ne "NULL"} {
     incr rule
-  } elseif {[wire_floor $wire] < $core_floor} {
-    odb::dbWire_destroy $wire
+  } elseif {[wire_floor [$base_net getWire]] < $core_floor} {
     incr low
   } else {
+    [odb::dbWire_create $net] append [$base_net getWire]
     incr kept
   }
 }
-puts "strip wires: $kept nets keep the base's wires; $changed changed nets, $rule nets with a non-default rule and\
-  $low nets that reach below the core edge lose them; $new nets had none; the detailed router routes\
-  [expr {$changed + $rule + $low + $new}] nets"
+puts "strip wires: $kept nets take the base's wires; $changed changed nets, $rule nets with a non-default rule,\
+  $low nets whose wires reach below the core edge and $new nets new or unrouted in the base do not; the detailed\
+  router routes [expr {$changed + $rule + $low + $new}] nets"
 if {$kept == 0} {
-  error "strip wires: no net kept the base's wires"
+  error "strip wires: no net took the base's wires"
 }
 
-# guides for the nets that lost their wires: the global route again, with the base's layers and reductions
-# (flow/global_route.tcl)
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment M2 0.40
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.10
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion_strip.rpt -verbose
-
+# the global-route stage has given every net its guides, which the router follows where a net has no wires
 write_db $build_dir/groute.odb
