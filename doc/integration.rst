@@ -38,7 +38,7 @@ The pin order file (``rpc.pins`` among the views) has one line for each signal p
 Power
 -----
 
-The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, one pair every 10.8 um across the block's width. The top feeds them from M8 straps that run east and west. The sign-off drop analysis assumes one VDD strap at y = 5.4 + 21.6 k um and one VSS strap at y = 16.2 + 21.6 k um in the base's frame, each with a feed point where it crosses an M7 strap of its net (``signoff/power_sources.toml`` and ``signoff/power_sources_strip.toml``). M8 and M9 are otherwise free over the block. The SRAM macros are taken at 1.2 mW (128x64) and 3.5 mW (64x256) at full access rate, the specification's figures. The block's static drop on that feed was 1.29% of the supply on VSS and 1.24% on VDD (9.06 and 8.68 mV, run R9, the base's signed-off database), against the 3% that the specification allows for each rail, so the top's own grid may use the rest of the rail's budget.
+The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, one pair every 10.8 um across the block's width. The top feeds them from M8 straps that run east and west. The sign-off drop analysis assumes one VDD strap at y = 5.4 + 21.6 k um and one VSS strap at y = 16.2 + 21.6 k um in the base's frame, each with a feed point where it crosses an M7 strap of its net (``signoff/power_sources.toml`` and ``signoff/power_sources_strip.toml``). M8 and M9 are otherwise free over the block. The SRAM macros are taken at 1.2 mW (128x64) and 3.5 mW (64x256) at full access rate, the specification's figures. The block's static drop on that feed was 1.29% of the supply on VSS and 1.20% on VDD (9.06 and 8.43 mV, run R11, the base's signed-off database), against the 3% that the specification allows for each rail, so the top's own grid may use the rest of the rail's budget.
 
 Clocks
 ------
@@ -51,7 +51,7 @@ clk_cfg  468.75 MHz divided from clk_core outside the block, rising edges aligne
 clk_aon  19.2 MHz   asynchronous
 ======== ========== ===================================================================================================
 
-The block's clock trees are built and balanced inside it, and clk_cfg is balanced to clk_core's insertion delay. The top balances its clock ports against the mean clock arrival at the block's registers, which ``make views`` writes for each corner (``rpc_SS_insertion.txt`` and the like). In run R9, the base's signed-off database, the mean arrival of clk_core was 546.1 ps at SS, 408.2 ps at TT and 328.7 ps at FF, that of clk_cfg 603.1, 438.0 and 340.5 ps, and that of clk_aon 74.4, 58.5 and 49.4 ps. Each port was signed off against its budget from that mean arrival:
+The block's clock trees are built and balanced inside it, and clk_cfg is balanced to clk_core's insertion delay. The top balances its clock ports against the mean clock arrival at the block's registers, which ``make views`` writes for each corner (``rpc_SS_insertion.txt`` and the like). In run R11, the base's signed-off database, the mean arrival of clk_core was 546.2 ps at SS, 408.3 ps at TT and 328.8 ps at FF, that of clk_cfg 602.3, 437.6 and 340.3 ps, and that of clk_aon 72.9, 57.2 and 48.2 ps. Each port was signed off against its budget from that mean arrival:
 
 =================== ======== ===== ======
 Ports               Clock    Input Output
@@ -84,12 +84,12 @@ The neighbours must keep the rules of the Interface document, section Rules for 
 Scan
 ----
 
-The block has 18 scan chains, with ``scan_en`` common to all of them and ``scan_in[17:0]`` and ``scan_out[17:0]`` on the north edge. Chains 0 to 15 run on clk_core, chain 16 on clk_cfg and chain 17 on clk_aon, with at most 600 flops each. The chains are stitched after the clock tree in the order of its leaves, so their membership and lengths come from the layout (run R9: 545 flops in chains 0 to 14, 543 in chain 15, 117 in chain 16 and 23 in chain 17). ASAP7's scan flop has only an inverted output, so each flop inverts the shifted data. Shift runs at 100 MHz on every clock with ``scan_en`` high.
+The block has 18 scan chains, with ``scan_en`` common to all of them and ``scan_in[17:0]`` and ``scan_out[17:0]`` on the north edge. Chains 0 to 15 run on clk_core, chain 16 on clk_cfg and chain 17 on clk_aon, with at most 600 flops each. The chains are stitched after the clock tree in the order of its leaves, so their membership and lengths come from the layout (run R11: 545 flops in chains 0 to 14, 543 in chain 15, 117 in chain 16 and 23 in chain 17). ASAP7's scan flop has only an inverted output, so each flop inverts the shifted data. Shift runs at 100 MHz on every clock with ``scan_en`` high.
 
 Views
 -----
 
-``make views`` builds the base's views from its final database into ``build/flow/views/``, and ``make strip-views`` builds the strip revision's into ``build/strip/views/``. Neither is committed. The base's views were last written from run R9's final database, the one that sign-off passed; the strip revision's have not yet been written.
+``make views`` builds the base's views from its final database into ``build/flow/views/``, and ``make strip-views`` builds the strip revision's into ``build/strip/views/``. Neither is committed. The base's views were last written from run R11's final database, the one that sign-off passed; the strip revision's have not yet been written.
 
 ================================================= ==============================================================================================================================
 File                                              Content

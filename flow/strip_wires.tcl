@@ -85,5 +85,16 @@ if {$kept == 0} {
   error "strip wires: no net took the base's wires"
 }
 
-# the global-route stage has given every net its guides, which the router follows where a net has no wires
+# the nets without wires are routed globally again among the copied wires: the global router skips a net that has
+# wires and takes the tracks of its wires out of the capacity, where the stage's own global route, run before the
+# copy, counted none of them and sent the rerouted nets through full tracks (run S12: 48,766 violations after the
+# router's first pass, 13,386 of them shorts on M3 to M7)
+# the constraints name the clocks, whose nets the global router keeps to the clock layers
+set ::clock_tree_built 1
+read_sdc flow/rpc_func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.10
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion_strip.rpt -verbose
 write_db $build_dir/groute.odb

@@ -6,45 +6,45 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipelines, cloc
 
 ## Status
 
-The base revision `rpc` is signed off: run R10, `make signoff` of commit cf26576 in a clean checkout with an empty build folder, built every stage from synthesis on fourteen threads and gave **SIGNOFF PASS** (`SIGNOFF PASS rpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`), and the project's own checks passed on the same database. The strip revision is **not signed off**: in R10 its script and global route ran (S11, -49.9 ps of setup and -0.4 ps of hold, estimated) and its detailed route was ended by the end of the session before its first pass. The base took 3 hours 56 minutes to its stream and about 4 hours 50 minutes to its verdict, over the 4.5 hours asked for; the views now run after the verdict (about 4 hours 39 minutes, not yet run end to end). `runs/signoff.csv` still holds R9's figures, which R10's record check found all within 2%; `make signoff` now records. Figures below are from R10 unless a row names R9 ([runs/12-run-r10.rst](runs/12-run-r10.rst)); earlier runs are in [runs/](runs/runs.rst). The bench, coverage and mutant figures are from R10's sign-off (testbench of commit e933e17, RTL of commit 072ecb2). Figures marked "estimated" rest on wires estimated from placement or global route.
+The base revision `rpc` is signed off: run R11, `make signoff LEVELS=rpc` of commit f8d5cdf in a clean checkout with an empty build folder, built every stage from synthesis on fourteen threads and gave **SIGNOFF PASS** (`SIGNOFF PASS rpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`), recorded its figures in `runs/signoff.csv`, and the project's own checks passed on the same database. It took **3 hours 23 minutes from synthesis to the verdict** (stream after 2 hours 47 minutes, the router 1 hour 57 minutes, sign-off 36 minutes), within the 4.5 hours asked for. Its databases equal R10's (the same router counts after every pass, the same ECO swaps and the same sign-off figures); R10 took 4 hours 50 minutes because other runs shared the machine. The strip revision is **not signed off**: run S12 (commit 58687d0 on R11's final database) keeps the base's routed wires on the 47,503 nets that the strip leaves unchanged and routes the other 12,962, and its detailed route had not ended when this session closed (see the strip row below and [runs/14-strip-s12.rst](runs/14-strip-s12.rst)). Figures below are from R11 unless a row names another run ([runs/13-run-r11.rst](runs/13-run-r11.rst)); earlier runs are in [runs/](runs/runs.rst). The bench, coverage and mutant figures are from R11's sign-off (testbench of commit e933e17, RTL of commit 072ecb2). Figures marked "estimated" rest on wires estimated from placement or global route.
 
-![routed layout of run R10 after its ECO: record macros in the north-west, staging macros in the east column](runs/route_r10.png)
+![routed layout of run R11 after its ECO: record macros in the north-west, staging macros in the east column](runs/route_r11.png)
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Lookups per 1,000 cycles (workload) | at least 1,000 | 1,000 | met in the bench |
 | Move lines per 1,000 cycles (workload) | at least 500 | 500 | met in the bench |
-| Setup at SS, 0.63 V, 100 C, 937.5 MHz | slack at least 0 | R10 `signoff`: +5.7 ps at SS after the ECO's 113 swaps, +148.9 ps at TT, +214.1 ps at FF, met in shift; before the ECO -40.8 ps (sign-off's parasitics of the routed database) | met in R10 |
-| Hold at SS and FF | slack at least 0 | R10 `signoff`: +2.0 ps at FF, +4.1 ps at SS, func and shift alike; before the ECO -5.4 ps at FF | met in R10 |
+| Setup at SS, 0.63 V, 100 C, 937.5 MHz | slack at least 0 | R11 `signoff`: +5.7 ps at SS after the ECO's 113 swaps, +148.9 ps at TT, +214.1 ps at FF, met in shift; before the ECO -40.8 ps (sign-off's parasitics of the routed database) | met in R11 |
+| Hold at SS and FF | slack at least 0 | R11 `signoff`: +2.0 ps at FF, +4.1 ps at SS, func and shift alike; before the ECO -5.4 ps at FF | met in R11 |
 | Uncertainty, derates | 32 ps setup, 8 ps hold, 5% OCV | in the constraints (`signoff` sdc) | met |
-| Outline | about 3:2, long side south, 51% of the free area | core 207.576 x 138.510 um; 51.05% of the free area (R10 routed, 8,413 um2 in 16,480 um2) | met in R10 |
+| Outline | about 3:2, long side south, 51% of the free area | core 207.576 x 138.510 um; 51.05% of the free area (R11 routed, 8,413 um2 in 16,480 um2) | met in R11 |
 | Southern strip | 7% of the free area over the core width | 7.56 um in the base; the strip revision gives up 21 rows, 5.670 um, 7.14% | met |
 | East and west pins | none in the southern 15% of the edge, in both outlines | lowest at 26.9 um in the base's frame; the strip revision's limit is 26.24 um | met (strip check on run S5, the strip script on R5's database) |
-| Signal layers | M2 to M7 | R9: routed on M2 to M7, no open, short or spacing marker (`signoff` routing), LVS clean | met in R9 |
-| DRC | no class of marker beyond a stock ASAP7 block's | R9 `signoff` drc: none beyond a stock block's classes on the 66 of 330 windows that the deck ran on (25,880 markers in 15 classes that stock blocks have too) | met in R9, on the sampled windows |
-| Static IR drop | at most 3% per rail | R9 `signoff` ir: 1.29% on VSS (9.06 mV, at a bank 4 macro) and 1.24% on VDD (8.68 mV), at the M8 feed points (120 VSS and 133 VDD points) | met in R9 (estimate: macro power from the specification's figures) |
-| SLVT share | at most 28% of cells | 8.52% (R10 routed, 5,031 of 59,015 cells) | met in R10 |
-| Idle standard-cell power | at most 15% of full load | 12.03% (3.212 of 26.705 mW, R10 routed, typical corner, sign-off's TT parasitics) | met in R10 |
-| Cells | about 50,000 | 52,356 synthesized; 59,023 in R9 as the target check counts them | planned size corrected in the plan |
+| Signal layers | M2 to M7 | R11: routed on M2 to M7 (621,001 um of wire), no open, short or spacing marker (`signoff` routing), LVS clean | met in R11 |
+| DRC | no class of marker beyond a stock ASAP7 block's | R11 `signoff` drc: none beyond a stock block's classes on the 66 of 330 windows that the deck ran on (25,956 markers in 15 classes that stock blocks have too) | met in R11, on the sampled windows |
+| Static IR drop | at most 3% per rail | R11 `signoff` ir: 1.29% on VSS (9.06 mV, at a bank 4 macro) and 1.20% on VDD (8.43 mV), at the M8 feed points (120 VSS and 133 VDD points) | met in R11 (estimate: macro power from the specification's figures) |
+| SLVT share | at most 28% of cells | 8.52% (R11 routed, 5,031 of 59,015 cells) | met in R11 |
+| Idle standard-cell power | at most 15% of full load | 12.03% (3.212 of 26.705 mW, R11 routed, typical corner, sign-off's TT parasitics) | met in R11 |
+| Cells | about 50,000 | 52,356 synthesized; 59,015 in R11 as the target check counts them | planned size corrected in the plan |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | met, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | met; the survivor cannot be seen at the ports (below) |
 | Four-state check after each reset | no control output unknown | 0 unknown over four resets | met (RTL) |
-| Scan shift through every chain | every chain shifts its traced length | 18 of 18 chains, 8,858 flops, on R10's final netlist | met in R10 |
-| Sign-off checks, base | SIGNOFF PASS | SIGNOFF PASS (R10, `make signoff` of commit cf26576 from a clean checkout): 29 checks passed, none open | met in R10 |
+| Scan shift through every chain | every chain shifts its traced length | 18 of 18 chains, 8,858 flops, on R11's final netlist | met in R11 |
+| Sign-off checks, base | SIGNOFF PASS | SIGNOFF PASS (R11, `make signoff LEVELS=rpc` of commit f8d5cdf from a clean checkout, recorded in `runs/signoff.csv`): 28 checks passed, none open | met in R11 |
 | Sign-off checks, strip revision | SIGNOFF PASS | not run: the strip script on R10's final database (run S11) ended global route at -49.9 ps of setup (TNS -78.1 ps) and -0.4 ps of hold, estimated; its route was ended before its first pass | open |
 
 **RTL freeze.** The RTL is frozen as of commit 072ecb2; the clock-tree and routing runs called for no RTL change (their misses lie in the clock tree and the route). The outline is frozen with it: core 207.576 x 138.510 um (28,751 um2), die 211.896 x 142.830 um (30,265 um2, the locked limit's goal is at most 30,266 um2), 16,480 um2 of free placement area, and a southern strip of 7.56 um, of which the strip revision removes 5.670 um (21 rows). The plan derives these figures from 51% of the free area at the routed size.
 
-**What is closed.** Every check of `signoff` on the base revision, on R9's final database: the route converges (R9's router reached no violation after pass 5, in 2 hours 39 minutes), routing, LVS and DRC find nothing beyond a stock block's markers, every switching port is buffered, setup and hold are met at every corner in both modes, no pin is over the slew or load limits, every register's clock pin is under 60 ps of slew at TT (50.6 ps at worst) and every port register lies inside its port window (39.1 ps against 53.3 ps), and the record holds R9's figures. The fixes that closed R8's last misses are in the global-route stage: smaller layer reductions (commit 67dbb1b), every register hung on a leaf net of its clock tree (commit e37ee54; R8's `u_request/lock_snoop_way[15]` sat on an upper net), a 12 ps hold margin against the 10.7 ps that hold drifted from global route to the routed parasitics in R8, and a second design repair after the timing repairs (commit 463fb11). The ECO stage makes only threshold-voltage swaps on the routed database and runs no router (R9: setup -43.7 to +3.8 ps, hold -4.7 to +2.0 ps, 96 swaps). Utilization (51.05%), SLVT share (8.49%), idle power (12.03%), scan shift through the restitched chains and the four-state check pass on R9. The strip revision (`make strip`, `signoff/rpc_strip.toml` with its `[frozen]` table, the strip check) and the hand-off views exist; the base's views were written from R9's final database (all corners, both modes, abstract, netlist, parasitics and pin order), one corner a session.
+**What is closed.** The base revision, in one `make signoff LEVELS=rpc` of a clean checkout (R11, commit f8d5cdf): the route converges (no violation after pass 7, in 1 hour 57 minutes), routing, LVS and DRC find nothing beyond a stock block's markers, every switching port is buffered, setup and hold are met at every corner in both modes, no pin is over the slew or load limits, every register's clock pin is under 60 ps of slew at TT (51.3 ps at worst) and every port register lies inside its port window (38.3 ps against 53.3 ps), `runs/signoff.csv` holds R11's figures, and `signoff/pending` holds no row for `rpc`. The base took 3 hours 23 minutes from synthesis to its verdict. The fixes that closed R8's last misses are in the global-route stage: smaller layer reductions (commit 67dbb1b), every register hung on a leaf net of its clock tree (commit e37ee54; R8's `u_request/lock_snoop_way[15]` sat on an upper net), a 12 ps hold margin against the 10.7 ps that hold drifted from global route to the routed parasitics in R8, and a second design repair after the timing repairs (commit 463fb11). The ECO stage makes only threshold-voltage swaps on the routed database and runs no router (R11: setup -40.8 to +5.7 ps, hold -5.4 to +2.0 ps, 113 swaps). Utilization (51.05%), SLVT share (8.52%), idle power (12.03%), scan shift through the restitched chains and the four-state check pass on R11. The base's views were written from R11's final database (all corners, both modes, abstract, netlist, parasitics and pin order), one corner a session. The strip revision's scripts (`make strip`, `flow/strip_wires.tcl`, `signoff/rpc_strip.toml` with its `[frozen]` table, the strip check) exist.
 
-**What is open**, in order: the strip revision's route and sign-off (not routed since S5; the strip script on R10's database is run S11, whose route was ended unfinished); the base's time to its verdict (R10: about 4 hours 50 minutes against about 4.5, 3 hours 0 minutes of it in the router); a `make signoff` from a clean checkout that builds both revisions end to end within about six hours, with the base within about 4.5 hours (R9's stages from synthesis to the base's verdict add up to about 4 hours 25 minutes: about 10 minutes to placement as in CI, 28 minutes of clock tree, 15 of global route, 2 hours 39 of detailed route, 13 of ECO and stream, and 30 of sign-off; but they ran in two folders and two sessions, and the strip revision's own route would add about as much again, so the release run is not yet within six hours); and release 1.0 with the strip revision's views and figures. Known weaknesses:
+**What is open**, in order: the strip revision's route, ECO, sign-off, own checks and views (run S12 on R11's database had not finished its detailed route when the session closed; see [runs/14-strip-s12.rst](runs/14-strip-s12.rst)); a `make signoff` from a clean checkout that builds both revisions end to end within about six hours (the base now takes 3 hours 23 minutes to its verdict, so the strip revision has about 2 hours 35 minutes after the base's stream at 2 hours 47 minutes; its script and global route take about 20 minutes, and its detailed route is the open question); and release 1.0 with the strip revision's views and figures. Known weaknesses:
 
-- The base's margins are thin: setup +3.8 ps at SS and hold +2.0 ps at FF after the ECO, on sign-off's parasitics. The ECO's repair aims at 5 ps of setup and 2 ps of hold margin; its setup swaps ran out of candidates at +3.8 ps (RSZ-0062), and a slower threshold voltage gives a hold path only a few picoseconds.
-- The router's first pass still leaves about 25,000 violations (R9: 26,604, more on M2 and M3 than R8's 23,344 with the larger reductions), and its first two passes take 84 minutes; the router is most of the flow's time (R9: 2 hours 39 minutes on fourteen threads, 30.6 CPU hours, 28.8 GB at its peak). Its markers concentrate on M2 next to the supply rails.
+- The base's margins are thin: setup +5.7 ps at SS and hold +2.0 ps at FF after the ECO, on sign-off's parasitics (R11). The ECO's repair aims at 5 ps of setup and 2 ps of hold margin, and a slower threshold voltage gives a hold path only a few picoseconds.
+- The router's first pass still leaves about 26,000 violations (R11: 26,399, 6,903 of them end-of-line keep-outs on M2), and its first two passes take 63 minutes with the machine to itself; the router is most of the flow's time (R11: 1 hour 57 minutes on fourteen threads, 22.9 CPU hours, 28.1 GB at its peak). Its run time depends on the machine's load: R10 routed the same database to the same counts in 3 hours 0 minutes beside other runs.
 - The ECO stage can only swap threshold voltages. An ECO that added cells took 47 minutes a router pass over the whole die on R6 and then stopped with DRT-1231 on a pin it had not touched, and the repair's own global-route updates destroy the routed wires of the nets they touch, so the swaps are found in one session and applied to the routed database in another. A swap to a slower threshold voltage gives a hold path a few picoseconds at FF, so larger hold misses and every slew miss must be met before detailed routing.
 - Global route is not a repeatable estimate of this layout: a fresh global route of R8's database read -42.4 ps of hold where the flow's own stage, incremental after its repairs, read +5.0 ps on the same cells, and in R9 setup moved from +10.5 ps at the end of the stage's setup repair to -73.1 ps after its hold rounds and their reroutes (R8: +4.0 to -99.9 ps). The routed ECO has so far taken up what moved (R9: -43.7 ps on sign-off's parasitics).
 - Three registers hung on upper nets of their clock trees after the clock-tree stage; the global-route stage now moves them to the nearest leaf net, and which step of the clock-tree stage leaves them there has not been traced.
-- R9 took its synthesis, floorplan, placement and clock tree from R8's folder (same inputs, commit ff320a6), so it is not the `make signoff` of one clean checkout from synthesis, though make would have built the same databases.
+- R11 signed off the base with `LEVELS=rpc`, which leaves the strip revision out; the release run with both revisions on one commit has not been made.
 - The global router keeps only the clock nets that drive no register to the clock layer range, so leaf nets are routed as signal nets, mostly on M2 and M3. R7 answers this with short leaves; the clock tree is still estimated on M5.
 - The strip revision's legalization scattered the base's hold-buffer chains above the strip (S6: -208.7 ps after global route). The strip script now removes the hold buffers in the strip before the cells are lifted, clears the base's route guides, legalizes its repair around the placed clock tree and repairs hold twice; on R6e's database that took hold after its repair from -66.5 ps (S7) to +8.0 ps (S8, placement estimate), and with the smaller layer reductions its global route ended at -38.9 ps of setup and +5.1 ps of hold (S9, estimated); on R9's signed-off database it ended at -13.1 ps and +10.5 ps (S10, estimated), and the first pass of S10's detailed route left 36,825 violations (base R9: 26,604) before the run was ended. The strip revision has not been routed since S5.
 - Balancing the clock again on global-route wires to the latest leaf (run R6g) made the tree deeper and the clock-gate enable paths worse, so it was not adopted.
@@ -56,7 +56,7 @@ The base revision `rpc` is signed off: run R10, `make signoff` of commit cf26576
 - Flat timing across levels is not needed while the design is one flat level, and no script for it exists.
 - DRC ran on 66 of the die's 330 windows, the sample that sign-off's deck draws.
 
-The misses of `signoff` and of the project's own checks stand in `signoff/pending`, which holds no row for `rpc`; the strip revision has no sign-off run to list misses from.
+The misses of `signoff` and of the project's own checks stand in `signoff/pending`, which holds no row for `rpc`; the strip revision has no routed database and no sign-off run to list misses from, and is not signed off.
 
 ## Building and testing
 
