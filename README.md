@@ -6,7 +6,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipelines, cloc
 
 ## Status
 
-The base revision `rpc` is signed off: run R11, `make signoff LEVELS=rpc` of commit f8d5cdf in a clean checkout with an empty build folder, built every stage from synthesis on fourteen threads and gave **SIGNOFF PASS** (`SIGNOFF PASS rpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`), recorded its figures in `runs/signoff.csv`, and the project's own checks passed on the same database. It took **3 hours 23 minutes from synthesis to the verdict** (stream after 2 hours 47 minutes, the router 1 hour 57 minutes, sign-off 36 minutes), within the 4.5 hours asked for. Its databases equal R10's (the same router counts after every pass, the same ECO swaps and the same sign-off figures); R10 took 4 hours 50 minutes because other runs shared the machine. The strip revision is **not signed off**: run S12 (commit 58687d0 on R11's final database) keeps the base's routed wires on the 47,503 nets that the strip leaves unchanged and routes the other 12,962, and its detailed route had not ended when this session closed (see the strip row below and [runs/14-strip-s12.rst](runs/14-strip-s12.rst)). Figures below are from R11 unless a row names another run ([runs/13-run-r11.rst](runs/13-run-r11.rst)); earlier runs are in [runs/](runs/runs.rst). The bench, coverage and mutant figures are from R11's sign-off (testbench of commit e933e17, RTL of commit 072ecb2). Figures marked "estimated" rest on wires estimated from placement or global route.
+The base revision `rpc` is signed off: run R11, `make signoff LEVELS=rpc` of commit f8d5cdf in a clean checkout with an empty build folder, built every stage from synthesis on fourteen threads and gave **SIGNOFF PASS** (`SIGNOFF PASS rpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`), recorded its figures in `runs/signoff.csv`, and the project's own checks passed on the same database. It took **3 hours 23 minutes from synthesis to the verdict** (stream after 2 hours 47 minutes, the router 1 hour 57 minutes, sign-off 36 minutes), within the 4.5 hours asked for. Its databases equal R10's (the same router counts after every pass, the same ECO swaps and the same sign-off figures); R10 took 4 hours 50 minutes because other runs shared the machine. The strip revision is **not signed off**: runs S12 and S13 (commit 58687d0 and a scripted step of ae391d1, on R11's final database) kept the base's routed wires on the 47,503 nets that the strip leaves unchanged and routed the other 12,962, and their detailed routes left more violations after the first pass than a full route does and were stopped unfinished (see the strip row below and [runs/14-strip-s12.rst](runs/14-strip-s12.rst)). Figures below are from R11 unless a row names another run ([runs/13-run-r11.rst](runs/13-run-r11.rst)); earlier runs are in [runs/](runs/runs.rst). The bench, coverage and mutant figures are from R11's sign-off (testbench of commit e933e17, RTL of commit 072ecb2). Figures marked "estimated" rest on wires estimated from placement or global route.
 
 ![routed layout of run R11 after its ECO: record macros in the north-west, staging macros in the east column](runs/route_r11.png)
 
@@ -31,13 +31,13 @@ The base revision `rpc` is signed off: run R11, `make signoff LEVELS=rpc` of com
 | Four-state check after each reset | no control output unknown | 0 unknown over four resets | met (RTL) |
 | Scan shift through every chain | every chain shifts its traced length | 18 of 18 chains, 8,858 flops, on R11's final netlist | met in R11 |
 | Sign-off checks, base | SIGNOFF PASS | SIGNOFF PASS (R11, `make signoff LEVELS=rpc` of commit f8d5cdf from a clean checkout, recorded in `runs/signoff.csv`): 28 checks passed, none open | met in R11 |
-| Sign-off checks, strip revision | SIGNOFF PASS | not run: the strip script on R10's final database (run S11) ended global route at -49.9 ps of setup (TNS -78.1 ps) and -0.4 ps of hold, estimated; its route was ended before its first pass | open |
+| Sign-off checks, strip revision | SIGNOFF PASS | not run: the strip script on R11's final database ended global route at -6.3 ps of setup and +7.8 ps of hold, estimated (S12); its detailed route, which keeps the base's wires on 47,503 unchanged nets, left 48,766 violations after the first pass (S12) and 40,367 with the changed nets routed globally among the kept wires (S13), and was stopped unfinished | open |
 
 **RTL freeze.** The RTL is frozen as of commit 072ecb2; the clock-tree and routing runs called for no RTL change (their misses lie in the clock tree and the route). The outline is frozen with it: core 207.576 x 138.510 um (28,751 um2), die 211.896 x 142.830 um (30,265 um2, the locked limit's goal is at most 30,266 um2), 16,480 um2 of free placement area, and a southern strip of 7.56 um, of which the strip revision removes 5.670 um (21 rows). The plan derives these figures from 51% of the free area at the routed size.
 
 **What is closed.** The base revision, in one `make signoff LEVELS=rpc` of a clean checkout (R11, commit f8d5cdf): the route converges (no violation after pass 7, in 1 hour 57 minutes), routing, LVS and DRC find nothing beyond a stock block's markers, every switching port is buffered, setup and hold are met at every corner in both modes, no pin is over the slew or load limits, every register's clock pin is under 60 ps of slew at TT (51.3 ps at worst) and every port register lies inside its port window (38.3 ps against 53.3 ps), `runs/signoff.csv` holds R11's figures, and `signoff/pending` holds no row for `rpc`. The base took 3 hours 23 minutes from synthesis to its verdict. The fixes that closed R8's last misses are in the global-route stage: smaller layer reductions (commit 67dbb1b), every register hung on a leaf net of its clock tree (commit e37ee54; R8's `u_request/lock_snoop_way[15]` sat on an upper net), a 12 ps hold margin against the 10.7 ps that hold drifted from global route to the routed parasitics in R8, and a second design repair after the timing repairs (commit 463fb11). The ECO stage makes only threshold-voltage swaps on the routed database and runs no router (R11: setup -40.8 to +5.7 ps, hold -5.4 to +2.0 ps, 113 swaps). Utilization (51.05%), SLVT share (8.52%), idle power (12.03%), scan shift through the restitched chains and the four-state check pass on R11. The base's views were written from R11's final database (all corners, both modes, abstract, netlist, parasitics and pin order), one corner a session. The strip revision's scripts (`make strip`, `flow/strip_wires.tcl`, `signoff/rpc_strip.toml` with its `[frozen]` table, the strip check) exist.
 
-**What is open**, in order: the strip revision's route, ECO, sign-off, own checks and views (run S12 on R11's database had not finished its detailed route when the session closed; see [runs/14-strip-s12.rst](runs/14-strip-s12.rst)); a `make signoff` from a clean checkout that builds both revisions end to end within about six hours (the base now takes 3 hours 23 minutes to its verdict, so the strip revision has about 2 hours 35 minutes after the base's stream at 2 hours 47 minutes; its script and global route take about 20 minutes, and its detailed route is the open question); and release 1.0 with the strip revision's views and figures. Known weaknesses:
+**What is open**, in order: the strip revision's route, ECO, sign-off, own checks and views (runs S12 and S13 on R11's database were stopped in their detailed routes; see [runs/14-strip-s12.rst](runs/14-strip-s12.rst)); a `make signoff` from a clean checkout that builds both revisions end to end within about six hours (the base now takes 3 hours 23 minutes to its verdict, so the strip revision has about 2 hours 35 minutes after the base's stream at 2 hours 47 minutes; its script and global route take about 20 minutes, and its detailed route is the open question); and release 1.0 with the strip revision's views and figures. Known weaknesses:
 
 - The base's margins are thin: setup +5.7 ps at SS and hold +2.0 ps at FF after the ECO, on sign-off's parasitics (R11). The ECO's repair aims at 5 ps of setup and 2 ps of hold margin, and a slower threshold voltage gives a hold path only a few picoseconds.
 - The router's first pass still leaves about 26,000 violations (R11: 26,399, 6,903 of them end-of-line keep-outs on M2), and its first two passes take 63 minutes with the machine to itself; the router is most of the flow's time (R11: 1 hour 57 minutes on fourteen threads, 22.9 CPU hours, 28.1 GB at its peak). Its run time depends on the machine's load: R10 routed the same database to the same counts in 3 hours 0 minutes beside other runs.
@@ -46,7 +46,7 @@ The base revision `rpc` is signed off: run R11, `make signoff LEVELS=rpc` of com
 - Three registers hung on upper nets of their clock trees after the clock-tree stage; the global-route stage now moves them to the nearest leaf net, and which step of the clock-tree stage leaves them there has not been traced.
 - R11 signed off the base with `LEVELS=rpc`, which leaves the strip revision out; the release run with both revisions on one commit has not been made.
 - The global router keeps only the clock nets that drive no register to the clock layer range, so leaf nets are routed as signal nets, mostly on M2 and M3. R7 answers this with short leaves; the clock tree is still estimated on M5.
-- The strip revision's legalization scattered the base's hold-buffer chains above the strip (S6: -208.7 ps after global route). The strip script now removes the hold buffers in the strip before the cells are lifted, clears the base's route guides, legalizes its repair around the placed clock tree and repairs hold twice; on R6e's database that took hold after its repair from -66.5 ps (S7) to +8.0 ps (S8, placement estimate), and with the smaller layer reductions its global route ended at -38.9 ps of setup and +5.1 ps of hold (S9, estimated); on R9's signed-off database it ended at -13.1 ps and +10.5 ps (S10, estimated), and the first pass of S10's detailed route left 36,825 violations (base R9: 26,604) before the run was ended. The strip revision has not been routed since S5.
+- The strip revision's legalization scattered the base's hold-buffer chains above the strip (S6: -208.7 ps after global route). The strip script now removes the hold buffers in the strip before the cells are lifted, clears the base's route guides, legalizes its repair around the placed clock tree and repairs hold twice; on R6e's database that took hold after its repair from -66.5 ps (S7) to +8.0 ps (S8, placement estimate), and with the smaller layer reductions its global route ended at -38.9 ps of setup and +5.1 ps of hold (S9, estimated); on R9's signed-off database it ended at -13.1 ps and +10.5 ps (S10, estimated), and the first pass of S10's detailed route left 36,825 violations (base R9: 26,604) before the run was ended. On R11's database the strip script's legalization moved standard cells over 47,789 um in all to place the 3,053 cells it lifted, so 11,156 nets changed; keeping the base's wires on the other 47,503 nets did not shorten the route (S12 and S13: 48,766 and 40,367 violations after the first pass, which took 27 minutes, as long as the base's full first pass). The strip revision has not been routed to the end since S5, and its legalization and route are the open problem of the release run.
 - Balancing the clock again on global-route wires to the latest leaf (run R6g) made the tree deeper and the clock-gate enable paths worse, so it was not adopted.
 - One mutant survives in the main draw: the sequencer's ENTER edge detect made level-sensitive. The register block raises `cfg_enter` for two clk_core cycles only while the sequencer is in RUN, the sequencer leaves RUN on the first of them, and RUN is the only state that reads the edge, so no port can tell the two apart. Two clock-gate enables stuck at 1 change only response fields while their valid is low, which the interface leaves unspecified.
 - The four-state check runs on the RTL only. It finds registers that stay unknown after reset, not a missing reset on a register that already holds a known value.
@@ -80,7 +80,7 @@ The test command is `make ci` (it is what `.ci/run` calls). It runs, in this ord
 | `make scan-shift` | `scripts/scan_shift.sh` | shift simulation of every chain on the final netlist, with lengths and inversions traced from the database |
 | `make four-state` | `tests/four_state/run.sh` | Icarus run of the RTL from unknown registers, with no control output unknown after each reset alone |
 
-After the base, `make signoff` builds the strip revision, unless `LEVELS=rpc` is given, which builds and signs off the base alone. `make strip` builds it into `build/strip/`: `flow/strip.tcl` on the base's final database, then global route, detailed route, ECO, fill and stream. The strip script keeps the base's routed wires, and after the global-route stage `flow/strip_wires.tcl` removes them from every net that the strip changed (other pins, cells, masters, places or orientations than in the base), from every net with the clock tree's non-default rule, and from every net that reaches below the reduced core edge, so that the detailed router routes only those nets among the base's wires. The grid is built again on the reduced core with its horizontal straps at the base's places in the chip's frame. Then come the strip revision's feed points, views and sign-off (`signoff/rpc_strip.toml`), and these checks on it:
+After the base, `make signoff` builds the strip revision, unless `LEVELS=rpc` is given, which builds and signs off the base alone. `make strip` builds it into `build/strip/`: `flow/strip.tcl` on the base's final database, then global route, detailed route, ECO, fill and stream. After the global-route stage, `flow/strip_wires.tcl` copies the base's routed wires onto every net that the strip left unchanged (the same pins, cells, masters, places and orientations as in the base, no non-default rule, and no wire below the reduced core edge) and routes the other nets globally again among them, so that the detailed router routes only those nets; so far this has not shortened the route (runs S12 and S13). The grid is built again on the reduced core with its horizontal straps at the base's places in the chip's frame. Then come the strip revision's feed points, views and sign-off (`signoff/rpc_strip.toml`), and these checks on it:
 
 | target | script | checks |
 |---|---|---|
