@@ -62,7 +62,15 @@ The router's first pass then took 26 minutes 53 seconds and left **40,367 violat
     Short                0   3097    276   4113     57   3182    199   1773     68   1350     20    292
     eolKeepOut           0   3651      0   3237      0   3524      0    972      0    695      0     36
 
-The second pass started at 22:44; its result is given below if it ended before the session closed.
+The second pass took 35 minutes 49 seconds and left **6,207 violations** (the base's full route: 4,739 after 39 minutes), with 685,751 um of wire, and the route was stopped there at the end of the session. So S13 converges at about the pace of a full route, not faster::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    155      0    118      0     89      0     25      0
+    EOL                  0    268      0    165      0    100      0     20      0      7      0      0
+    Metal Spacing       13    198      0    712      0    194      0     53      0     27      0      1
+    Recheck              3     61      0     52      0      9      0      0      0      0      0      0
+    Short                0    709     22    478      6    231      4     74      1     30      3      5
+    eolKeepOut           0   1221      0    522      0    470      0    128      0     33      0      0
 
 Diagnosis and next step
 -----------------------

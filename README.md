@@ -31,7 +31,7 @@ The base revision `rpc` is signed off: run R11, `make signoff LEVELS=rpc` of com
 | Four-state check after each reset | no control output unknown | 0 unknown over four resets | met (RTL) |
 | Scan shift through every chain | every chain shifts its traced length | 18 of 18 chains, 8,858 flops, on R11's final netlist | met in R11 |
 | Sign-off checks, base | SIGNOFF PASS | SIGNOFF PASS (R11, `make signoff LEVELS=rpc` of commit f8d5cdf from a clean checkout, recorded in `runs/signoff.csv`): 28 checks passed, none open | met in R11 |
-| Sign-off checks, strip revision | SIGNOFF PASS | not run: the strip script on R11's final database ended global route at -6.3 ps of setup and +7.8 ps of hold, estimated (S12); its detailed route, which keeps the base's wires on 47,503 unchanged nets, left 48,766 violations after the first pass (S12) and 40,367 with the changed nets routed globally among the kept wires (S13), and was stopped unfinished | open |
+| Sign-off checks, strip revision | SIGNOFF PASS | not run: the strip script on R11's final database ended global route at -6.3 ps of setup and +7.8 ps of hold, estimated (S12); its detailed route, which keeps the base's wires on 47,503 unchanged nets, left 48,766 violations after the first pass (S12) and 40,367 with the changed nets routed globally among the kept wires (S13; 6,207 after the second pass, about a full route's pace), and was stopped unfinished | open |
 
 **RTL freeze.** The RTL is frozen as of commit 072ecb2; the clock-tree and routing runs called for no RTL change (their misses lie in the clock tree and the route). The outline is frozen with it: core 207.576 x 138.510 um (28,751 um2), die 211.896 x 142.830 um (30,265 um2, the locked limit's goal is at most 30,266 um2), 16,480 um2 of free placement area, and a southern strip of 7.56 um, of which the strip revision removes 5.670 um (21 rows). The plan derives these figures from 51% of the free area at the routed size.
 
