@@ -70,8 +70,10 @@ $(BUILD)/cts.hash: $(BUILD)/cts_tree.odb $(CTS_REPAIR_INPUTS) FORCE
 	$(content_hash)
 endif
 
-# the strip revision's global-route stage then keeps the base's wires on the nets that the strip left unchanged
-ifdef STRIP_BASE
+# with STRIP_KEEP_WIRES=1 the strip revision's global-route stage keeps the base's wires on the nets that the strip
+# left unchanged; it is off, since it did not shorten the detailed route (runs S12 and S13), so the strip routes in full
+STRIP_KEEP_WIRES ?= 0
+ifneq ($(and $(STRIP_BASE),$(filter 1,$(STRIP_KEEP_WIRES))),)
 $(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) flow/strip_wires.tcl FORCE
 	$(content_hash)
 else
@@ -121,7 +123,7 @@ endif
 
 $(BUILD)/groute.odb: $(BUILD)/groute.hash
 	$(OPENROAD) -log $(BUILD)/log/groute.log flow/global_route.tcl
-ifdef STRIP_BASE
+ifneq ($(and $(STRIP_BASE),$(filter 1,$(STRIP_KEEP_WIRES))),)
 	BASE_DIR=$(STRIP_BASE) $(OPENROAD) -log $(BUILD)/log/strip_wires.log flow/strip_wires.tcl
 endif
 	head -4 $(BUILD)/groute_timing.txt

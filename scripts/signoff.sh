@@ -53,13 +53,15 @@ strip_steps() {
   strip_make="make BUILD=$strip STRIP_BASE=build/flow SIGNOFF_CONFIG=signoff/rpc_strip.toml"
   step strip $strip_make gds
   step strip-sources make strip-sources STRIP=$strip
-  step strip-views $strip_make views
-  step signoff-strip signoff run signoff/rpc_strip.toml -j "$SIGNOFF_JOBS" --out build/signoff/rpc_strip ${SIGNOFF_STRIP_ARGS:-}
+  # its figures go into runs/signoff.csv beside the base's unless SIGNOFF_STRIP_ARGS says otherwise
+  step signoff-strip signoff run signoff/rpc_strip.toml -j "$SIGNOFF_JOBS" --out build/signoff/rpc_strip ${SIGNOFF_STRIP_ARGS---record}
   step check-strip make check-strip STRIP=$strip
   step strip-targets make strip-targets STRIP=$strip
   for check in clock-skew idle-power scan-shift; do
     step "$check-strip" make "$check" BUILD=$strip SIGNOFF_SPEF=build/signoff/rpc_strip/parasitics/TT.spef
   done
+  # as for the base, the views come after the verdict
+  step strip-views $strip_make views
 }
 case " $LEVELS " in
   *" rpc_strip "*) strip_steps ;;
