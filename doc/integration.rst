@@ -65,6 +65,8 @@ Ports               Clock    Input Output
 
 A budget is the share of the clock period that logic outside the block may use, and the minimum delay at every port is zero. In shift mode every clock port runs at 100 MHz, and every port has 50% of that period.
 
+The block's own hold slack is small: +2.0 ps at FF in run R11, after its ECO. The timing models are written one corner a session from an SDC without the clock port's driving cell, so the fast model carries the fast corner's delays. Timing both levels flat at the top can read hold inside a block a few picoseconds worse than the block alone; the block keeps no margin for that, so the top should time the block's boundary paths flat, with the block's netlist and parasitics, before it relies on the models for hold.
+
 Resets
 ------
 
