@@ -122,25 +122,89 @@ if {$cells_before - [llength [$block getInsts]] != [llength $strip_holds]} {
 }
 puts "strip: [llength $strip_holds] hold buffers in the strip removed"
 
-# taps in the strip go, and the cells there move up to the new lowest row, where legalization finds them the
-# nearest free sites; the rest of the placement and the tree stay as they were
+# taps in the strip go. The cells of a band above the old edge are spread again over that band less the strip, column
+# by column and in their vertical order, at the band's mean density. Lifted onto the new lowest row instead, the
+# strip's cells filled the ten rows above the new edge to 96 to 101% of their sites at x 40 to 160 um (run S14, on
+# R11's database), against 58 to 88% in the base, and the router's second pass left 6,482 of its 11,890 violations
+# (base: 4,739 in all) within 12 um of that edge. The band reaches the macros' halo, or 40 um where no macro is near;
+# under the staging macros no row is left below their halo, so those few cells move onto the new lowest row and
+# legalization takes them sideways
+set strip_band 40.0
+set strip_column 10.0
+set band_top_limit [expr {[$core yMin] + [ord::microns_to_dbu $strip_band]}]
+set column_width [ord::microns_to_dbu $strip_column]
+set columns [expr {int(ceil(double([$core xMax]) / $column_width))}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
 set tapped 0
 set lifted 0
+set spread 0
+array set column_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   lassign [$inst getLocation] x y
-  if {$y >= $core_floor} continue
   if {[$master getName] eq $tap_cell} {
-    odb::dbInst_destroy $inst
-    incr tapped
+    if {$y < $core_floor} {
+      odb::dbInst_destroy $inst
+      incr tapped
+    }
     continue
   }
-  $inst setLocation $x $core_floor
-  $inst setPlacementStatus PLACED
-  incr lifted
+  if {$y >= $band_top_limit} continue
+  set box [$inst getBBox]
+  set column [expr {(([$box xMin] + [$box xMax]) / 2) / $column_width}]
+  lappend column_cells($column) $inst
 }
-puts "strip: $tapped taps removed, $lifted cells lifted out of the strip"
+for {set column 0} {$column < $columns} {incr column} {
+  if {![info exists column_cells($column)]} continue
+  # the band's top in this column: the limit, or the lowest macro halo above the column
+  set left [expr {$column * $column_width}]
+  set right [expr {$left + $column_width}]
+  set top $band_top_limit
+  foreach box $macro_boxes {
+    if {[$box xMax] + $halo > $left && [$box xMin] - $halo < $right} {
+      set top [expr {min($top, [$box yMin] - $halo)}]
+    }
+  }
+  if {$top - $core_floor < 4 * $row_height} {
+    foreach inst $column_cells($column) {
+      lassign [$inst getLocation] x y
+      if {$y >= $core_floor} continue
+      $inst setLocation $x $core_floor
+      $inst setPlacementStatus PLACED
+      incr lifted
+    }
+    continue
+  }
+  # cells below the band's top, in their vertical order, each at the height that its share of the band's cell area
+  # reaches in the reduced band
+  set cells {}
+  set total 0.0
+  foreach inst $column_cells($column) {
+    set box [$inst getBBox]
+    if {[$box yMax] > $top} continue
+    lappend cells [list [expr {([$box yMin] + [$box yMax]) / 2}] $inst [expr {double([$box getDX]) * [$box getDY]}]]
+    set total [expr {$total + double([$box getDX]) * [$box getDY]}]
+  }
+  if {$total == 0} continue
+  set below 0.0
+  foreach cell [lsort -integer -index 0 $cells] {
+    lassign $cell center inst area
+    set box [$inst getBBox]
+    set height [$box getDY]
+    set in_strip [expr {[$box yMin] < $core_floor}]
+    set new_center [expr {$core_floor + ($top - $core_floor) * ($below + $area / 2) / $total}]
+    set new_y [expr {max($core_floor, min($top - $height, round($new_center - $height / 2.0)))}]
+    $inst setLocation [$box xMin] $new_y
+    $inst setPlacementStatus PLACED
+    set below [expr {$below + $area}]
+    if {$in_strip} { incr lifted } else { incr spread }
+  }
+}
+puts "strip: $tapped taps removed, $lifted cells lifted out of the strip, $spread cells above it spread again"
 
 # grid
 # the horizontal straps keep their places in the chip's frame, so that the kept wires meet the grid they were routed
