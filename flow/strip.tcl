@@ -1,9 +1,10 @@
 source flow/corners.tcl
 source flow/clock_cells.tcl
 
-# the base's routed database, without its fill, wires and grid; the global-route stage puts the base's wires back on
-# every net that the strip leaves unchanged (flow/strip_wires.tcl). The wires cannot stay through the repairs below:
-# with them in place, the setup repair's rebuffering stopped with signal 11 in Resizer::makeBufferedNet (run S12)
+# the base's routed database, without its fill, wires and grid; the strip is routed in full. With STRIP_KEEP_WIRES=1
+# the global-route stage puts the base's wires back on every net that the strip leaves unchanged (flow/strip_wires.tcl),
+# which did not shorten the route (runs S12, S13). The wires cannot stay through the repairs below: with them in place,
+# the setup repair's rebuffering stopped with signal 11 in Resizer::makeBufferedNet (run S12)
 set base_dir $::env(BASE_DIR)
 read_db $base_dir/final.odb
 set ::clock_tree_built 1
@@ -125,7 +126,7 @@ puts "strip: [llength $strip_holds] hold buffers in the strip removed"
 # taps in the strip go. The cells of a band above the old edge are spread again over that band less the strip, column
 # by column and in their vertical order, at the band's mean density. Lifted onto the new lowest row instead, the
 # strip's cells filled the ten rows above the new edge to 96 to 101% of their sites at x 40 to 160 um (run S14, on
-# R11's database), against 58 to 88% in the base, and the router's second pass left 6,482 of its 11,890 violations
+# R11's database), against 58 to 88% in the base, and the router's second pass left 6,754 of its 11,890 violations
 # (base: 4,739 in all) within 12 um of that edge. The band reaches the macros' halo, or 40 um where no macro is near;
 # under the staging macros no row is left below their halo, so those few cells move onto the new lowest row and
 # legalization takes them sideways

@@ -80,7 +80,7 @@ The test command is `make ci` (it is what `.ci/run` calls). It runs, in this ord
 | `make scan-shift` | `scripts/scan_shift.sh` | shift simulation of every chain on the final netlist, with lengths and inversions traced from the database |
 | `make four-state` | `tests/four_state/run.sh` | Icarus run of the RTL from unknown registers, with no control output unknown after each reset alone |
 
-After the base, `make signoff` builds the strip revision, unless `LEVELS=rpc` is given, which builds and signs off the base alone. `make strip` builds it into `build/strip/`: `flow/strip.tcl` on the base's final database, then global route, detailed route, ECO, fill and stream. After the global-route stage, `flow/strip_wires.tcl` copies the base's routed wires onto every net that the strip left unchanged (the same pins, cells, masters, places and orientations as in the base, no non-default rule, and no wire below the reduced core edge) and routes the other nets globally again among them, so that the detailed router routes only those nets; so far this has not shortened the route (runs S12 and S13). The grid is built again on the reduced core with its horizontal straps at the base's places in the chip's frame. Then come the strip revision's feed points, views and sign-off (`signoff/rpc_strip.toml`), and these checks on it:
+After the base, `make signoff` builds the strip revision, unless `LEVELS=rpc` is given, which builds and signs off the base alone. `make strip` builds it into `build/strip/`: `flow/strip.tcl` on the base's final database (the strip's rows, taps and hold buffers go, the south pins move up with the edge, the standard cells of a band up to 40 um above the old edge, or up to the lowest macro's halo, are placed again over that band less the strip, column by column in their vertical order at the band's mean density, then legalization and repair on the placement estimate), then global route, a detailed route of every net, ECO, fill and stream. With `STRIP_KEEP_WIRES=1`, `flow/strip_wires.tcl` copies the base's routed wires onto every net that the strip left unchanged after the global-route stage and routes the other nets globally again among them; it is off, since it did not shorten the route (runs S12 and S13). The grid is built again on the reduced core with its horizontal straps at the base's places in the chip's frame. Then come the strip revision's feed points, views and sign-off (`signoff/rpc_strip.toml`), and these checks on it:
 
 | target | script | checks |
 |---|---|---|
