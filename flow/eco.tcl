@@ -31,6 +31,36 @@ set setup_margin 5
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
 
+# the setup repair's swap sequence may also take a larger drive in the new threshold voltage (run S15: AO21x1 in R
+# to AO21x2 in L), whose outline differs; such a cell takes the new threshold voltage at its old drive, or keeps its
+# old master where that has no twin, and the hold rounds and the reports below time the result
+proc same_outline {a b} {
+  expr {[$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight]}
+}
+set redriven 0
+set kept 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} continue
+  set before [dict get $masters $name]
+  set after [$inst getMaster]
+  if {$before eq $after || [same_outline $before $after]} continue
+  set twin NULL
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$after getName] -> vt] && [regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$before getName] -> base]} {
+    set twin [[ord::get_db] findMaster $base$vt]
+  }
+  if {$twin ne "NULL" && [same_outline $before $twin]} {
+    puts "eco: $name takes [$twin getName] in place of [$after getName], which has another outline"
+    $inst swapMaster $twin
+    incr redriven
+  } else {
+    puts "eco: $name keeps [$before getName] in place of [$after getName], which has another outline"
+    $inst swapMaster $before
+    incr kept
+  }
+}
+puts "eco: $redriven resized cells took their old drive in the new threshold voltage, $kept kept their old master"
+
 # hold by swaps to a slower threshold voltage (SLVT to LVT, LVT to RVT), which add delay on the data path without a
 # cell (run R6's routed database with sign-off's parasitics: hold from -10.8 to +2.0 ps at FF with 114 swaps, setup
 # unchanged at +6.4 ps): on each path that misses hold, from its endpoint back to the register that launches it, a cell of the data
@@ -92,7 +122,7 @@ foreach inst [$block getInsts] {
   set before [dict get $masters $name]
   set after [$inst getMaster]
   if {$before eq $after} continue
-  if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
+  if {![same_outline $before $after]} {
     error "eco: $name changed its outline from [$before getName] to [$after getName]"
   }
   puts $swaps [list $name [$after getName]]
