@@ -38,7 +38,7 @@ The pin order file (``rpc.pins`` among the views) has one line for each signal p
 Power
 -----
 
-The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, one pair every 10.8 um across the block's width. The top feeds them from M8 straps that run east and west. The sign-off drop analysis assumes one VDD strap at y = 5.4 + 21.6 k um and one VSS strap at y = 16.2 + 21.6 k um in the base's frame, each with a feed point where it crosses an M7 strap of its net (``signoff/power_sources.toml`` and ``signoff/power_sources_strip.toml``). M8 and M9 are otherwise free over the block. The SRAM macros are taken at 1.2 mW (128x64) and 3.5 mW (64x256) at full access rate, the specification's figures. The block's static drop on that feed was 1.29% of the supply on VSS and 1.20% on VDD (9.06 and 8.43 mV, run R11, the base's signed-off database), against the 3% that the specification allows for each rail, so the top's own grid may use the rest of the rail's budget.
+The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, one pair every 10.8 um across the block's width. The top feeds them from M8 straps that run east and west. The sign-off drop analysis assumes one VDD strap at y = 5.4 + 21.6 k um and one VSS strap at y = 16.2 + 21.6 k um in the base's frame, each with a feed point where it crosses an M7 strap of its net (``signoff/power_sources.toml`` and ``signoff/power_sources_strip.toml``, written by ``make power-sources`` and ``make strip-sources``). The lowest VDD strap, at y = 5.4 um, lies below the strip revision's die, which starts at 5.670 um, so the strip revision is fed at 114 VDD and 120 VSS points, the base at 133 and 120. M8 and M9 are otherwise free over the block. The SRAM macros are taken at 1.2 mW (128x64) and 3.5 mW (64x256) at full access rate, the specification's figures. The block's static drop on that feed was 1.29% of the supply on VSS and 1.20% on VDD (9.06 and 8.43 mV, run R11, the base's signed-off database), against the 3% that the specification allows for each rail, so the top's own grid may use the rest of the rail's budget.
 
 Clocks
 ------
