@@ -51,7 +51,7 @@ clk_cfg  468.75 MHz divided from clk_core outside the block, rising edges aligne
 clk_aon  19.2 MHz   asynchronous
 ======== ========== ===================================================================================================
 
-The block's clock trees are built and balanced inside it, and clk_cfg is balanced to clk_core's insertion delay. The top balances its clock ports against the mean clock arrival at the block's registers, which ``make views`` writes for each corner (``rpc_SS_insertion.txt`` and the like). In run R11, the base's signed-off database, the mean arrival of clk_core was 546.2 ps at SS, 408.3 ps at TT and 328.8 ps at FF, that of clk_cfg 602.3, 437.6 and 340.3 ps, and that of clk_aon 72.9, 57.2 and 48.2 ps. Each port was signed off against its budget from that mean arrival:
+The block's clock trees are built and balanced inside it, and clk_cfg is balanced to clk_core's insertion delay. The top balances its clock ports against the mean clock arrival at the block's registers, which ``make views`` writes for each corner (``rpc_SS_insertion.txt`` and the like). In run R11, the base's signed-off database, the mean arrival of clk_core was 546.2 ps at SS, 408.3 ps at TT and 328.8 ps at FF, that of clk_cfg 602.3, 437.6 and 340.3 ps, and that of clk_aon 72.9, 57.2 and 48.2 ps. In run S15, the strip revision's signed-off database, they were 549.2, 410.4 and 330.3 ps for clk_core, 602.8, 438.0 and 340.7 ps for clk_cfg, and 72.1, 56.2 and 47.2 ps for clk_aon. Each port was signed off against its budget from that mean arrival:
 
 =================== ======== ===== ======
 Ports               Clock    Input Output
@@ -91,7 +91,7 @@ The block has 18 scan chains, with ``scan_en`` common to all of them and ``scan_
 Views
 -----
 
-``make views`` builds the base's views from its final database into ``build/flow/views/``, and ``make strip-views`` builds the strip revision's into ``build/strip/views/``. Neither is committed. The base's views were last written from run R11's final database, the one that sign-off passed; the strip revision's have not yet been written.
+``make views`` builds the base's views from its final database into ``build/flow/views/``, and ``make strip-views`` builds the strip revision's into ``build/strip/views/``. Neither is committed. The base's views were last written from run R11's final database and the strip revision's from run S15's, the ones that sign-off passed.
 
 ================================================= ==============================================================================================================================
 File                                              Content

@@ -22,3 +22,26 @@ rpc,setup_slack_ns,0.005657
 rpc,synth_cells,52356
 rpc,timed_endpoints,40588
 rpc,wire_length_um,621001
+rpc_strip,bench_cycles,35869
+rpc_strip,bench_hammer_other_bank_moves,308
+rpc_strip,bench_idle_end_ns,3992
+rpc_strip,bench_idle_start_ns,1646
+rpc_strip,bench_lookups_per_kcycle,1000
+rpc_strip,bench_move_lines_per_kcycle,500
+rpc_strip,bench_move_lines_per_kcycle_latency128,385
+rpc_strip,bench_move_lines_per_kcycle_latency64,500
+rpc_strip,bench_moves_in_flight_latency128,55
+rpc_strip,bench_one_bank_lookups_per_kcycle,953
+rpc_strip,cell_area_um2,8445.07
+rpc_strip,core_area_um2,27574.4
+rpc_strip,die_area_um2,29063.7
+rpc_strip,excepted_endpoints,140
+rpc_strip,exceptions,18
+rpc_strip,hold_slack_ns,0.002153
+rpc_strip,max_delays_ns,16.6
+rpc_strip,period_ns,1.06667
+rpc_strip,power_mw,83.4847
+rpc_strip,setup_slack_ns,0.006841
+rpc_strip,synth_cells,52356
+rpc_strip,timed_endpoints,40588
+rpc_strip,wire_length_um,647614

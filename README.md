@@ -6,9 +6,10 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipelines, cloc
 
 ## Status
 
-The base revision `rpc` is signed off: run R11, `make signoff LEVELS=rpc` of commit f8d5cdf in a clean checkout with an empty build folder, built every stage from synthesis on fourteen threads and gave **SIGNOFF PASS** (`SIGNOFF PASS rpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`), recorded its figures in `runs/signoff.csv`, and the project's own checks passed on the same database. It took **3 hours 23 minutes from synthesis to the verdict** (stream after 2 hours 47 minutes, the router 1 hour 57 minutes, sign-off 36 minutes), within the 4.5 hours asked for. Its databases equal R10's (the same router counts after every pass, the same ECO swaps and the same sign-off figures); R10 took 4 hours 50 minutes because other runs shared the machine. The strip revision is **not signed off**: runs S12 and S13 (commit 58687d0 and a scripted step of ae391d1, on R11's final database) kept the base's routed wires on the 47,503 nets that the strip leaves unchanged and routed the other 12,962, and their detailed routes left more violations after the first pass than a full route does and were stopped unfinished (see the strip row below and [runs/14-strip-s12.rst](runs/14-strip-s12.rst)). Figures below are from R11 unless a row names another run ([runs/13-run-r11.rst](runs/13-run-r11.rst)); earlier runs are in [runs/](runs/runs.rst). The bench, coverage and mutant figures are from R11's sign-off (testbench of commit e933e17, RTL of commit 072ecb2). Figures marked "estimated" rest on wires estimated from placement or global route.
+The base revision `rpc` is signed off: run R11, `make signoff LEVELS=rpc` of commit f8d5cdf in a clean checkout with an empty build folder, built every stage from synthesis on fourteen threads and gave **SIGNOFF PASS** (`SIGNOFF PASS rpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`), recorded its figures in `runs/signoff.csv`, and the project's own checks passed on the same database. It took **3 hours 23 minutes from synthesis to the verdict** (stream after 2 hours 47 minutes, the router 1 hour 57 minutes, sign-off 36 minutes), within the 4.5 hours asked for. Its databases equal R10's (the same router counts after every pass, the same ECO swaps and the same sign-off figures); R10 took 4 hours 50 minutes because other runs shared the machine. The strip revision `rpc_strip` passes sign-off on its own run, not yet in the release run: run S15, the strip script of commit 20ab60a with the ECO script of commit c5c722e, on R11's final database, gave **SIGNOFF PASS** (`SIGNOFF PASS rpc_strip: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, from `signoff run signoff/rpc_strip.toml --record`, whose figures are in `runs/signoff.csv`), and the project's own checks passed on its final database. Its script spreads the cells of a band above the old south edge over that band less the strip; S14, which lifted the strip's cells onto the new lowest row, packed the rows there to 96 to 101% of their sites and its route was stopped in pass 6 with 1,657 violations, 93% of them at that edge ([runs/15-strip-s14.rst](runs/15-strip-s14.rst)). **Release 1.0 is not made**: one `make signoff` that builds and signs off both revisions on one commit has not been run. Figures below are from R11 unless a row names another run (S15 for the strip revision) ([runs/13-run-r11.rst](runs/13-run-r11.rst)); earlier runs are in [runs/](runs/runs.rst). The bench, coverage and mutant figures are from R11's sign-off (testbench of commit e933e17, RTL of commit 072ecb2). Figures marked "estimated" rest on wires estimated from placement or global route.
 
 ![routed layout of run R11 after its ECO: record macros in the north-west, staging macros in the east column](runs/route_r11.png)
+![routed layout of the strip revision, run S15 after its ECO: the same macros, the die 5.670 um shorter at its south edge](runs/route_s15.png)
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -19,7 +20,7 @@ The base revision `rpc` is signed off: run R11, `make signoff LEVELS=rpc` of com
 | Uncertainty, derates | 32 ps setup, 8 ps hold, 5% OCV | in the constraints (`signoff` sdc) | met |
 | Outline | about 3:2, long side south, 51% of the free area | core 207.576 x 138.510 um; 51.05% of the free area (R11 routed, 8,413 um2 in 16,480 um2) | met in R11 |
 | Southern strip | 7% of the free area over the core width | 7.56 um in the base; the strip revision gives up 21 rows, 5.670 um, 7.14% | met |
-| East and west pins | none in the southern 15% of the edge, in both outlines | lowest at 26.9 um in the base's frame; the strip revision's limit is 26.24 um | met (strip check on run S5, the strip script on R5's database) |
+| East and west pins | none in the southern 15% of the edge, in both outlines | lowest at 26.9 um in the base's frame; the strip revision's limit is 26.24 um | met (strip check on S15's final database) |
 | Signal layers | M2 to M7 | R11: routed on M2 to M7 (621,001 um of wire), no open, short or spacing marker (`signoff` routing), LVS clean | met in R11 |
 | DRC | no class of marker beyond a stock ASAP7 block's | R11 `signoff` drc: none beyond a stock block's classes on the 66 of 330 windows that the deck ran on (25,956 markers in 15 classes that stock blocks have too) | met in R11, on the sampled windows |
 | Static IR drop | at most 3% per rail | R11 `signoff` ir: 1.29% on VSS (9.06 mV, at a bank 4 macro) and 1.20% on VDD (8.43 mV), at the M8 feed points (120 VSS and 133 VDD points) | met in R11 (estimate: macro power from the specification's figures) |
@@ -31,22 +32,24 @@ The base revision `rpc` is signed off: run R11, `make signoff LEVELS=rpc` of com
 | Four-state check after each reset | no control output unknown | 0 unknown over four resets | met (RTL) |
 | Scan shift through every chain | every chain shifts its traced length | 18 of 18 chains, 8,858 flops, on R11's final netlist | met in R11 |
 | Sign-off checks, base | SIGNOFF PASS | SIGNOFF PASS (R11, `make signoff LEVELS=rpc` of commit f8d5cdf from a clean checkout, recorded in `runs/signoff.csv`): 28 checks passed, none open | met in R11 |
-| Sign-off checks, strip revision | SIGNOFF PASS | not run: the strip script on R11's final database ended global route at -6.3 ps of setup and +7.8 ps of hold, estimated (S12); its detailed route, which keeps the base's wires on 47,503 unchanged nets, left 48,766 violations after the first pass (S12) and 40,367 with the changed nets routed globally among the kept wires (S13; 6,207 after the second pass, about a full route's pace), and was stopped unfinished | open |
+| Sign-off checks, strip revision | SIGNOFF PASS | SIGNOFF PASS (S15, the strip script of commit 20ab60a and the ECO of commit c5c722e on R11's final database, recorded in `runs/signoff.csv`): 29 checks passed, none open; setup +6.8 ps at SS, +144.7 ps at TT, +207.4 ps at FF after the ECO's 139 swaps (before it -101.2 ps), hold +2.2 ps at FF, +16.2 ps at SS; frozen ports, logic and pin order against the base: 0 changes; IR 1.31% VSS, 1.20% VDD; 647,614 um of wire, no router violation, LVS clean, DRC none beyond a stock block's classes on 62 of 308 windows; clock slew 50.6 ps, port skew 50.3 ps against 53.3 ps; die 211.896 x 137.160 um | met in S15, not in a release run |
+| Strip revision, own checks | strip check, 55% of the reduced free area, SLVT, idle power, scan shift | S15: outline, 18 of 18 macros, 548 north, east and west pins kept and 623 south pins moved 5.670 um in order and pitch, no east or west pin below 26.244 um; utilization 55.17% of 15,306 um2; SLVT 8.83%; idle power 11.90% of full load; scan shift 18 of 18 chains | met in S15 |
 
 **RTL freeze.** The RTL is frozen as of commit 072ecb2; the clock-tree and routing runs called for no RTL change (their misses lie in the clock tree and the route). The outline is frozen with it: core 207.576 x 138.510 um (28,751 um2), die 211.896 x 142.830 um (30,265 um2, the locked limit's goal is at most 30,266 um2), 16,480 um2 of free placement area, and a southern strip of 7.56 um, of which the strip revision removes 5.670 um (21 rows). The plan derives these figures from 51% of the free area at the routed size.
 
-**What is closed.** The base revision, in one `make signoff LEVELS=rpc` of a clean checkout (R11, commit f8d5cdf): the route converges (no violation after pass 7, in 1 hour 57 minutes), routing, LVS and DRC find nothing beyond a stock block's markers, every switching port is buffered, setup and hold are met at every corner in both modes, no pin is over the slew or load limits, every register's clock pin is under 60 ps of slew at TT (51.3 ps at worst) and every port register lies inside its port window (38.3 ps against 53.3 ps), `runs/signoff.csv` holds R11's figures, and `signoff/pending` holds no row for `rpc`. The base took 3 hours 23 minutes from synthesis to its verdict. The fixes that closed R8's last misses are in the global-route stage: smaller layer reductions (commit 67dbb1b), every register hung on a leaf net of its clock tree (commit e37ee54; R8's `u_request/lock_snoop_way[15]` sat on an upper net), a 12 ps hold margin against the 10.7 ps that hold drifted from global route to the routed parasitics in R8, and a second design repair after the timing repairs (commit 463fb11). The ECO stage makes only threshold-voltage swaps on the routed database and runs no router (R11: setup -40.8 to +5.7 ps, hold -5.4 to +2.0 ps, 113 swaps). Utilization (51.05%), SLVT share (8.52%), idle power (12.03%), scan shift through the restitched chains and the four-state check pass on R11. The base's views were written from R11's final database (all corners, both modes, abstract, netlist, parasitics and pin order), one corner a session. The strip revision's scripts (`make strip`, `flow/strip_wires.tcl`, `signoff/rpc_strip.toml` with its `[frozen]` table, the strip check) exist.
+**What is closed.** The base revision, in one `make signoff LEVELS=rpc` of a clean checkout (R11, commit f8d5cdf): the route converges (no violation after pass 7, in 1 hour 57 minutes), routing, LVS and DRC find nothing beyond a stock block's markers, every switching port is buffered, setup and hold are met at every corner in both modes, no pin is over the slew or load limits, every register's clock pin is under 60 ps of slew at TT (51.3 ps at worst) and every port register lies inside its port window (38.3 ps against 53.3 ps), `runs/signoff.csv` holds R11's figures, and `signoff/pending` holds no row for `rpc`. The base took 3 hours 23 minutes from synthesis to its verdict. The fixes that closed R8's last misses are in the global-route stage: smaller layer reductions (commit 67dbb1b), every register hung on a leaf net of its clock tree (commit e37ee54; R8's `u_request/lock_snoop_way[15]` sat on an upper net), a 12 ps hold margin against the 10.7 ps that hold drifted from global route to the routed parasitics in R8, and a second design repair after the timing repairs (commit 463fb11). The ECO stage makes only threshold-voltage swaps on the routed database and runs no router (R11: setup -40.8 to +5.7 ps, hold -5.4 to +2.0 ps, 113 swaps). Utilization (51.05%), SLVT share (8.52%), idle power (12.03%), scan shift through the restitched chains and the four-state check pass on R11. The base's views were written from R11's final database (all corners, both modes, abstract, netlist, parasitics and pin order), one corner a session. The strip revision on its own run (S15, on R11's final database): its route converges (no violation after pass 13, in 2 hours 18 minutes), sign-off passes with `[frozen]` ports, logic and pin order unchanged against the base, and the strip check, utilization (55.17% of the reduced free area), SLVT share (8.83%), idle power (11.90%) and scan shift (18 of 18 chains) pass on its final database, and its views were written from it (all corners, both modes, abstract, netlist, parasitics and pin order).
 
-**What is open**, in order: the strip revision's route, ECO, sign-off, own checks and views (runs S12 and S13 on R11's database were stopped in their detailed routes; see [runs/14-strip-s12.rst](runs/14-strip-s12.rst)); a `make signoff` from a clean checkout that builds both revisions end to end within about six hours (the base now takes 3 hours 23 minutes to its verdict, so the strip revision has about 2 hours 35 minutes after the base's stream at 2 hours 47 minutes; its script and global route take about 20 minutes, and its detailed route is the open question); and release 1.0 with the strip revision's views and figures. Known weaknesses:
+**What is open**, in order: a `make signoff` from a clean checkout that builds and signs off both revisions on one commit, which is release 1.0 with both revisions' figures in this table and in `runs/signoff.csv`; and its time. From R11 and S15 with the machine to one run at a time, the strip revision's verdict would come about 6 hours 10 minutes after the start (the base's stream at 2 hours 47 minutes, then the strip script and global route about 20 minutes, its route 2 hours 18 minutes, ECO, fill and stream 8 minutes, sign-off 34 minutes), beside the base's sign-off, checks and views, which share the machine with the strip's route; that is at the edge of the about six hours asked for. Known weaknesses:
 
 - The base's margins are thin: setup +5.7 ps at SS and hold +2.0 ps at FF after the ECO, on sign-off's parasitics (R11). The ECO's repair aims at 5 ps of setup and 2 ps of hold margin, and a slower threshold voltage gives a hold path only a few picoseconds.
 - The router's first pass still leaves about 26,000 violations (R11: 26,399, 6,903 of them end-of-line keep-outs on M2), and its first two passes take 63 minutes with the machine to itself; the router is most of the flow's time (R11: 1 hour 57 minutes on fourteen threads, 22.9 CPU hours, 28.1 GB at its peak). Its run time depends on the machine's load: R10 routed the same database to the same counts in 3 hours 0 minutes beside other runs.
 - The ECO stage can only swap threshold voltages. An ECO that added cells took 47 minutes a router pass over the whole die on R6 and then stopped with DRT-1231 on a pin it had not touched, and the repair's own global-route updates destroy the routed wires of the nets they touch, so the swaps are found in one session and applied to the routed database in another. A swap to a slower threshold voltage gives a hold path a few picoseconds at FF, so larger hold misses and every slew miss must be met before detailed routing.
 - Global route is not a repeatable estimate of this layout: a fresh global route of R8's database read -42.4 ps of hold where the flow's own stage, incremental after its repairs, read +5.0 ps on the same cells, and in R9 setup moved from +10.5 ps at the end of the stage's setup repair to -73.1 ps after its hold rounds and their reroutes (R8: +4.0 to -99.9 ps). The routed ECO has so far taken up what moved (R9: -43.7 ps on sign-off's parasitics).
 - Three registers hung on upper nets of their clock trees after the clock-tree stage; the global-route stage now moves them to the nearest leaf net, and which step of the clock-tree stage leaves them there has not been traced.
-- R11 signed off the base with `LEVELS=rpc`, which leaves the strip revision out; the release run with both revisions on one commit has not been made.
+- R11 signed off the base with `LEVELS=rpc`, which leaves the strip revision out, and S15 signed off the strip revision on R11's database in runs of its own; the release run with both revisions on one commit has not been made. S15's strip script and global route ran on two threads beside another run, while `make signoff` runs them on fourteen; the flow's runs repeat exactly at one thread count, and that these two give the same database has not been shown.
+- The strip revision's margins are thin too: setup +6.8 ps at SS and hold +2.2 ps at FF after the ECO, and its port registers' clocks lie up to 50.3 ps from the mean against a window of 53.3 ps (S15). Its setup moved from +10.6 ps at global route to -101.2 ps on the routed database's parasitics (paths into `u_move/wb_data`), which the ECO's 126 setup swaps took up; the base moved from -28.2 to -40.8 ps.
 - The global router keeps only the clock nets that drive no register to the clock layer range, so leaf nets are routed as signal nets, mostly on M2 and M3. R7 answers this with short leaves; the clock tree is still estimated on M5.
-- The strip revision's legalization scattered the base's hold-buffer chains above the strip (S6: -208.7 ps after global route). The strip script now removes the hold buffers in the strip before the cells are lifted, clears the base's route guides, legalizes its repair around the placed clock tree and repairs hold twice; on R6e's database that took hold after its repair from -66.5 ps (S7) to +8.0 ps (S8, placement estimate), and with the smaller layer reductions its global route ended at -38.9 ps of setup and +5.1 ps of hold (S9, estimated); on R9's signed-off database it ended at -13.1 ps and +10.5 ps (S10, estimated), and the first pass of S10's detailed route left 36,825 violations (base R9: 26,604) before the run was ended. On R11's database the strip script's legalization moved standard cells over 47,789 um in all to place the 3,053 cells it lifted, so 11,156 nets changed; keeping the base's wires on the other 47,503 nets did not shorten the route (S12 and S13: 48,766 and 40,367 violations after the first pass, which took 27 minutes, as long as the base's full first pass). The strip revision has not been routed to the end since S5, and its legalization and route are the open problem of the release run.
+- The strip revision's placement is a script on the base's: it removes the hold buffers and taps in the strip, spreads the cells of a band up to 40 um above the old edge (or to the lowest macro's halo) over that band less the strip, and legalizes. Under the staging macros no row is left below their halo, so the cells there are legalized sideways; no global placement runs, and the band under the record macros holds about 70% of its sites in cells against about 60% in the base (S15). Runs S5 to S14 record the earlier ways: lifting the strip's cells onto the new lowest row (S14: the ten rows there at 96 to 101% and a route stopped with 1,657 violations after pass 5) and keeping the base's wires on unchanged nets (S12, S13: no shorter route).
 - Balancing the clock again on global-route wires to the latest leaf (run R6g) made the tree deeper and the clock-gate enable paths worse, so it was not adopted.
 - One mutant survives in the main draw: the sequencer's ENTER edge detect made level-sensitive. The register block raises `cfg_enter` for two clk_core cycles only while the sequencer is in RUN, the sequencer leaves RUN on the first of them, and RUN is the only state that reads the edge, so no port can tell the two apart. Two clock-gate enables stuck at 1 change only response fields while their valid is low, which the interface leaves unspecified.
 - The four-state check runs on the RTL only. It finds registers that stay unknown after reset, not a missing reset on a register that already holds a known value.
@@ -56,7 +59,7 @@ The base revision `rpc` is signed off: run R11, `make signoff LEVELS=rpc` of com
 - Flat timing across levels is not needed while the design is one flat level, and no script for it exists.
 - DRC ran on 66 of the die's 330 windows, the sample that sign-off's deck draws.
 
-The misses of `signoff` and of the project's own checks stand in `signoff/pending`, which holds no row for `rpc`; the strip revision has no routed database and no sign-off run to list misses from, and is not signed off.
+The misses of `signoff` and of the project's own checks stand in `signoff/pending`, which holds no row for `rpc` or `rpc_strip`.
 
 ## Building and testing
 
