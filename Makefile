@@ -62,9 +62,14 @@ $(BUILD)/cts_tree.hash: $(BUILD)/place.odb $(CTS_INPUTS) FORCE
 	$(content_hash)
 
 # in the strip revision the database before global route comes from the base's final one
+# the strip's placement and global route run on two threads, as in run S15, whose database signed off; a stage
+# repeats exactly only at the thread count it ran on, so that count is part of the stage's inputs
+STRIP_THREADS ?= 2
 ifdef STRIP_BASE
 $(BUILD)/cts.hash: $(STRIP_BASE)/final.odb $(STRIP_INPUTS) FORCE
-	$(content_hash)
+	@mkdir -p $(BUILD)/log
+	@(sha256sum $(filter-out FORCE,$^); echo "threads $(STRIP_THREADS)") > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 else
 $(BUILD)/cts.hash: $(BUILD)/cts_tree.odb $(CTS_REPAIR_INPUTS) FORCE
 	$(content_hash)
@@ -76,6 +81,11 @@ STRIP_KEEP_WIRES ?= 0
 ifneq ($(and $(STRIP_BASE),$(filter 1,$(STRIP_KEEP_WIRES))),)
 $(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) flow/strip_wires.tcl FORCE
 	$(content_hash)
+else ifdef STRIP_BASE
+$(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) FORCE
+	@mkdir -p $(BUILD)/log
+	@(sha256sum $(filter-out FORCE,$^); echo "threads $(STRIP_THREADS)") > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 else
 $(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) FORCE
 	$(content_hash)
@@ -111,7 +121,7 @@ $(BUILD)/cts_tree.odb: $(BUILD)/cts_tree.hash
 
 ifdef STRIP_BASE
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
-	BASE_DIR=$(STRIP_BASE) $(OPENROAD) -log $(BUILD)/log/strip.log flow/strip.tcl
+	THREADS=$(STRIP_THREADS) BASE_DIR=$(STRIP_BASE) $(OPENROAD) -log $(BUILD)/log/strip.log flow/strip.tcl
 	head -4 $(BUILD)/cts_timing.txt
 else
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
@@ -122,7 +132,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 endif
 
 $(BUILD)/groute.odb: $(BUILD)/groute.hash
-	$(OPENROAD) -log $(BUILD)/log/groute.log flow/global_route.tcl
+	$(if $(STRIP_BASE),THREADS=$(STRIP_THREADS)) $(OPENROAD) -log $(BUILD)/log/groute.log flow/global_route.tcl
 ifneq ($(and $(STRIP_BASE),$(filter 1,$(STRIP_KEEP_WIRES))),)
 	BASE_DIR=$(STRIP_BASE) $(OPENROAD) -log $(BUILD)/log/strip_wires.log flow/strip_wires.tcl
 endif
