@@ -21,8 +21,11 @@ R6   high     A core reset while banks are off returns to RUN and     The always
                                                                       ON_REQ.
 R7   high     A ready is high from the compare when the core reset    Ready and valid outputs are ANDed with the synchronized bench ``reset_core``, ``reset_cfg``,
               asserts, and the request is lost.                       reset. Stray read returns are dropped and counted.      ``reset_aon``
-R8   high     An east pin at 22 um is legal in the base outline but   East and west pins lie above 18% of the base edge and   floorplan check in CI
-              not in the reduced one.                                 above the reduced outline's southern 15% (24.94 um).
+R8   high     An east pin at 22 um is legal in the base outline but   East and west pins lie above 18% of the base edge       floorplan check in CI; strip check
+              not in the reduced one.                                 (24.94 um in the floorplan check). The strip check      (``make check-strip``) in run R12
+                                                                      holds them above the reduced outline's southern 15%
+                                                                      (26.24 um in the base's frame); the lowest is at
+                                                                      26.9 um.
 R9   high     A snoop writes back an uncorrectable record with fresh  An update that reads an uncorrectable record writes      bench ``ecc``
               check bits, and a dirty line's bank is turned off.      nothing. A skipped set turns no bank off.
 R10  high     A grant driven combinationally from the compare misses  The grant is registered. The compare first ran at the   placement timing report, path from
