@@ -38,7 +38,7 @@ The pin order file (``rpc.pins`` among the views) has one line for each signal p
 Power
 -----
 
-The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, one pair every 10.8 um across the block's width. The top feeds them from M8 straps that run east and west. The sign-off drop analysis assumes one VDD strap at y = 5.4 + 21.6 k um and one VSS strap at y = 16.2 + 21.6 k um in the base's frame, each with a feed point where it crosses an M7 strap of its net (``signoff/power_sources.toml`` and ``signoff/power_sources_strip.toml``, written by ``make power-sources`` and ``make strip-sources``). The lowest VDD strap, at y = 5.4 um, lies below the strip revision's die, which starts at 5.670 um, so the strip revision is fed at 114 VDD and 120 VSS points, the base at 133 and 120. M8 and M9 are otherwise free over the block. The SRAM macros are taken at 1.2 mW (128x64) and 3.5 mW (64x256) at full access rate, the specification's figures. The block's static drop on that feed was 1.29% of the supply on VSS and 1.20% on VDD (9.06 and 8.43 mV, run R11, the base's signed-off database), against the 3% that the specification allows for each rail, so the top's own grid may use the rest of the rail's budget.
+The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, one pair every 10.8 um across the block's width. The top feeds them from M8 straps that run east and west. The sign-off drop analysis assumes one VDD strap at y = 5.4 + 21.6 k um and one VSS strap at y = 16.2 + 21.6 k um in the base's frame, each with a feed point where it crosses an M7 strap of its net (``signoff/power_sources.toml`` and ``signoff/power_sources_strip.toml``, written by ``make power-sources`` and ``make strip-sources``). The lowest VDD strap, at y = 5.4 um, lies below the strip revision's die, which starts at 5.670 um, so the strip revision is fed at 114 VDD and 120 VSS points, the base at 133 and 120. M8 and M9 are otherwise free over the block. The SRAM macros are taken at 1.2 mW (128x64) and 3.5 mW (64x256) at full access rate, the specification's figures. The block's static drop on that feed was 1.29% of the supply on VSS and 1.20% on VDD (9.06 and 8.43 mV, run R12 of release 1.0, the same as R11), against the 3% that the specification allows for each rail, so the top's own grid may use the rest of the rail's budget.
 
 Clocks
 ------
@@ -51,7 +51,7 @@ clk_cfg  468.75 MHz divided from clk_core outside the block, rising edges aligne
 clk_aon  19.2 MHz   asynchronous
 ======== ========== ===================================================================================================
 
-The block's clock trees are built and balanced inside it, and clk_cfg is balanced to clk_core's insertion delay. The top balances its clock ports against the mean clock arrival at the block's registers, which ``make views`` writes for each corner (``rpc_SS_insertion.txt`` and the like). In run R11, the base's signed-off database, the mean arrival of clk_core was 546.2 ps at SS, 408.3 ps at TT and 328.8 ps at FF, that of clk_cfg 602.3, 437.6 and 340.3 ps, and that of clk_aon 72.9, 57.2 and 48.2 ps. In run S15, the strip revision's signed-off database, they were 549.2, 410.4 and 330.3 ps for clk_core, 602.8, 438.0 and 340.7 ps for clk_cfg, and 72.1, 56.2 and 47.2 ps for clk_aon. Each port was signed off against its budget from that mean arrival:
+The block's clock trees are built and balanced inside it, and clk_cfg is balanced to clk_core's insertion delay. The top balances its clock ports against the mean clock arrival at the block's registers, which ``make views`` writes for each corner (``rpc_SS_insertion.txt`` and the like). In release 1.0 (run R12, whose base database equals R11's) the mean arrival of clk_core was 546.2 ps at SS, 408.3 ps at TT and 328.8 ps at FF, that of clk_cfg 602.3, 437.6 and 340.3 ps, and that of clk_aon 72.9, 57.2 and 48.2 ps. In the strip revision of the same run they were 549.2, 410.4 and 330.3 ps for clk_core, 602.8, 438.0 and 340.7 ps for clk_cfg, and 72.1, 56.2 and 47.2 ps for clk_aon. Each port was signed off against its budget from that mean arrival:
 
 =================== ======== ===== ======
 Ports               Clock    Input Output
@@ -65,7 +65,7 @@ Ports               Clock    Input Output
 
 A budget is the share of the clock period that logic outside the block may use, and the minimum delay at every port is zero. In shift mode every clock port runs at 100 MHz, and every port has 50% of that period.
 
-The block's own hold slack is small: +2.0 ps at FF in run R11, after its ECO. The timing models are written one corner a session from an SDC without the clock port's driving cell, so the fast model carries the fast corner's delays. Timing both levels flat at the top can read hold inside a block a few picoseconds worse than the block alone; the block keeps no margin for that, so the top should time the block's boundary paths flat, with the block's netlist and parasitics, before it relies on the models for hold.
+The block's own hold slack is small: +2.0 ps at FF in the base and +2.2 ps in the strip revision (run R12), after their ECOs. The timing models are written one corner a session from an SDC without the clock port's driving cell, so the fast model carries the fast corner's delays. Timing both levels flat at the top can read hold inside a block a few picoseconds worse than the block alone; the block keeps no margin for that, so the top should time the block's boundary paths flat, with the block's netlist and parasitics, before it relies on the models for hold.
 
 Resets
 ------
@@ -86,12 +86,12 @@ The neighbours must keep the rules of the Interface document, section Rules for 
 Scan
 ----
 
-The block has 18 scan chains, with ``scan_en`` common to all of them and ``scan_in[17:0]`` and ``scan_out[17:0]`` on the north edge. Chains 0 to 15 run on clk_core, chain 16 on clk_cfg and chain 17 on clk_aon, with at most 600 flops each. The chains are stitched after the clock tree in the order of its leaves, so their membership and lengths come from the layout (run R11: 545 flops in chains 0 to 14, 543 in chain 15, 117 in chain 16 and 23 in chain 17). ASAP7's scan flop has only an inverted output, so each flop inverts the shifted data. Shift runs at 100 MHz on every clock with ``scan_en`` high.
+The block has 18 scan chains, with ``scan_en`` common to all of them and ``scan_in[17:0]`` and ``scan_out[17:0]`` on the north edge. Chains 0 to 15 run on clk_core, chain 16 on clk_cfg and chain 17 on clk_aon, with at most 600 flops each. The chains are stitched after the clock tree in the order of its leaves, so their membership and lengths come from the layout (run R12: 545 flops in chains 0 to 14, 543 in chain 15, 117 in chain 16 and 23 in chain 17). ASAP7's scan flop has only an inverted output, so each flop inverts the shifted data. Shift runs at 100 MHz on every clock with ``scan_en`` high.
 
 Views
 -----
 
-``make views`` builds the base's views from its final database into ``build/flow/views/``, and ``make strip-views`` builds the strip revision's into ``build/strip/views/``. Neither is committed. The base's views were last written from run R11's final database and the strip revision's from run S15's, the ones that sign-off passed.
+``make views`` builds the base's views from its final database into ``build/flow/views/``, and ``make strip-views`` builds the strip revision's into ``build/strip/views/``. Neither is committed. Run R12, release 1.0, wrote both from the final databases that its sign-off passed.
 
 ================================================= ==============================================================================================================================
 File                                              Content
