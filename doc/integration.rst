@@ -51,7 +51,7 @@ clk_cfg  468.75 MHz divided from clk_core outside the block, rising edges aligne
 clk_aon  19.2 MHz   asynchronous
 ======== ========== ===================================================================================================
 
-The block's clock trees are built and balanced inside it, and clk_cfg is balanced to clk_core's insertion delay. The top balances its clock ports against the mean clock arrival at the block's registers, which ``make views`` writes for each corner (``rpc_SS_insertion.txt`` and the like). In release 1.0 (run R12, whose base database equals R11's) the mean arrival of clk_core was 546.2 ps at SS, 408.3 ps at TT and 328.8 ps at FF, that of clk_cfg 602.3, 437.6 and 340.3 ps, and that of clk_aon 72.9, 57.2 and 48.2 ps. In the strip revision of the same run they were 549.2, 410.4 and 330.3 ps for clk_core, 602.8, 438.0 and 340.7 ps for clk_cfg, and 72.1, 56.2 and 47.2 ps for clk_aon. Each port was signed off against its budget from that mean arrival:
+The block's clock trees are built and balanced inside it, and clk_cfg is balanced to clk_core's insertion delay. The top balances its clock ports against the mean clock arrival at the block's registers, which ``make views`` writes for each corner (``rpc_SS_insertion.txt`` and the like). In release 1.0 (run R12, whose base database equals R11's, built on the same machine) the mean arrival of clk_core was 546.2 ps at SS, 408.3 ps at TT and 328.8 ps at FF, that of clk_cfg 602.3, 437.6 and 340.3 ps, and that of clk_aon 72.9, 57.2 and 48.2 ps. In the strip revision of the same run they were 549.2, 410.4 and 330.3 ps for clk_core, 602.8, 438.0 and 340.7 ps for clk_cfg, and 72.1, 56.2 and 47.2 ps for clk_aon. Each port was signed off against its budget from that mean arrival:
 
 =================== ======== ===== ======
 Ports               Clock    Input Output
@@ -91,7 +91,7 @@ The block has 18 scan chains, with ``scan_en`` common to all of them and ``scan_
 Views
 -----
 
-``make views`` builds the base's views from its final database into ``build/flow/views/``, and ``make strip-views`` builds the strip revision's into ``build/strip/views/``. Neither is committed. Run R12, release 1.0, wrote both from the final databases that its sign-off passed.
+``make views`` builds the base's views from its final database into ``build/flow/views/``, and ``make strip-views`` builds the strip revision's into ``build/strip/views/``. Neither is committed. Run R12, release 1.0, wrote both from the final databases that its sign-off passed. A clean build repeats these databases exactly on one machine but not across machines: on a second machine of the same kind (run R12b) the clock-tree repair stage mirrored two clock delay buffers otherwise, every later database differed, and both revisions signed off again, with setup at +3.8 ps in the base and +5.3 ps in the strip revision and the same hold of +2.0 and +2.1 ps. The figures in these notes are R12's, and views built elsewhere can differ from them by a few picoseconds.
 
 ================================================= ==============================================================================================================================
 File                                              Content

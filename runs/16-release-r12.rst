@@ -34,7 +34,7 @@ The base's stages ran about 8% slower than in R11 (R11's stream came after 10,03
 Base revision
 -------------
 
-Every database of the base is byte for byte the same as R11's: the floorplan, placement, clock-tree, global-route, routed, ECO and final databases have the same checksums, and so do the netlist, abstract, pin order and timing models among the views. The router left the same counts after each pass (26,399, 4,739, 3,764, 115, 6, 2, 2 and none after pass 7), and sign-off read the same figures, so the ``rpc`` rows of ``runs/signoff.csv`` are unchanged::
+Every database of the base is byte for byte the same as R11's, built on the same machine: the floorplan, placement, clock-tree, global-route, routed, ECO and final databases have the same checksums, and so do the netlist, abstract, pin order and timing models among the views. The router left the same counts after each pass (26,399, 4,739, 3,764, 115, 6, 2, 2 and none after pass 7), and sign-off read the same figures, so the ``rpc`` rows of ``runs/signoff.csv`` are unchanged::
 
     SIGNOFF PASS rpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -56,7 +56,7 @@ views        clk_core insertion 546.2, 408.3 and 328.8 ps at SS, TT and FF
 Strip revision
 --------------
 
-The strip revision's databases are byte for byte the same as run S15's: the strip script's floorplan and placement databases, the global-route, routed, ECO and final databases have the same checksums. The strip script and global route ran on two threads, as in S15, and the router and ECO on fourteen, as in S15. The router left S15's counts after each pass (29,276, 5,704, 5,393, 537, 251, 133, 108, 34, 24, 24, 5, 2, 2 and none after pass 13), in 2 hours 7 minutes against S15's 2 hours 18 minutes, although the base's sign-off, checks and views shared the machine with its first 43 minutes. The ECO read -101.2 ps of setup and -4.4 ps of hold on sign-off's parasitics of the routed database and made S15's 139 swaps (one resized cell given its old drive in the new threshold voltage), to +6.8 and +2.2 ps::
+The strip revision's databases are byte for byte the same as run S15's, built on the same machine: the strip script's floorplan and placement databases, the global-route, routed, ECO and final databases have the same checksums. The strip script and global route ran on two threads, as in S15, and the router and ECO on fourteen, as in S15. The router left S15's counts after each pass (29,276, 5,704, 5,393, 537, 251, 133, 108, 34, 24, 24, 5, 2, 2 and none after pass 13), in 2 hours 7 minutes against S15's 2 hours 18 minutes, although the base's sign-off, checks and views shared the machine with its first 43 minutes. The ECO read -101.2 ps of setup and -4.4 ps of hold on sign-off's parasitics of the routed database and made S15's 139 swaps (one resized cell given its old drive in the new threshold voltage), to +6.8 and +2.2 ps::
 
     SIGNOFF PASS rpc_strip: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
@@ -75,6 +75,11 @@ own checks   strip check (outline, 18 of 18 macros, 548 pins kept and 623 moved,
              SLVT 8.83% (of 59,326 cells), idle power 11.90%, scan shift 18 of 18 chains
 views        clk_core insertion 549.2, 410.4 and 330.3 ps at SS, TT and FF
 ============ ===============================================================================================================
+
+Repeat on another machine
+-------------------------
+
+A clean build repeats exactly on one machine, as R10, R11 and R12 did, but not across machines. The same ``make signoff`` on a second machine of the same kind (run R12b, ``17-release-check.rst``) built other databases from the clock-tree repair stage on, whose mirroring of two clock delay buffers depends on how the stage's threads are scheduled, and it too gave SIGNOFF PASS for both revisions, with the base's setup at +3.8 ps and the strip revision's at +5.3 ps. Release 1.0's figures are R12's.
 
 What was not run
 ----------------

@@ -41,11 +41,14 @@ The project's own checks passed on both final databases, and `runs/signoff.csv` 
 
 **RTL freeze.** The RTL is frozen as of commit 072ecb2, and the outline with it: core 207.576 x 138.510 um (28,751 um2), die 211.896 x 142.830 um (30,265 um2 against the locked limit's goal of at most 30,266 um2), 16,480 um2 of free placement area, and a southern strip of 7.56 um, of which the strip revision removes 5.670 um (21 rows). The plan derives these figures from 51% of the free area at the routed size.
 
-**What is closed.** Both revisions are signed off in release 1.0, in one run of one commit: the routes converge (the base's after pass 7, the strip revision's after pass 13), routing, LVS and DRC find nothing beyond a stock block's markers, setup and hold are met at every corner in both modes, no pin is over the slew or load limits, every port register lies inside its port window, the strip revision's frozen ports, logic and pin order equal the base's, and the project's own checks pass on both. The hand-off views of both revisions (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) were written by the same run from the signed-off databases. `signoff/pending` holds no row.
+**What is closed.** Both revisions are signed off in release 1.0, in one run of one commit: the routes converge (the base's after pass 7, the strip revision's after pass 13), routing, LVS and DRC find nothing beyond a stock block's markers, setup and hold are met at every corner in both modes, no pin is over the slew or load limits, every port register lies inside its port window, the strip revision's frozen ports, logic and pin order equal the base's, and the project's own checks pass on both. The hand-off views of both revisions (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) were written by the same run from the signed-off databases. `signoff/pending` holds one row, `release_time`, the run time below.
 
-**What is open.** Nothing in the targets. The release run took longer than the about six hours asked for: the strip revision's verdict came 6 hours 15 minutes after the start and the run ended after 6 hours 45 minutes, on a machine whose base stages ran about 8% slower than in R11. Its critical path is two detailed routes in series (the base's 2 hours 0 minutes, then the strip revision's 2 hours 7 minutes, both on fourteen threads), since the strip revision starts from the base's final database. Known weaknesses:
+**Repeats.** A clean build repeats exactly on one machine (R10, R11 and R12 built the same base databases, and R12 S15's strip databases) but not across machines. The same `make signoff` on a second machine of the same kind (run R12b, [runs/17-release-check.rst](runs/17-release-check.rst)) built other databases from the clock-tree repair stage on, where `optimize_mirroring` mirrors two clock delay buffers or not depending on how the stage's threads are scheduled, and it too gave SIGNOFF PASS for both revisions, in 3 hours 40 minutes. The table's figures are R12's. R12b's base setup of +3.8 ps is the thinnest margin that a signed-off database has shown.
 
-- The margins are thin: setup +5.7 ps at SS and hold +2.0 ps at FF in the base, +6.8 and +2.2 ps in the strip revision, after the ECOs, on sign-off's parasitics. The ECO aims at 5 ps of setup and 2 ps of hold margin, and a slower threshold voltage gives a hold path only a few picoseconds. The strip revision's port registers' clocks lie up to 50.3 ps from the mean, against a window of 53.3 ps.
+**What is open.** Nothing in the targets. The release run took longer than the about six hours asked for on this project's usual machine: the strip revision's verdict came 6 hours 15 minutes after the start and the run ended after 6 hours 45 minutes, on a machine whose base stages ran about 8% slower than in R11 (R12b took 3 hours 40 minutes). Its critical path is two detailed routes in series (the base's 2 hours 0 minutes, then the strip revision's 2 hours 7 minutes, both on fourteen threads), since the strip revision starts from the base's final database. Known weaknesses:
+
+- The clock-tree repair stage is not repeatable across machines: `optimize_mirroring` in `flow/cts_repair.tcl` leaves two clock delay buffers mirrored or not depending on the scheduling of its threads (run C3 on four cores wrote R12b's database, the other three runs R12's), so a build on another machine can differ from R12 from that stage on.
+- The margins are thin: setup +5.7 ps at SS and hold +2.0 ps at FF in the base (+3.8 ps of setup in R12b), +6.8 and +2.2 ps in the strip revision, after the ECOs, on sign-off's parasitics. The ECO aims at 5 ps of setup and 2 ps of hold margin, and a slower threshold voltage gives a hold path only a few picoseconds. The strip revision's port registers' clocks lie up to 50.3 ps from the mean, against a window of 53.3 ps.
 - Timing both levels flat at the top can read hold inside the block a few picoseconds worse than the block alone, which the block's 2 ps of hold slack would not cover (integration notes, Clocks).
 - Global route is not a repeatable estimate of this layout. In the strip revision setup moved from +10.6 ps at global route to -101.2 ps on the routed database (paths into `u_move/wb_data`), which the ECO's 126 setup swaps took up; in the base it moved from -28.2 to -40.8 ps. Earlier, a fresh global route of R8's database read -42.4 ps of hold where the flow's incremental stage read +5.0 ps, and in R9 setup moved from +10.5 to -73.1 ps through the stage's own hold rounds.
 - The ECO stage can only swap threshold voltages. An ECO that added cells took 47 minutes a router pass over the whole die on R6 and then stopped with DRT-1231 on a pin it had not touched, and the repair's own global-route updates destroy the routed wires of the nets they touch, so the swaps are found in one session and applied to the routed database in another. Larger hold misses and every slew miss must therefore be met before detailed routing.
