@@ -102,8 +102,15 @@ $(BUILD)/route.hash: $(BUILD)/groute.odb $(ROUTE_INPUTS) FORCE
 $(BUILD)/eco.hash: $(BUILD)/route.odb $(ECO_INPUTS) FORCE
 	$(content_hash)
 
+# in an ECO level of late change 1 the final database comes from a signed-off revision's final one
+ECO1_INPUTS := flow/config.tcl flow/corners.tcl flow/eco1.tcl flow/rpc_func.sdc flow/rpc_shift.sdc
+ifdef ECO1_START
+$(BUILD)/final.hash: $(ECO1_START)/final.odb $(ECO1_INPUTS) FORCE
+	$(content_hash)
+else
 $(BUILD)/final.hash: $(BUILD)/eco.odb $(FINISH_INPUTS) FORCE
 	$(content_hash)
+endif
 
 $(BUILD)/synth.v: $(BUILD)/synth.hash
 	RTL_FILES="$(RTL_FILES)" yosys -q -c flow/synth.tcl -l $(BUILD)/log/synth.log
@@ -152,8 +159,16 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(OPENROAD) -log $(BUILD)/log/eco_apply.log flow/eco_apply.tcl
 	cat $(BUILD)/eco_timing.txt
 
+ifdef ECO1_START
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	for step in change shift route; do \
+	  ECO_STEP=$$step ECO_START=$(ECO1_START)/final.odb $(OPENROAD) -log $(BUILD)/log/eco1_$$step.log flow/eco1.tcl; \
+	done
+	cat $(BUILD)/eco1_timing.txt
+else
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/log/finish.log flow/finish.tcl
+endif
 
 # the layer map's LEF paths count from the folder of the DEF
 $(BUILD)/klayout.lyt: $(BUILD)/final.odb
@@ -234,7 +249,7 @@ signoff:
 
 # the project's own checks, on the final database
 SIGNOFF_SPEF ?= build/signoff/rpc/parasitics/TT.spef
-.PHONY: check-targets clock-skew idle-power scan-shift four-state
+.PHONY: check-targets clock-skew idle-power scan-shift four-state four-state-eco1
 check-targets:
 	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_targets.tcl
 
@@ -249,6 +264,48 @@ scan-shift:
 
 four-state:
 	tests/four_state/run.sh
+
+# late change 1, the dropped-beat interrupt: the RTL and bench patch applied to a copy, its synthesis, and the layout
+# change on the final database of each signed-off revision, each level in a build folder of its own
+ECO1 ?= build/eco1
+ECO1_SOURCE := $(ECO1)/source
+ECO1_RTL := $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
+ECO1_FLOW ?= $(ECO1)/flow
+STRIP_ECO1 ?= build/strip_eco1
+.PHONY: eco1-source eco1-synth eco1 strip-eco1 eco1-views strip-eco1-views
+
+eco1-source: $(ECO1_SOURCE)/design.json
+
+$(ECO1)/source.hash: eco/eco1.patch design.json $(RTL_FILES) $(wildcard tb/*.sv) FORCE
+	@mkdir -p $(ECO1)
+	$(content_hash)
+
+# the copy's design file names the patched sources and the unchanged memory models
+$(ECO1_SOURCE)/design.json: $(ECO1)/source.hash
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl tb $(ECO1_SOURCE)/
+	patch -s -d $(ECO1_SOURCE) -p1 < eco/eco1.patch
+	sed -e 's#"rtl/#"$(ECO1_SOURCE)/rtl/#' -e 's#"tb/rpc_#"$(ECO1_SOURCE)/tb/rpc_#' design.json > $@
+
+eco1-synth: $(ECO1_SOURCE)/design.json
+	$(MAKE) BUILD=$(ECO1)/synth RTL_FILES="$(ECO1_RTL)" $(ECO1)/synth/synth.v
+
+eco1: eco1-synth $(BUILD)/final.odb
+	$(MAKE) BUILD=$(ECO1_FLOW) ECO1_START=$(BUILD) SIGNOFF_CONFIG=signoff/rpc_eco1.toml gds
+
+strip-eco1: eco1-synth
+	$(MAKE) BUILD=$(STRIP_ECO1) ECO1_START=$(STRIP) SIGNOFF_CONFIG=signoff/rpc_strip_eco1.toml gds
+
+eco1-views: eco1
+	$(MAKE) BUILD=$(ECO1_FLOW) ECO1_START=$(BUILD) SIGNOFF_CONFIG=signoff/rpc_eco1.toml views
+
+strip-eco1-views: strip-eco1
+	$(MAKE) BUILD=$(STRIP_ECO1) ECO1_START=$(STRIP) SIGNOFF_CONFIG=signoff/rpc_strip_eco1.toml views
+
+four-state-eco1: eco1-source
+	FOUR_STATE_OUT=$(ECO1)/four_state FOUR_STATE_REPLACE="$(addprefix $(ECO1_SOURCE)/rtl/,rpc.sv rpc_regs.sv rpc_seq.sv)" \
+	  tests/four_state/run.sh
 
 .PHONY: bench model ci
 

@@ -196,6 +196,21 @@ Offset      Name          Access   Content
 0x038       MOVED_FABRIC  RO       lines written back to the fabric
 =========== ============= ======== ==================================================================
 
+Dropped-beat interrupt
+~~~~~~~~~~~~~~~~~~~~~~
+
+The revisions ``rpc_eco1`` and ``rpc_strip_eco1`` (release 1.1) add an interrupt source for dropped read beats, and their registers differ from the table above in these fields only:
+
+=========== ============= ======== ==================================================================
+Offset      Name          Access   Content in ``rpc_eco1`` and ``rpc_strip_eco1``
+=========== ============= ======== ==================================================================
+0x000       ID            RO       0x52504302
+0x010       IRQ_STATUS    RW1C     bits 0 to 2 as above, bit 3 DROPPED: a read beat was dropped
+0x014       IRQ_ENABLE    RW       [3:0]. Reset 0.
+=========== ============= ======== ==================================================================
+
+IRQ_STATUS bit 3 is set by every beat that is dropped (see South edge: data array), including beats that arrive after DROPPED has saturated. The sequencer passes each drop on as a pulse of two clk_core cycles, so the first rising edge of clk_cfg within the pulse sets the bit. A write of 1 to bit 3 clears it, and a drop whose pulse is sampled by the edge that completes the clearing write leaves the bit set, as for the other bits. ``cfg_irq`` is high one clk_cfg cycle after an enabled bit is set. A core reset alone leaves IRQ_STATUS and IRQ_ENABLE as they are and cancels a pulse in progress. A configuration reset alone clears bit 3 with the rest of IRQ_STATUS and IRQ_ENABLE, and a beat dropped while clk_cfg is in reset is counted in DROPPED but sets no bit. Revisions ``rpc`` and ``rpc_strip`` (release 1.0) read ID 0x52504301, keep IRQ_STATUS bit 3 and IRQ_ENABLE bit 3 at 0, and ignore writes to them.
+
 The state codes are RUN 0, QUIESCE 1, SCAN 2, FLUSH 3, OFF_REQ 4, OFF 5 and ON_REQ 6. STATUS bit 4 is cleared at ENTER and set when relocation skips a set. STATUS bits [15:8] are loaded in OFF_REQ and cleared by the core reset. A read of an unmapped address returns 0 with SLVERR, and a write to one is ignored with SLVERR. ENTER is accepted only in RUN and EXIT only in OFF. A CTRL write that sets a bit outside those states, or sets both bits, is refused with SLVERR and has no effect. A write to RETAIN outside RUN is refused with SLVERR and the mask is unchanged. The counters are cleared by the core reset. A lookup and an update that meet errors in the same cycle both count.
 
 A write to INJECT arms an error injection. The next record write to the given set after the write response has the given record bit flipped after encoding, and also the next bit up (bit 0 after bit 127) when bit 16 is set. The injection is then disarmed. A later INJECT write replaces an armed one. A record is written by a snoop that changes the line, by a fill that is not retried, by every move commit, and by a scan read that invalidates a clean line. A probe, or a snoop that changes nothing, does not write. Every update reads its record once, and each lookup reads it once, so REC_CORR and REC_UNCORR count one for each such read that meets an error. A beat with both a corrected and an uncorrectable word counts in BEAT_CORR and in BEAT_UNCORR.

@@ -5,8 +5,9 @@ cd "$(dirname "$0")/.."
 # every multi-threaded step runs at a fixed thread count, so that a run repeats exactly
 export THREADS=${THREADS:-14}
 export SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
-# the levels to build and sign off; LEVELS=rpc builds and signs off the base alone
-LEVELS=${LEVELS:-rpc rpc_strip}
+# the levels to build and sign off; LEVELS=rpc builds and signs off the base alone, and the ECO levels of late change 1
+# need the revision they start from
+LEVELS=${LEVELS:-rpc rpc_strip rpc_eco1 rpc_strip_eco1}
 
 mkdir -p build
 results=build/signoff_steps.txt
@@ -33,40 +34,85 @@ done
 # the layout, from synthesis to the stream
 step flow make gds
 
-# the base's sign-off and checks run beside the strip revision's flow, which starts from the base's final database
-base_signoff() {
-  step sources make power-sources
-  # the run records its figures in runs/signoff.csv unless SIGNOFF_ARGS says otherwise
-  step signoff signoff run signoff/rpc.toml -j "$SIGNOFF_JOBS" --out build/signoff/rpc ${SIGNOFF_ARGS---record}
-  for check in check-targets clock-skew idle-power scan-shift four-state; do
-    step "$check" make "$check"
-  done
-  # the views come after the verdict, which they would delay by about 11 minutes (run R10)
-  step views make views
+has_level() {
+  case " $LEVELS " in
+    *" $1 "*) return 0 ;;
+    *) return 1 ;;
+  esac
 }
-base_signoff > build/signoff_base.log 2>&1 &
+
+# a level's sign-off, its own checks and then its views, which would delay the verdict by about 11 minutes (run R10);
+# the run records its figures in runs/signoff.csv unless SIGNOFF_ARGS says otherwise
+level_signoff() {
+  local level=$1 flow=$2 views=$3
+  local spef=build/signoff/$level/parasitics/TT.spef
+  step "signoff-$level" signoff run "signoff/$level.toml" -j "$SIGNOFF_JOBS" --out "build/signoff/$level" ${SIGNOFF_ARGS---record}
+  for check in clock-skew idle-power scan-shift; do
+    step "$check-$level" make "$check" BUILD="$flow" SIGNOFF_SPEF="$spef"
+  done
+  step "views-$level" $views
+}
+
+# the base's sign-off and checks run beside the strip revision's flow, which starts from the base's final database;
+# the base's ECO level follows them, since its layout change routes only the nets that it touches
+base_steps() {
+  step sources make power-sources
+  step check-targets make check-targets
+  step four-state make four-state
+  level_signoff rpc build/flow "make views"
+  if has_level rpc_eco1 || has_level rpc_strip_eco1; then
+    step eco1-synth make eco1-synth
+    step four-state-eco1 make four-state-eco1
+  fi
+  if has_level rpc_eco1; then
+    step eco1 make eco1
+    step check-targets-rpc_eco1 make check-targets BUILD=build/eco1/flow
+    level_signoff rpc_eco1 build/eco1/flow "make eco1-views"
+  fi
+}
+base_steps > build/signoff_base.log 2>&1 &
 base=$!
 
-# the strip revision, an ECO on the base's final database, with its own sign-off and checks
+# the strip revision, an ECO on the base's final database, with its own sign-off and checks, and its ECO level beside
 strip_steps() {
   strip=build/strip
-  strip_make="make BUILD=$strip STRIP_BASE=build/flow SIGNOFF_CONFIG=signoff/rpc_strip.toml"
-  step strip $strip_make gds
+  step strip make strip
   step strip-sources make strip-sources STRIP=$strip
-  # its figures go into runs/signoff.csv beside the base's unless SIGNOFF_STRIP_ARGS says otherwise
-  step signoff-strip signoff run signoff/rpc_strip.toml -j "$SIGNOFF_JOBS" --out build/signoff/rpc_strip ${SIGNOFF_STRIP_ARGS---record}
   step check-strip make check-strip STRIP=$strip
   step strip-targets make strip-targets STRIP=$strip
-  for check in clock-skew idle-power scan-shift; do
-    step "$check-strip" make "$check" BUILD=$strip SIGNOFF_SPEF=build/signoff/rpc_strip/parasitics/TT.spef
-  done
-  # as for the base, the views come after the verdict
-  step strip-views $strip_make views
+  level_signoff rpc_strip $strip "make strip-views"
 }
-case " $LEVELS " in
-  *" rpc_strip "*) strip_steps ;;
-  *) echo "== strip revision not built: LEVELS is '$LEVELS'" ;;
-esac
+strip_eco1_steps() {
+  # its patched netlist comes from the base's chain
+  while kill -0 $base 2>/dev/null && ! grep -qE "^(pass|FAIL) eco1-synth$" "$results"; do
+    sleep 30
+  done
+  step strip-eco1 make strip-eco1
+  step check-strip-rpc_strip_eco1 make check-strip STRIP=build/strip_eco1
+  step strip-targets-rpc_strip_eco1 make strip-targets STRIP=build/strip_eco1
+  level_signoff rpc_strip_eco1 build/strip_eco1 "make strip-eco1-views"
+}
+if has_level rpc_strip; then
+  strip_steps > build/signoff_strip.log 2>&1 &
+  strip=$!
+  # the strip revision's ECO level starts once its final database exists
+  if has_level rpc_strip_eco1; then
+    while kill -0 $strip 2>/dev/null && ! grep -qE "^(pass|FAIL) strip$" "$results"; do
+      sleep 30
+    done
+    if grep -q "^pass strip$" "$results"; then
+      strip_eco1_steps > build/signoff_strip_eco1.log 2>&1
+    else
+      echo "== strip revision's ECO level not built: the strip revision failed"
+      echo "FAIL strip-eco1" >> "$results"
+    fi
+  fi
+  wait $strip
+  cat build/signoff_strip.log
+  [ -f build/signoff_strip_eco1.log ] && cat build/signoff_strip_eco1.log
+else
+  echo "== strip revision not built: LEVELS is '$LEVELS'"
+fi
 
 wait $base
 cat build/signoff_base.log
