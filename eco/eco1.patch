@@ -142,11 +142,12 @@ diff -ruN a/rtl/rpc_seq.sv b/rtl/rpc_seq.sv
 diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
 --- a/tb/rpc_tb.sv
 +++ b/tb/rpc_tb.sv
-@@ -314,6 +314,11 @@
+@@ -314,6 +314,12 @@
    int      second_tag;
    bit      second_beat;
    int      dropped_expected;
 +  longint  drop_at;
++  longint  drop_log [$];
 +  longint  stray_q [$];
 +  int      echo_mode;
 +  int      echo_left;
@@ -154,7 +155,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
    longint  last_cmd_at;
    bit      cmd_stalled;
    logic [19:0] cmd_stalled_fields;
-@@ -372,6 +377,13 @@
+@@ -372,6 +378,13 @@
    bit      pwr_req_at_core;
  
    // register side
@@ -168,7 +169,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
  
    initial begin
      u_ref = new();
-@@ -442,6 +454,16 @@
+@@ -442,6 +455,16 @@
      latency_checks = 0;
      fill_generation = '0;
      dropped_expected = 0;
@@ -185,16 +186,17 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      max_open = 0;
      core_in_reset = 1;
      core_release_at = -1;
-@@ -524,6 +546,8 @@
+@@ -524,6 +547,9 @@
        ch_grants[c] = 0;
      end
      rd_q.delete();
 +    stray_q.delete();
++    drop_log.delete();
 +    echo_state = 0;
      second_pending = 0;
      second_tag = 0;
      second_beat = 0;
-@@ -576,6 +600,20 @@
+@@ -576,6 +602,20 @@
        stale_starts++;
      end
      pwr_req_at_core = pwr_req === 1'b1;
@@ -215,7 +217,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      if (cyc > watchdog)
        fail($sformatf("watchdog: test %s still running (queued %0d/%0d, awaiting response %0d/%0d, claims %0d/%0d, ready %0d/%0d, drain %0d/%0d, off %0d/%0d, moves open %0d)",
                       test_name, ch_q[0].size(), ch_q[1].size(), ch_granted[0].size(), ch_granted[1].size(), ch_claims[0], ch_claims[1],
-@@ -993,8 +1031,15 @@
+@@ -993,8 +1033,16 @@
    function automatic void read_return_step();
      if (!dr_rd_valid)
        return;
@@ -228,10 +230,11 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      if (!u_ref.read_beat(int'(dr_rd_tag), dr_rd_beat, dr_rd_data)) begin
        dropped_expected++;
 +      drop_at = cyc;
++      drop_log.push_back(cyc);
        note($sformatf("beat %0d of tag %0d must be dropped", dr_rd_beat, dr_rd_tag));
      end
    endfunction
-@@ -1077,12 +1122,24 @@
+@@ -1077,12 +1125,24 @@
      dr_cmd_ready_next = chance(cmd_ready_pct);
      dw_ready_next = chance(dw_ready_pct);
      dr_rd_valid_next = 1'b0;
@@ -256,7 +259,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        return;
      end
      ready_count = 0;
-@@ -1110,6 +1167,23 @@
+@@ -1110,6 +1170,23 @@
        dr_rd_data_next = corrupt(snap[tag][~second_beat]);
        second_tag = tag;
        second_pending = 1;
@@ -280,7 +283,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        return;
      end
      if (bogus_pct > 0 && chance(bogus_pct)) begin
-@@ -1526,9 +1600,13 @@
+@@ -1526,9 +1603,13 @@
    endtask
  
    task automatic drain(input logic [15:0] mask);
@@ -295,7 +298,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      previous = S_RUN;
      do begin
        read_state(state);
-@@ -1659,6 +1737,161 @@
+@@ -1659,6 +1740,161 @@
        @(posedge clk_core);
    endtask
  
@@ -457,7 +460,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
    task automatic pass();
      lk_mode = 0;
      traffic = 0;
-@@ -2586,8 +2819,11 @@
+@@ -2586,8 +2822,11 @@
      logic [31:0] data;
      logic [1:0] resp;
      logic [11:0] unmapped [5];
@@ -470,7 +473,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      reg_expect(A_CTRL, 0);
      reg_expect(A_RETAIN, 32'h0000_ffff);
      reg_expect(A_STATUS, S_RUN, 32'h17);
-@@ -2605,7 +2841,11 @@
+@@ -2605,7 +2844,11 @@
        reg_expect(A_RETAIN, 32'h0000_1236);
      end
      reg_write(A_IRQ_ENABLE, 32'hffff_ffff);
@@ -483,7 +486,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      reg_write(A_IRQ_ENABLE, 32'h0);
      reg_expect(A_IRQ_ENABLE, 32'h0);
  
-@@ -2619,7 +2859,7 @@
+@@ -2619,7 +2862,7 @@
        reg_write(unmapped[i], 32'hffff_ffff, SLVERR);
      end
      axi_write(A_ID, 32'h0, 4'hf, resp);
@@ -492,7 +495,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
  
      // CTRL refused outside its states
      reg_write(A_CTRL, 32'h3, SLVERR);
-@@ -2636,21 +2876,116 @@
+@@ -2636,21 +2879,116 @@
      request(1, 5, 1, 1);
      wait_requests();
  
@@ -615,7 +618,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      if (cfg_irq)
        fail("cfg_irq high after IRQ_STATUS was cleared");
      reg_write(A_IRQ_ENABLE, 32'h2);
-@@ -2664,7 +2999,7 @@
+@@ -2664,7 +3002,7 @@
      if (cfg_irq)
        fail("cfg_irq high with every source disabled");
      reg_write(A_IRQ_STATUS, 32'h2);
@@ -624,7 +627,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      reg_write(A_CTRL, 32'h2, SLVERR);
      check_counters();
  
-@@ -2675,6 +3010,13 @@
+@@ -2675,6 +3013,13 @@
      bogus_pct = 0;
      core_cycles(10);
      reg_expect(A_DROPPED, 32'h0000_ffff);
@@ -638,7 +641,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      check_counters();
      pass();
    endtask
-@@ -2700,6 +3042,13 @@
+@@ -2700,6 +3045,13 @@
      core_cycles(6);
      @(negedge clk_core);
      rst_core_n = 1'b1;
@@ -652,7 +655,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      first_access = 1;
      watch_set = 17;
      watch_way = 9;
-@@ -2716,7 +3065,21 @@
+@@ -2716,7 +3068,21 @@
      int targets [5];
      int target;
      int delays [7];
@@ -674,7 +677,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      tp_ack_delay = 30;
      targets = '{S_SCAN, S_FLUSH, S_OFF_REQ, S_OFF, S_ON_REQ};
      /* verilator unroll_disable */
-@@ -2735,6 +3098,11 @@
+@@ -2735,6 +3101,11 @@
          pwr_hold_low = 1;
        if (target == S_ON_REQ)
          pwr_hold_high = 1;
@@ -686,7 +689,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        enter(16'h00ff);
        if (target == S_ON_REQ) begin
          wait_state(S_OFF);
-@@ -2746,7 +3114,12 @@
+@@ -2746,7 +3117,12 @@
            @(posedge clk_core);
        end
        reset_core_at_ready();
@@ -700,7 +703,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        lk_mode = 1;
        core_cycles(50);
        lk_mode = 0;
-@@ -2774,7 +3147,7 @@
+@@ -2774,7 +3150,7 @@
        @(negedge clk_core);
        note($sformatf("core reset with pwr_req %0d and pwr_ack %0d", pwr_req, pwr_ack));
        reset_core_with_access();
@@ -709,7 +712,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        load_lines(0, 63, 1, 0, 16'h00ff);
        lk_mode = 1;
        drain(16'h00ff);
-@@ -2791,7 +3164,7 @@
+@@ -2791,7 +3167,7 @@
      while (!(wb_half_line && fabric_out >= 2 && wb_beats >= 16))
        @(negedge clk_core);
      reset_core_with_access();
@@ -718,7 +721,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
  
      // the block starts again from 8 credits
      load_lines(0, 127, 2, 0, 16'h0001);
-@@ -2809,7 +3182,7 @@
+@@ -2809,7 +3185,7 @@
      pass();
    endtask
  
@@ -727,7 +730,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      dw_ready_pct = 100;
      pwr_hold_low = 0;
      pwr_hold_high = 0;
-@@ -2822,11 +3195,12 @@
+@@ -2822,15 +3198,20 @@
      check_counters();
      reg_expect(A_REC_CORR, 0);
      reg_expect(A_RETAIN, {16'h0, mask});
@@ -738,10 +741,18 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
    task automatic run_reset_cfg();
      logic [31:0] data;
 +    longint cut_at;
++    longint sampled;
++    longint near_at;
      int accepted_at;
      bit aw_taken;
      bit w_taken;
-@@ -2869,12 +3243,17 @@
+     power_on();
++    reg_write(A_IRQ_ENABLE, 32'h8);
++    drop_latency();
+ 
+     // mask writes refused after RUN, state by state
+     load_lines(0, 255, 1, 0, 16'h00ff);
+@@ -2869,12 +3250,17 @@
        wait_state(target);
        if (target == S_FLUSH)
          reg_write(A_RETAIN, 32'h0, SLVERR);
@@ -760,7 +771,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
          s_axi_wstrb = 4'hf;
          s_axi_awvalid = 1'b1;
          s_axi_wvalid = 1'b1;
-@@ -2904,6 +3283,11 @@
+@@ -2904,11 +3290,26 @@
          #0.01;
        end
        rst_cfg_n = 1'b0;
@@ -768,24 +779,43 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
 +      // a beat dropped while clk_cfg is in reset is counted and sets no bit
 +      cut_at = cyc;
 +      hold_returns = 1;
++      drop_log.delete();
 +      stray(cyc + 2);
        @(posedge clk_cfg);
        if (s_axi_arready || s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_rvalid)
          fail("AXI ready or valid high during rst_cfg_n");
-@@ -2917,6 +3301,9 @@
+       @(negedge clk_core);
+       s_axi_arvalid = 1'b0;
++
++      // and one sampled by the second clk_cfg edge after the release, still in reset, or in FLUSH by the third
++      sampled = cyc + 6 + 2 * (target == S_FLUSH ? 3 : 2);
++      near_at = -1;
++      for (longint t = cyc + 2; t < sampled; t++) begin
++        if (near_at < 0 && t + irq_latency[cfg_phase(t)] == sampled)
++          near_at = t;
++      end
++      stray(near_at);
+       repeat (3)
+         @(posedge clk_cfg);
+       if (s_axi_arready || s_axi_rvalid || cfg_irq)
+@@ -2917,6 +3318,7 @@
        // a read in the first clk_cfg cycle after the reset
        @(negedge clk_cfg);
        rst_cfg_n = 1'b1;
 +      hold_returns = 0;
-+      if (drop_at <= cut_at || drop_at > cut_at + 4)
-+        fail($sformatf("stray beat taken at cycle %0d, for rst_cfg_n asserted at cycle %0d", drop_at, cut_at));
        s_axi_araddr = A_RETAIN;
        s_axi_arvalid = 1'b1;
        accepted_at = 0;
-@@ -2942,12 +3329,20 @@
+@@ -2940,14 +3342,25 @@
+       s_axi_rready = 1'b0;
+       if (data != 32'h0000_ffff || s_axi_rresp != OKAY)
          fail($sformatf("RETAIN reads %h after rst_cfg_n, expected ffff", data));
++      if (drop_log.size() != 2 || drop_log[0] <= cut_at || drop_log[0] > cut_at + 4 || near_at < 0 || drop_log[1] != near_at)
++        fail($sformatf("%0d stray beats taken, the last at cycle %0d, for rst_cfg_n asserted at cycle %0d and one asked for at cycle %0d",
++                       drop_log.size(), drop_at, cut_at, near_at));
        reg_expect(A_IRQ_ENABLE, 0);
-       reg_expect(A_IRQ_STATUS, 0);
+-      reg_expect(A_IRQ_STATUS, 0);
++      reg_expect(A_IRQ_STATUS, target == S_FLUSH ? 32'h8 : 32'h0);
 +      reg_expect(A_DROPPED, dropped_expected);
 +
 +      // a drop after the reset sets bit 3 again, which is not enabled now
@@ -803,7 +833,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        reg_write(A_IRQ_ENABLE, 32'h7);
      end
      pass();
-@@ -2956,20 +3351,31 @@
+@@ -2956,20 +3369,31 @@
    task automatic run_reset_aon();
      int state;
      logic [31:0] data;
@@ -835,7 +865,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      pwr_hold_high = 0;
      pwr_drop = 1;
      @(posedge clk_aon);
-@@ -2983,6 +3389,15 @@
+@@ -2983,6 +3407,15 @@
      reg_read(A_IRQ_STATUS, data);
      if (!data[0])
        fail("OFF reached again after rst_aon_n without setting IRQ_STATUS bit 0");

@@ -313,6 +313,47 @@ proc hold_repair {mode cells} {
   return $cells
 }
 
+# the signal nets, other than the given ones, whose wires come within a margin of a box on one of the layers
+proc nets_near {boxes layers margin skip} {
+  set names {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getName] in $skip} continue
+    set near 0
+    $paths begin $wire
+    while {!$near && [$paths getNextPath $path]} {
+      while {!$near && [$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni $layers} continue
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          if {[$shape xMax] + $margin > $x1 && [$shape xMin] - $margin < $x2 && [$shape yMax] + $margin > $y1 &&
+              [$shape yMin] - $margin < $y2} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {$near} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 if {$step eq "change"} {
   read_db $::env(ECO_START)
   set ::clock_tree_built 1
@@ -583,7 +624,7 @@ proc copy_wire {source net} {
 }
 
 # route: only the nets that the change touched are routed, in a scratch session in which every other net's wires are
-# held as special wiring, and their wires are then copied into the database; a detailed route of the routed block
+# held as obstructions, and their wires are then copied into the database; a detailed route of the routed block
 # reworks the whole die (run R6)
 if {$step eq "route"} {
   read_db $build_dir/eco1_placed.odb
@@ -592,8 +633,21 @@ if {$step eq "route"} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
 
-  # a net that a violation names with a touched one is routed again with them, up to three rounds
   set touched [lsort -unique [read_lines eco1_nets.txt]]
+
+  # a wire that crosses a new cell on M1 or M2 would short the cell's own M2 wiring, and one on M3 can block a pin,
+  # while the router does not check the metal that it holds against a cell, so such nets are routed again too; the
+  # margin covers M2's end-of-line keep-out along the track
+  set footprints {}
+  foreach name [new_cell_names] {
+    set box [[find_inst $name] getBBox]
+    lappend footprints [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set crossing [nets_near $footprints {M1 M2 M3} 40 $touched]
+  set touched [concat $touched $crossing]
+  puts "eco1: [llength $crossing] nets cross the new cells and are routed again"
+
+  # a net that a violation names with a touched one is routed again with them, up to three rounds
   set start [clock seconds]
   for {set round 1} {1} {incr round} {
     foreach name $touched {
@@ -619,15 +673,15 @@ if {$step eq "route"} {
     if {$round == 3} {
       error "eco1: $violations violations left after $round rounds of the scratch route"
     }
+    # held metal shows in the report as an unnamed obstruction, so the nets with wires at each marker are taken
     set file [open $build_dir/eco1_route_drc.rpt]
-    set names [regexp -all -inline {net:(\S+)} [read $file]]
+    set report [read $file]
     close $file
-    foreach {match name} $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getNonDefaultRule] eq "NULL" && $name ni $touched} {
-        lappend touched $name
-      }
+    set boxes {}
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+      lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * 1000)}}]
     }
+    set touched [concat $touched [nets_near $boxes {M1 M2 M3 M4 M5 M6 M7} 100 $touched]]
   }
   puts "eco1: scratch route of [llength $touched] nets in [expr {[clock seconds] - $start}] s"
 
@@ -657,6 +711,39 @@ if {$step eq "route"} {
     if {[$net getWire] eq "NULL"} {
       error "eco1: net [$net getName] has no routed wire"
     }
+  }
+
+  # the router counts nothing against metal that it holds, so the rules are checked again around the change: a marker
+  # that names a touched net or a new cell is new
+  set x1 inf
+  set y1 inf
+  set x2 -inf
+  set y2 -inf
+  set names [new_cell_names]
+  foreach name $names {
+    set box [[find_inst $name] getBBox]
+    set x1 [expr {min($x1, [$box xMin] - 2000)}]
+    set y1 [expr {min($y1, [$box yMin] - 2000)}]
+    set x2 [expr {max($x2, [$box xMax] + 2000)}]
+    set y2 [expr {max($y2, [$box yMax] + 2000)}]
+  }
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $build_dir/eco1_check_drc.rpt
+  set file [open $build_dir/eco1_check_drc.rpt]
+  set markers [regexp -all -inline {srcs:[^\n]*} [read $file]]
+  close $file
+  set new_markers 0
+  foreach marker $markers {
+    foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $marker] {
+      if {$name in $touched || $name in $names} {
+        incr new_markers
+        break
+      }
+    }
+  }
+  puts "eco1: check_drc around the change, [llength $markers] markers, $new_markers of them on touched nets or new cells"
+  if {$new_markers > 0} {
+    error "eco1: $new_markers rule violations on the rerouted nets or the new cells"
   }
 
   # fill, as in the finish stage
@@ -689,19 +776,23 @@ if {$step eq "scratch"} {
   foreach name [read_lines eco1_touched.txt] {
     dict set touched $name 1
   }
+  # the other nets' wires become routing obstructions, against which the router keeps every spacing rule; as special
+  # wiring they are exempt from the end-of-line and corner rules (route trial, run E1)
   set held 0
   foreach net [$block getNets] {
     if {[dict exists $touched [$net getName]] || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set special [odb::dbSWire_create $net ROUTED]
       foreach shape [wire_shapes $wire] {
         if {[lindex $shape 0] eq "via"} {
           lassign $shape kind via x y
-          odb::dbSBox_create $special $via $x $y NONE
+          foreach box [$via getBoxes] {
+            odb::dbObstruction_create $block [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+          }
         } else {
           lassign $shape kind layer x1 y1 x2 y2
-          odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
+          odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
         }
       }
       odb::dbWire_destroy $wire
@@ -712,7 +803,7 @@ if {$step eq "scratch"} {
     }
     incr held
   }
-  puts "eco1: $held nets held as special wiring"
+  puts "eco1: $held nets held as obstructions"
 
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
   set_global_routing_layer_adjustment M2 0.40
