@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a case that failed on the plan as it then stood, with the fix that was made and the test or run that covers it. Rows R are from the first review, M from the protocol models, C from the review of later changes to the architecture, and T from mutants that no test can catch (the pin register on the request channels, the scan read that does the closing update, updates of one set taken in turn, and the clock structure that the first clock trees called for). Bench runs are named by their ``+test`` argument. Murphi properties are in the message model (``model/rpc_messages.m``) and the pipeline model (``model/rpc_pipeline.m``).
+The plan was reviewed against the requirements by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each row is a case that failed on the plan as it then stood, with the fix that was made and the test or run that covers it. Rows R are from the first review, M from the protocol models, C from the review of later changes to the architecture, E from the review of late change 1 (the dropped-beat interrupt), and T from mutants that no test can catch (the pin register on the request channels, the scan read that does the closing update, updates of one set taken in turn, and the clock structure that the first clock trees called for). Bench runs are named by their ``+test`` argument. Murphi properties are in the message model (``model/rpc_messages.m``) and the pipeline model (``model/rpc_pipeline.m``).
 
 ==== ======== ======================================================= ======================================================= ==========================================
 Id   Severity Failing case                                            Fix                                                     Covered by
@@ -93,6 +93,20 @@ T1   low      The sequencer's ENTER edge detect made level-sensitive  None neede
               survives every bench run.                               the sequencer leaves RUN on the first, and RUN is the
                                                                       only state that reads the edge, so no port can tell the
                                                                       detect from a level.
+E1   high     Routing only the touched nets is what release 1.0's ECO The change is routed in a scratch session that holds    route trial on a scratch copy of R12's
+              stage gave up: on run R6 an ECO that added cells made   every other net's wires as special wiring, and the      database (every untouched net's wire
+              the router rework the whole die for 47 minutes a pass   wires of the touched nets are copied back. A net that a compared); run E1
+              and stop with DRT-1231 on an untouched net, and ending  violation names is routed again with them.
+              the global router's incremental mode destroyed the
+              wires of 201 nets.
+E2   high     The new clk_core to clk_cfg path needs about 53 ps of   Each new flop takes its template's leaf net and follows sign-off of rpc_eco1 and rpc_strip_eco1 in
+              data delay at FF, more than a flop and one gate give,   that flop in the chain; bit 2's gates are copied with   both modes, hold at SS and FF; run E1
+              and in shift a new flop chained to a neighbour on       their hold buffers; both modes are timed before
+              another leaf sees up to 76 ps of root skew.             routing, with delay buffers below 10 ps of hold.
+E3   medium   Four levels in one release run: the strip revision's    The ECO levels route their touched nets in minutes and  release 1.1's make signoff (not run yet)
+              final database came 5 h 38 min into run R12, and two    about 8 GB, so they run beside the strip revision's
+              detailed routers side by side need about 56 GB of the   route and sign-off, and the run's expected length is in
+              machine's 47 GB.                                        the plan.
 ==== ======== ======================================================= ======================================================= ==========================================
 
 Cases traced without a fault: a lookup racing a move commit on the same line, back-to-back lookups, single snoops and fills, two moves in one set, the staging-macro schedule, the bank-off handshake in normal use, an always-on reset with banks off, the lock table full while snoops arrive, EXIT during SCAN, and scan shift.

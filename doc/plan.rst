@@ -214,3 +214,33 @@ The models found four faults in the protocol as first written. Each is kept in i
 - A core reset while the bank-off request is on its way into the always-on side's synchronizer lets the sequencer find the handshake idle and return to RUN while a stale handshake starts. The sequence and the banks then disagree, and a later OFF can be reported with every bank still on. The sequencer now waits after a core reset until the always-on side has reported idle for 256 cycles, which is more than four clk_aon periods, and treats every way as not retained until RUN. The message model checks this fix, with the 256 cycles abstracted as an empty synchronizer.
 
 Decisions that the models required are written into the interface document: fills of every kind are retried when the physical way is not retained, mark dirty also when the line is not valid, the retry is decided in the cycle of the record read, and the tag pipeline abandons its outstanding requests when ``rst_core_n`` is asserted.
+
+Late change 1: dropped-beat interrupt
+-------------------------------------
+
+Release 1.1 adds IRQ_STATUS bit 3, set by every read beat that the move path drops (interface document, Dropped-beat interrupt). It is made as an ECO of both signed-off revisions, giving the levels ``rpc_eco1`` (from ``rpc``) and ``rpc_strip_eco1`` (from ``rpc_strip``). Release 1.0's RTL, bench, scripts and databases are unchanged, so ``make`` still builds release 1.0.
+
+The event follows bit 2's path. The sequencer registers ``evt_drop`` (``drop_event_q``) and holds it for a second clk_core cycle (``seq_evt_drop``, the OR of the event and its register, registered), so that the next rising edge of the half-rate clk_cfg always samples it, and the register block sets bit 3 from it. The change is a patch, ``eco/eco1.patch``, to ``rpc.sv``, ``rpc_regs.sv``, ``rpc_seq.sv`` and the bench, which ``make eco1-source`` applies to a copy in ``build/eco1/source/``. Synthesis of the copy (``make eco1-synth``) gives the netlist that sign-off proves the ECO levels against.
+
+The layout change is ``flow/eco1.tcl``, run by make on each revision's final database into its own build folder (``build/eco1/flow/`` and ``build/strip_eco1/``). It adds 4 flops and 29 gates, by query on the registers' names:
+
+==================================== =============================================================================
+Part                                 Cells
+==================================== =============================================================================
+``u_seq/drop_event_q``               a scan flop on the data input of the drop counter's first flop, which already
+                                     holds the reset-qualified event
+``u_seq/seq_evt_drop``               a scan flop and a copy of ``seq_evt_error``'s input gates (2)
+IRQ_STATUS bit 3, IRQ_ENABLE bit 3   two scan flops and copies of bit 2's input gates (13), its five hold buffers
+                                     on the clk_core to clk_cfg path included
+``cfg_irq``                          2 gates ahead of the flop's data input
+read data bits 0, 1 and 3            12 gates: the address decode of ID, IRQ_STATUS and IRQ_ENABLE from the read
+                                     address flops, and one gate ahead of each changed data flop
+==================================== =============================================================================
+
+A copy takes every gate of bit 2's input cone that sees one of bit 2's own signals (its flop, its write data bit, its event) and shares the rest, so that the new path gets bit 2's structure and delay. Each new flop is drawn on its template's cell and clock leaf net (the drop counter's first flop, ``seq_evt_error``, ``irq_status[2]``, ``irq_enable[2]``), where bit 2's identical path meets hold, and is stitched into its chain directly after that flop, so that two scan nets change and the shift path shares its clock. Every other cell is locked while the new cells are legalized to the nearest free sites, fill is placed again around them, and no existing cell, macro or pin moves.
+
+The new paths are timed on the placement estimate in mode func, then in mode shift in a session of its own with ``scan_en`` left free, as the clock-tree stage does. An endpoint under 10 ps of hold slack gets a delay buffer, and a miss of either check stops the stage before anything is routed. On the base the clk_core to clk_cfg path held by +25.2 ps at FF with the copied buffers (run E1, ``runs/18-eco1.rst``), so no buffer was added.
+
+Only the 70 nets that the change touched are routed again (the new nets and the nets that gained or lost a pin, three clock leaf nets and three scan-enable nets among them), with the nets whose M1, M2 or M3 metal comes within 40 nm of a new cell, about 105 more, since the router cannot move held metal over a cell. A detailed route of the routed block reworks the whole die (run R6: 47 minutes a pass, then DRT-1231 on an untouched net), so the route runs in a scratch session that reads the database as a DEF, holds every other net's wires as routing obstructions and routes the touched nets alone, and their wires are then copied into the database. The nets at a remaining violation are routed again with them, up to three rounds, and the rules are checked again around the change. On the route trial this took about 5 minutes at a peak of 8 GB, and every untouched net kept its wire; on the strip revision it took 10 minutes (run E1).
+
+Release 1.1 is one ``make signoff`` from a clean checkout that builds and signs off ``rpc``, ``rpc_strip``, ``rpc_eco1`` and ``rpc_strip_eco1``, each with its own checks and views. Since an ECO level's layout change takes minutes and about 8 GB, ``rpc_eco1`` follows the base's sign-off beside the strip revision's route, and ``rpc_strip_eco1`` starts as soon as the strip revision's final database exists, beside that revision's sign-off. The run is therefore release 1.0's run plus about 15 minutes for the strip revision's ECO level and its sign-off, which overlaps the strip revision's own: about 7 hours 15 minutes on the machine of run R12 and 4 hours on that of run R12b.

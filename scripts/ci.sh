@@ -24,7 +24,7 @@ for tool in signoff verilator yosys openroad; do
   command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
 done
 
-# late change 1 runs beside the base: the patched copy's function and its synthesized netlist's constraints, for both
+# late change 1 runs beside the base's layout: the patched copy's function and its synthesized netlist's constraints, for both
 # of its levels; its mutants run in make signoff
 eco1_steps() {
   step eco1-source make eco1-source
@@ -34,11 +34,11 @@ eco1_steps() {
     step "early-$level" signoff run "signoff/$level.toml" --early build/eco1/synth/synth.v --out "build/ci/early_$level"
   done
 }
-eco1_steps > build/ci/eco1.log 2>&1 &
-eco1=$!
-
 step lock signoff lock
 step function signoff run signoff/rpc.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+# two Verilator builds at once spoil each other's precompiled headers, so the ECO level starts after the base's bench
+eco1_steps > build/ci/eco1.log 2>&1 &
+eco1=$!
 step place make place
 step early signoff run signoff/rpc.toml --early build/flow/place.odb --out build/ci/early
 step floorplan make check-floorplan

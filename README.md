@@ -1,10 +1,24 @@
 # Dillweed-RPC
 
-The retention partition controller (RPC) of one 1 MiB system-cache slice, in ASAP7 at 937.5 MHz. It keeps a 128-bit record for each of the slice's 1,024 sets that maps every logical way to its physical way, answers one lookup per cycle from the tag pipeline six cycles later, and on low-power entry moves the dirty lines of the ways that lose power into retained ways (or writes them back to the fabric) before it tells the power controller which data banks may turn off. The block is one flat level, `rpc`, with 16 record macros (fakeram7_128x64) and 2 staging macros (fakeram7_64x256). It is delivered in two outlines: the base revision `rpc`, and the strip revision `rpc_strip`, the same netlist in an outline that gives a 5.670 um strip at its south edge to the data-array partition.
+The retention partition controller (RPC) of one 1 MiB system-cache slice, in ASAP7 at 937.5 MHz. It keeps a 128-bit record for each of the slice's 1,024 sets that maps every logical way to its physical way, answers one lookup per cycle from the tag pipeline six cycles later, and on low-power entry moves the dirty lines of the ways that lose power into retained ways (or writes them back to the fabric) before it tells the power controller which data banks may turn off. The block is one flat level, `rpc`, with 16 record macros (fakeram7_128x64) and 2 staging macros (fakeram7_64x256). It is delivered in two outlines: the base revision `rpc`, and the strip revision `rpc_strip`, the same netlist in an outline that gives a 5.670 um strip at its south edge to the data-array partition. Release 1.1, in progress, adds an ECO level of each.
 
 The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipelines, clocking, floorplan and sizes) and [doc/interface.rst](doc/interface.rst) (every port, register and collision rule). The review of the plan is in [doc/design_review.rst](doc/design_review.rst), the notes for chip integration in [doc/integration.rst](doc/integration.rst), and the runs are recorded in [runs/](runs/).
 
 ![routed layout of the base revision in release 1.0 (run R12): record macros in the north-west, staging macros in the east column](runs/route_r12.png)
+
+## Release 1.1, in progress
+
+Release 1.1 adds late change 1, an interrupt for dropped read beats (IRQ_STATUS bit 3, ID 0x52504302, [doc/interface.rst](doc/interface.rst), Dropped-beat interrupt), as an ECO of both signed-off revisions: the levels `rpc_eco1` (from `rpc`) and `rpc_strip_eco1` (from `rpc_strip`). Release 1.0's RTL, bench, scripts and databases are unchanged. The RTL and bench change is `eco/eco1.patch`, which make applies to a copy (`make eco1-source`, `make eco1-synth`), and the layout change is `flow/eco1.tcl` (`make eco1`, `make strip-eco1`): 4 scan flops and 29 gates in free sites, both modes timed before routing, and a route of only the touched nets and those crossing the new cells, with every other net held ([doc/plan.rst](doc/plan.rst), Late change 1).
+
+Release 1.1 is not signed off. Figures below come from run E1 of commit 464864f and the commit after it, on copies of R12's databases ([runs/18-eco1.rst](runs/18-eco1.rst)):
+
+| Level | State | Setup, hold | Frozen against the start |
+|---|---|---|---|
+| `rpc_strip_eco1` | **SIGNOFF PASS**, 29 checks, in both modes, with `--record`; strip check, utilization 55.20%, SLVT 8.83%, scan shift 18 of 18 | +6.8 ps, +2.1 ps | 33 cells added, 0 removed or moved, 176 nets rerouted |
+| `rpc_eco1` | open: the layout change's own rule check stops it on 5 markers of one rerouted net | not signed off on the final script | |
+| `rpc`, `rpc_strip` | release 1.0, below | | |
+
+**What is open for release 1.1.** `rpc_eco1`'s route (the markers on `u_regs/_108_`), clock skew and idle power on the ECO levels, their views, and the release run: one `make signoff` of one commit that builds and signs off the four levels, expected to take about 7 hours 15 minutes on R12's machine (plan, Late change 1), longer than the six hours asked for. `signoff/pending` lists these rows, and two rows starting 'tool:' for the ECO levels' early runs on the synthesized netlist, which count the scan-port exceptions as matching no path while the chains are not yet stitched. The patched bench's changed-logic mutants: 3 drawn over 15 seeds, all caught, and six further faults made by hand in the changed lines, all caught; seeds 8, 9 and 10 miss the mutant bar on unchanged logic with release 1.0's bench too.
 
 ## Release 1.0
 
@@ -41,7 +55,7 @@ The project's own checks passed on both final databases, and `runs/signoff.csv` 
 
 **RTL freeze.** The RTL is frozen as of commit 072ecb2, and the outline with it: core 207.576 x 138.510 um (28,751 um2), die 211.896 x 142.830 um (30,265 um2 against the locked limit's goal of at most 30,266 um2), 16,480 um2 of free placement area, and a southern strip of 7.56 um, of which the strip revision removes 5.670 um (21 rows). The plan derives these figures from 51% of the free area at the routed size.
 
-**What is closed.** Both revisions are signed off in release 1.0, in one run of one commit: the routes converge (the base's after pass 7, the strip revision's after pass 13), routing, LVS and DRC find nothing beyond a stock block's markers, setup and hold are met at every corner in both modes, no pin is over the slew or load limits, every port register lies inside its port window, the strip revision's frozen ports, logic and pin order equal the base's, and the project's own checks pass on both. The hand-off views of both revisions (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) were written by the same run from the signed-off databases. `signoff/pending` holds one row, `release_time`, the run time below.
+**What is closed.** Both revisions are signed off in release 1.0, in one run of one commit: the routes converge (the base's after pass 7, the strip revision's after pass 13), routing, LVS and DRC find nothing beyond a stock block's markers, setup and hold are met at every corner in both modes, no pin is over the slew or load limits, every port register lies inside its port window, the strip revision's frozen ports, logic and pin order equal the base's, and the project's own checks pass on both. The hand-off views of both revisions (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) were written by the same run from the signed-off databases. Of `signoff/pending`, the row `release_time` (the run time below) concerns release 1.0; the other rows are release 1.1's.
 
 **Repeats.** A clean build repeats exactly on one machine (R10, R11 and R12 built the same base databases, and R12 S15's strip databases) but not across machines. The same `make signoff` on a second machine of the same kind (run R12b, [runs/17-release-check.rst](runs/17-release-check.rst)) built other databases from the clock-tree repair stage on, where `optimize_mirroring` mirrors two clock delay buffers or not depending on how the stage's threads are scheduled, and it too gave SIGNOFF PASS for both revisions, in 3 hours 40 minutes. The table's figures are R12's. R12b's base setup of +3.8 ps is the thinnest margin that a signed-off database has shown.
 
@@ -74,6 +88,7 @@ The test command is `make ci` (it is what `.ci/run` calls). It runs, in this ord
 |---|---|
 | lock | `signoff lock` |
 | function | `signoff run signoff/rpc.toml --only lock,design,bench,coverage,mutants` (the twelve bench runs take about 12 s after a 90 s build) |
+| eco1 (beside the rest) | `make eco1-source`, `signoff run signoff/rpc_eco1.toml --only lock,design,bench,coverage`, `make eco1-synth`, and `signoff run --early` on the patched synthesis for `rpc_eco1` and `rpc_strip_eco1` |
 | place | `make place`: synthesis, scan swap, floorplan, power grid, placement, scan stitching, timing repair |
 | early | `signoff run signoff/rpc.toml --early build/flow/place.odb` |
 | floorplan | `make check-floorplan`: utilization of the free area (scaled to the routed design), keep-outs, pin sides and zones, macro orientation, scan chains, routing layers |
@@ -88,7 +103,7 @@ The test command is `make ci` (it is what `.ci/run` calls). It runs, in this ord
 | `make scan-shift` | `scripts/scan_shift.sh` | shift simulation of every chain on the final netlist, with lengths and inversions traced from the database |
 | `make four-state` | `tests/four_state/run.sh` | Icarus run of the RTL from unknown registers, with no control output unknown after each reset alone |
 
-After the base, `make signoff` builds the strip revision, unless `LEVELS=rpc` is given, which builds and signs off the base alone. `make strip` builds it into `build/strip/`: `flow/strip.tcl` on the base's final database (the strip's rows, taps and hold buffers go, the south pins move up with the edge, the standard cells of a band up to 40 um above the old edge, or up to the lowest macro's halo, are placed again over that band less the strip, column by column in their vertical order at the band's mean density, then legalization and repair on the placement estimate), then global route, a detailed route of every net, ECO, fill and stream. The strip script and the global-route stage run on two threads (`STRIP_THREADS=2`, part of both stages' input hashes), the count on which run S15 made the strip database that was first signed off, and the rest of the strip's flow on fourteen, so that a release run repeats that database exactly (R12 did, stage by stage). With `STRIP_KEEP_WIRES=1`, `flow/strip_wires.tcl` copies the base's routed wires onto every net that the strip left unchanged after the global-route stage and routes the other nets globally again among them; it is off, since it did not shorten the route (runs S12 and S13). The grid is built again on the reduced core with its horizontal straps at the base's places in the chip's frame. Then come the strip revision's feed points, views and sign-off (`signoff/rpc_strip.toml`), and these checks on it:
+After the base, `make signoff` builds the strip revision and the ECO levels of late change 1 (`rpc_eco1` after the base's sign-off, `rpc_strip_eco1` once the strip revision's final database exists), each with its sign-off and checks; `LEVELS` names the levels to build (`LEVELS=rpc` builds and signs off the base alone). This four-level run has not been run end to end. `make strip` builds it into `build/strip/`: `flow/strip.tcl` on the base's final database (the strip's rows, taps and hold buffers go, the south pins move up with the edge, the standard cells of a band up to 40 um above the old edge, or up to the lowest macro's halo, are placed again over that band less the strip, column by column in their vertical order at the band's mean density, then legalization and repair on the placement estimate), then global route, a detailed route of every net, ECO, fill and stream. The strip script and the global-route stage run on two threads (`STRIP_THREADS=2`, part of both stages' input hashes), the count on which run S15 made the strip database that was first signed off, and the rest of the strip's flow on fourteen, so that a release run repeats that database exactly (R12 did, stage by stage). With `STRIP_KEEP_WIRES=1`, `flow/strip_wires.tcl` copies the base's routed wires onto every net that the strip left unchanged after the global-route stage and routes the other nets globally again among them; it is off, since it did not shorten the route (runs S12 and S13). The grid is built again on the reduced core with its horizontal straps at the base's places in the chip's frame. Then come the strip revision's feed points, views and sign-off (`signoff/rpc_strip.toml`), and these checks on it:
 
 | target | script | checks |
 |---|---|---|
