@@ -94,16 +94,17 @@ T1   low      The sequencer's ENTER edge detect made level-sensitive  None neede
                                                                       only state that reads the edge, so no port can tell the
                                                                       detect from a level.
 E1   high     Routing only the touched nets is what release 1.0's ECO The change is routed in a scratch session that holds    route trial on a scratch copy of R12's
-              stage gave up: on run R6 an ECO that added cells made   every other net's wires as special wiring, and the      database (every untouched net's wire
-              the router rework the whole die for 47 minutes a pass   wires of the touched nets are copied back. A net that a compared); run E1
-              and stop with DRT-1231 on an untouched net, and ending  violation names is routed again with them.
-              the global router's incremental mode destroyed the
-              wires of 201 nets.
+              stage gave up: on run R6 an ECO that added cells made   every other net's wires as routing obstructions, and    database (every untouched net's wire
+              the router rework the whole die for 47 minutes a pass   the wires of the touched nets are copied back. The nets compared); run E1; the crossing nets after
+              and stop with DRT-1231 on an untouched net, and ending  that cross a new cell's footprint on M1 to M3 are       an LVS failure with 7 shorts; release
+              the global router's incremental mode destroyed the      routed again too, and so is a net that a violation      1.1's make signoff
+              wires of 201 nets.                                      names. A rule check around the change stops the step on
+                                                                      any marker between the change and other metal.
 E2   high     The new clk_core to clk_cfg path needs about 53 ps of   Each new flop takes its template's leaf net and follows sign-off of rpc_eco1 and rpc_strip_eco1 in
               data delay at FF, more than a flop and one gate give,   that flop in the chain; bit 2's gates are copied with   both modes, hold at SS and FF; run E1
               and in shift a new flop chained to a neighbour on       their hold buffers; both modes are timed before
               another leaf sees up to 76 ps of root skew.             routing, with delay buffers below 10 ps of hold.
-E3   medium   Four levels in one release run: the strip revision's    The ECO levels route their touched nets in minutes and  release 1.1's make signoff (not run yet)
+E3   medium   Four levels in one release run: the strip revision's    The ECO levels route their touched nets in minutes and  release 1.1's make signoff (run R13)
               final database came 5 h 38 min into run R12, and two    about 8 GB, so they run beside the strip revision's
               detailed routers side by side need about 56 GB of the   route and sign-off, and the run's expected length is in
               machine's 47 GB.                                        the plan.

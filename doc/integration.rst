@@ -105,3 +105,24 @@ File                                              Content
 ``rpc_func.sdc``, ``rpc_shift.sdc``               constraints of each mode as the block was signed off with them
 ``rpc.pins``                                      pin order, in the format above
 ================================================= ==============================================================================================================================
+
+Late change 1: revisions of release 1.1
+---------------------------------------
+
+Release 1.1 adds two revisions, ``rpc_eco1`` and ``rpc_strip_eco1``, made from the final databases of ``rpc`` and ``rpc_strip`` by one layout change (``flow/eco1.tcl``). They add the dropped-beat interrupt, IRQ_STATUS bit 3 and IRQ_ENABLE bit 3 (Interface document, section Dropped-beat interrupt). Nothing else changes for the top:
+
+- The outline, origin, pins, pin order, macros and supply straps of each ECO revision are those of the revision it starts from, and its sign-off holds them so (``[frozen]``: ports, pins, pin order, outline, placement). No existing cell moves; new cells stand in free sites.
+- ``cfg_irq`` also rises one clk_cfg cycle after IRQ_STATUS bit 3 is set while IRQ_ENABLE bit 3 is 1. With IRQ_ENABLE bit 3 at 0 the port behaves as in release 1.0.
+- The scan chains are the same chains, each new flop stitched directly after a flop on the same clock leaf, so chain 16 (clk_cfg) is two flops longer and the clk_core chain of each new clk_core flop one flop longer. The scan ports and ``scan_en`` are unchanged.
+- The clock ports' budgets and the reset behaviour are those of the tables above. The change rebuilds no clock tree and adds four flops to existing leaves; each ECO revision's views give its own mean clock arrivals (``rpc_SS_insertion.txt`` and the like).
+
+============== ========== ============================== =========================================================
+Revision       ID         IRQ_STATUS, IRQ_ENABLE         Built by
+============== ========== ============================== =========================================================
+rpc            0x52504301 bits [2:0]; bit 3 reads 0      ``make gds``, views ``make views`` (``build/flow/views/``)
+rpc_strip      0x52504301 bits [2:0]; bit 3 reads 0      ``make strip``, views ``make strip-views`` (``build/strip/views/``)
+rpc_eco1       0x52504302 bits [3:0]                     ``make eco1``, views ``make eco1-views`` (``build/eco1/flow/views/``)
+rpc_strip_eco1 0x52504302 bits [3:0]                     ``make strip-eco1``, views ``make strip-eco1-views`` (``build/strip_eco1/views/``)
+============== ========== ============================== =========================================================
+
+Firmware tells the revisions apart by ID. Each ECO revision's views have the same files as the table under Views, named after the block (``rpc.gds``, ``rpc.lef``, ``rpc_SS.lib`` and so on), since the block's name does not change; they are written by the same script, one corner a session. ``make eco1-views`` builds ``rpc`` first if its final database is missing, and ``make strip-eco1-views`` needs the strip revision's final database (``make strip``). The RTL of the ECO revisions is release 1.0's with ``eco/eco1.patch`` applied by ``make eco1-source`` in ``build/eco1/source/``, and their reference netlist is that RTL's synthesis, ``make eco1-synth`` (``build/eco1/synth/synth.v``), against which sign-off proves each ECO netlist equivalent.
