@@ -42,10 +42,19 @@ has_level() {
 }
 
 # a level's sign-off, its own checks and then its views, which would delay the verdict by about 11 minutes (run R10);
-# the run records its figures in runs/signoff.csv unless SIGNOFF_ARGS says otherwise
+# the run records its figures in runs/signoff.csv unless SIGNOFF_ARGS says otherwise. A level whose build failed is
+# counted as failed in each of these steps and not run, since its views' make target would build it again beside the
+# other chain's router (run R13: two detailed routers at once ran the machine out of memory)
 level_signoff() {
   local level=$1 flow=$2 views=$3
   local spef=build/signoff/$level/parasitics/TT.spef
+  if [ ! -f "$flow/final.odb" ] || grep -q "^FAIL $4$" "$results"; then
+    echo "== $level not signed off: its build failed"
+    for name in "signoff-$level" "clock-skew-$level" "idle-power-$level" "scan-shift-$level" "views-$level"; do
+      echo "FAIL $name" >> "$results"
+    done
+    return
+  fi
   step "signoff-$level" signoff run "signoff/$level.toml" -j "$SIGNOFF_JOBS" --out "build/signoff/$level" ${SIGNOFF_ARGS---record}
   for check in clock-skew idle-power scan-shift; do
     step "$check-$level" make "$check" BUILD="$flow" SIGNOFF_SPEF="$spef"
@@ -59,7 +68,7 @@ base_steps() {
   step sources make power-sources
   step check-targets make check-targets
   step four-state make four-state
-  level_signoff rpc build/flow "make views"
+  level_signoff rpc build/flow "make views" flow
   if has_level rpc_eco1 || has_level rpc_strip_eco1; then
     step eco1-synth make eco1-synth
     step four-state-eco1 make four-state-eco1
@@ -67,7 +76,7 @@ base_steps() {
   if has_level rpc_eco1; then
     step eco1 make eco1
     step check-targets-rpc_eco1 make check-targets BUILD=build/eco1/flow
-    level_signoff rpc_eco1 build/eco1/flow "make eco1-views"
+    level_signoff rpc_eco1 build/eco1/flow "make eco1-views" eco1
   fi
 }
 base_steps > build/signoff_base.log 2>&1 &
@@ -80,7 +89,7 @@ strip_steps() {
   step strip-sources make strip-sources STRIP=$strip
   step check-strip make check-strip STRIP=$strip
   step strip-targets make strip-targets STRIP=$strip
-  level_signoff rpc_strip $strip "make strip-views"
+  level_signoff rpc_strip $strip "make strip-views" strip
 }
 strip_eco1_steps() {
   # its patched netlist comes from the base's chain
@@ -90,7 +99,7 @@ strip_eco1_steps() {
   step strip-eco1 make strip-eco1
   step check-strip-rpc_strip_eco1 make check-strip STRIP=build/strip_eco1
   step strip-targets-rpc_strip_eco1 make strip-targets STRIP=build/strip_eco1
-  level_signoff rpc_strip_eco1 build/strip_eco1 "make strip-eco1-views"
+  level_signoff rpc_strip_eco1 build/strip_eco1 "make strip-eco1-views" strip-eco1
 }
 if has_level rpc_strip; then
   strip_steps > build/signoff_strip.log 2>&1 &
