@@ -243,4 +243,4 @@ The new paths are timed on the placement estimate in mode func, then in mode shi
 
 Only the 70 nets that the change touched are routed again (the new nets and the nets that gained or lost a pin, three clock leaf nets and three scan-enable nets among them), with the nets whose M1, M2 or M3 metal comes within 40 nm of a new cell, about 105 more, since the router cannot move held metal over a cell. A detailed route of the routed block reworks the whole die (run R6: 47 minutes a pass, then DRT-1231 on an untouched net), so the route runs in a scratch session that reads the database as a DEF, holds every other net's wires as routing obstructions and routes the touched nets alone, and their wires are then copied into the database. The nets at a remaining violation are routed again with them, up to three rounds, and the rules are checked again around the change. On the route trial this took about 5 minutes at a peak of 8 GB, and every untouched net kept its wire; on the strip revision it took 10 minutes (run E1).
 
-Release 1.1 is one ``make signoff`` from a clean checkout that builds and signs off ``rpc``, ``rpc_strip``, ``rpc_eco1`` and ``rpc_strip_eco1``, each with its own checks and views. Since an ECO level's layout change takes minutes and about 8 GB, ``rpc_eco1`` follows the base's sign-off beside the strip revision's route, and ``rpc_strip_eco1`` starts as soon as the strip revision's final database exists, beside that revision's sign-off. The run is therefore release 1.0's run plus about 15 minutes for the strip revision's ECO level and its sign-off, which overlaps the strip revision's own: about 7 hours 15 minutes on the machine of run R12 and 4 hours on that of run R12b.
+Release 1.1 is one ``make signoff`` from a clean checkout that builds and signs off ``rpc``, ``rpc_strip``, ``rpc_eco1`` and ``rpc_strip_eco1``, each with its own checks and views. Since an ECO level's layout change takes minutes and about 8 GB, ``rpc_eco1`` follows the base's sign-off beside the strip revision's route, and ``rpc_strip_eco1`` starts as soon as the strip revision's final database exists, beside that revision's sign-off. The run is therefore release 1.0's run plus the strip revision's ECO level and its sign-off, which overlap the strip revision's own: the layout change took 9 minutes and the sign-off 22 minutes in run R13, so about 35 minutes more than release 1.0 once the strip revision's final database exists. In run R13, on a machine on which the base's stages took 1 hour 29 minutes (3 hours in R12), the four verdicts came 1 hour 52 minutes, 3 hours 4 minutes, 4 hours 37 minutes and 4 hours 44 minutes after the start, about 50 minutes of which were a strip route lost to the kernel's memory limit; without that loss, about 4 hours 30 minutes for the whole run with its views (estimated). On a machine as slow as R12's it would take about 7 hours 15 minutes. Two detailed routers at once, or one beside other sessions that load a whole database, exhaust the machine's 47 GB (R13).

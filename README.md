@@ -1,24 +1,46 @@
 # Dillweed-RPC
 
-The retention partition controller (RPC) of one 1 MiB system-cache slice, in ASAP7 at 937.5 MHz. It keeps a 128-bit record for each of the slice's 1,024 sets that maps every logical way to its physical way, answers one lookup per cycle from the tag pipeline six cycles later, and on low-power entry moves the dirty lines of the ways that lose power into retained ways (or writes them back to the fabric) before it tells the power controller which data banks may turn off. The block is one flat level, `rpc`, with 16 record macros (fakeram7_128x64) and 2 staging macros (fakeram7_64x256). It is delivered in two outlines: the base revision `rpc`, and the strip revision `rpc_strip`, the same netlist in an outline that gives a 5.670 um strip at its south edge to the data-array partition. Release 1.1, in progress, adds an ECO level of each.
+The retention partition controller (RPC) of one 1 MiB system-cache slice, in ASAP7 at 937.5 MHz. It keeps a 128-bit record for each of the slice's 1,024 sets that maps every logical way to its physical way, answers one lookup per cycle from the tag pipeline six cycles later, and on low-power entry moves the dirty lines of the ways that lose power into retained ways (or writes them back to the fabric) before it tells the power controller which data banks may turn off. The block is one flat level, `rpc`, with 16 record macros (fakeram7_128x64) and 2 staging macros (fakeram7_64x256). It is delivered in two outlines: the base revision `rpc`, and the strip revision `rpc_strip`, the same netlist in an outline that gives a 5.670 um strip at its south edge to the data-array partition. Release 1.1, in progress, adds an ECO level of each, `rpc_eco1` and `rpc_strip_eco1`, with a dropped-beat interrupt.
 
 The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipelines, clocking, floorplan and sizes) and [doc/interface.rst](doc/interface.rst) (every port, register and collision rule). The review of the plan is in [doc/design_review.rst](doc/design_review.rst), the notes for chip integration in [doc/integration.rst](doc/integration.rst), and the runs are recorded in [runs/](runs/).
 
-![routed layout of the base revision in release 1.0 (run R12): record macros in the north-west, staging macros in the east column](runs/route_r12.png)
+![routed layout of rpc_eco1 in release 1.1 (run R13): record macros in the north-west, staging macros in the east column](runs/route_r13_eco1.png)
 
 ## Release 1.1, in progress
 
-Release 1.1 adds late change 1, an interrupt for dropped read beats (IRQ_STATUS bit 3, ID 0x52504302, [doc/interface.rst](doc/interface.rst), Dropped-beat interrupt), as an ECO of both signed-off revisions: the levels `rpc_eco1` (from `rpc`) and `rpc_strip_eco1` (from `rpc_strip`). Release 1.0's RTL, bench, scripts and databases are unchanged. The RTL and bench change is `eco/eco1.patch`, which make applies to a copy (`make eco1-source`, `make eco1-synth`), and the layout change is `flow/eco1.tcl` (`make eco1`, `make strip-eco1`): 4 scan flops and 29 gates in free sites, both modes timed before routing, and a route of only the touched nets and those crossing the new cells, with every other net held ([doc/plan.rst](doc/plan.rst), Late change 1).
+Release 1.1 adds late change 1, an interrupt for dropped read beats (IRQ_STATUS bit 3, ID 0x52504302, [doc/interface.rst](doc/interface.rst), Dropped-beat interrupt), as an ECO of both signed-off revisions: the levels `rpc_eco1` (from `rpc`) and `rpc_strip_eco1` (from `rpc_strip`). It delivers four revisions: `rpc` and `rpc_strip` as in release 1.0 (ID 0x52504301), and `rpc_eco1` and `rpc_strip_eco1` (ID 0x52504302). Release 1.0's RTL, bench, scripts and databases are unchanged, and `make` still builds release 1.0. The RTL and bench change is `eco/eco1.patch`, which make applies to a copy (`make eco1-source`, `make eco1-synth`), and the layout change is `flow/eco1.tcl` (`make eco1`, `make strip-eco1`): 4 scan flops and 29 gates in free sites, both modes timed before routing, and a route of only the touched nets and those crossing the new cells, with every other net held as routing obstructions ([doc/plan.rst](doc/plan.rst), Late change 1; integration notes, Late change 1).
 
-Release 1.1 is not signed off. Figures below come from run E1 of commit 464864f and the commit after it, on copies of R12's databases ([runs/18-eco1.rst](runs/18-eco1.rst)):
+**Release 1.1 is not signed off as a release**: no single `make signoff` of one commit has yet built and signed off all four levels. Run R13, `make signoff` of commit fe5104a in a clean checkout ([runs/19-release-r13.rst](runs/19-release-r13.rst)), rebuilt release 1.0's base with R12's clock-tree database, router counts and sign-off figures, and signed off `rpc` and `rpc_eco1`. Its strip router was killed by the kernel for want of memory, after probe sessions had been started beside it, and the strip levels were then finished in the same build folder, outside `make signoff`'s script, with its own targets and arguments. Every level gave SIGNOFF PASS in both modes with `--record`: `rpc` 1 hour 52 minutes after the start, `rpc_eco1` after 3 hours 4 minutes, `rpc_strip` after 4 hours 37 minutes and `rpc_strip_eco1` after 4 hours 44 minutes, and the project's own checks passed on all four final databases (the strip check on both strip levels). `runs/signoff.csv` holds R13's figures for the four levels. The figures below are R13's:
 
-| Level | State | Setup, hold | Frozen against the start |
-|---|---|---|---|
-| `rpc_strip_eco1` | **SIGNOFF PASS**, 29 checks, in both modes, with `--record`; strip check, utilization 55.20%, SLVT 8.83%, scan shift 18 of 18 | +6.8 ps, +2.1 ps | 33 cells added, 0 removed or moved, 176 nets rerouted |
-| `rpc_eco1` | open: the layout change's own rule check stops it on 5 markers of one rerouted net | not signed off on the final script | |
-| `rpc`, `rpc_strip` | release 1.0, below | | |
+    SIGNOFF PASS rpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rpc_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rpc_strip: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rpc_strip_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-**What is open for release 1.1.** `rpc_eco1`'s route (the markers on `u_regs/_108_`), clock skew and idle power on the ECO levels, their views, and the release run: one `make signoff` of one commit that builds and signs off the four levels, expected to take about 7 hours 15 minutes on R12's machine (plan, Late change 1), longer than the six hours asked for. `signoff/pending` lists these rows, and two rows starting 'tool:' for the ECO levels' early runs on the synthesized netlist, which count the scan-port exceptions as matching no path while the chains are not yet stitched. The patched bench's changed-logic mutants: 3 drawn over 15 seeds, all caught, and six further faults made by hand in the changed lines, all caught; seeds 8, 9 and 10 miss the mutant bar on unchanged logic with release 1.0's bench too.
+| Target | Limit | `rpc` | `rpc_eco1` | `rpc_strip` | `rpc_strip_eco1` |
+|---|---|---|---|---|---|
+| Sign-off (`signoff`) | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks, `[frozen]` against `rpc` | PASS, 29 checks |
+| Setup at SS, 937.5 MHz | slack at least 0 | +5.7 ps | +5.7 ps | +6.8 ps | +6.8 ps |
+| Hold at SS and FF | slack at least 0 | +2.0 ps at FF | +2.0 ps at FF, +2.1 ps at SS | +2.2 ps at FF | +2.1 ps at FF |
+| Frozen against the start | ports, pins, pin order, outline, placement | | 33 cells added, 0 removed, moved or resized, 183 nets rerouted | 0 changes against `rpc` | 33 cells added, 0 removed, moved or resized, 176 nets rerouted |
+| Wire, router violations, LVS | M2 to M7, none, clean | 621,001 um, 0, clean | 621,323 um, 0, clean | 647,614 um, 0, clean | 647,991 um, 0, clean |
+| DRC | no class beyond a stock block's | none on 66 of 330 windows | none on 66 of 330 windows, the change's window among them | none on 62 of 308 windows | none on 62 of 308 windows; the change's own rule check found no marker |
+| Static IR drop | at most 3% per rail | 1.29% | 1.29% | 1.31% | 1.31% |
+| Clock slew at the registers | at most 60 ps at TT | 51.3 ps | 55.6 ps | 50.6 ps | 51.8 ps |
+| Utilization, SLVT share | 51% (55% strip) within 2 points; at most 28% | 51.05%, 8.52% | 51.07%, 8.52% | 55.17%, 8.83% | 55.20%, 8.83% |
+| Idle standard-cell power | at most 15% of full load | 12.03% | 12.05% | 11.90% | 11.92% |
+| Scan shift | every chain | 18 of 18, 8,858 flops | 18 of 18, 8,862 flops | 18 of 18, 8,858 flops | 18 of 18, 8,862 flops |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Strip check | strip, macros, pins | | | pass: 18 of 18 macros, 548 pins kept, 623 moved 5.670 um | pass, the same figures |
+
+**What is closed for release 1.1.** The change itself: the patched RTL and bench (each kind of drop, back-to-back drops, a drop in the clearing write's cycle, enable and `cfg_irq`, the ID, each reset alone), the layout change on both revisions with no existing cell, macro or pin moved, and the sign-off of each ECO level against the patched RTL's synthesis. The route trial (review row E1) held the router to the touched nets: the ECO levels route 183 nets in about 12 minutes (R13). The layout change's own rule check around the change stops on any marker between the change and other metal; five router-check markers that name one rerouted net alone (`u_regs/_108_`) are reported and not counted, since the signed-off base shows the same kind at seven spots in the same box and sign-off's rule deck, which ran on the window that holds them, finds nothing there (run record, ECO level `rpc_eco1`). The views of every level were written in R13 (`rpc_strip_eco1`'s by the same steps, outside the script, as its sign-off).
+
+**What is open for release 1.1.** One `make signoff` of one commit that builds and signs off the four levels (`signoff/pending`, `release_1.1`); on this machine the four levels need about 4 hours 30 minutes (R13's stage times less the route that was lost; estimated, not run), which fits a working day only if it starts at the day's beginning and nothing else runs beside the routers. `signoff/pending` also keeps two rows starting 'tool:' for the ECO levels' early runs on the synthesized netlist, which count the scan-port exceptions as matching no path while the chains are not yet stitched (tried again with signoff 1.6d: the same). The patched bench's changed-logic mutants: 3 drawn over 15 seeds in run E1, all caught, and six further faults made by hand in the changed lines, all caught; seeds 8, 9 and 10 miss the mutant bar on unchanged logic with release 1.0's bench too. Weaknesses of the change:
+
+- `drt::check_drc` reports different markers for the same layout depending on the box it is given (no marker at the `u_regs/_108_` spot in a 4 by 3.5 um box, five in the change's box), so the layout change's own rule check is only as good as that command on the change's box; sign-off's sampled deck is the judge.
+- The scratch route holds every other net as an obstruction, so a rerouted net can only go around them; a change whose nets cannot be routed so fails the step, with no fallback but a full detailed route.
+- Release 1.1's run is longer than release 1.0's by the strip ECO level's change and sign-off, which follow the strip revision's route. A detailed router needs up to 28 GB, so a second router or sessions that load a whole database beside it exhaust the machine's 47 GB: in R13 the kernel killed the strip router twice.
+- In R13 the run's strip chain, after its failed build, went on to the strip revision's views, whose target built the revision again; `scripts/signoff.sh` now marks a failed level's sign-off, checks and views failed without running them, which has not yet been seen in a release run.
 
 ## Release 1.0
 
@@ -55,11 +77,11 @@ The project's own checks passed on both final databases, and `runs/signoff.csv` 
 
 **RTL freeze.** The RTL is frozen as of commit 072ecb2, and the outline with it: core 207.576 x 138.510 um (28,751 um2), die 211.896 x 142.830 um (30,265 um2 against the locked limit's goal of at most 30,266 um2), 16,480 um2 of free placement area, and a southern strip of 7.56 um, of which the strip revision removes 5.670 um (21 rows). The plan derives these figures from 51% of the free area at the routed size.
 
-**What is closed.** Both revisions are signed off in release 1.0, in one run of one commit: the routes converge (the base's after pass 7, the strip revision's after pass 13), routing, LVS and DRC find nothing beyond a stock block's markers, setup and hold are met at every corner in both modes, no pin is over the slew or load limits, every port register lies inside its port window, the strip revision's frozen ports, logic and pin order equal the base's, and the project's own checks pass on both. The hand-off views of both revisions (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) were written by the same run from the signed-off databases. Of `signoff/pending`, the row `release_time` (the run time below) concerns release 1.0; the other rows are release 1.1's.
+**What is closed in release 1.0.** Both revisions are signed off in release 1.0, in one run of one commit: the routes converge (the base's after pass 7, the strip revision's after pass 13), routing, LVS and DRC find nothing beyond a stock block's markers, setup and hold are met at every corner in both modes, no pin is over the slew or load limits, every port register lies inside its port window, the strip revision's frozen ports, logic and pin order equal the base's, and the project's own checks pass on both. The hand-off views of both revisions (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) were written by the same run from the signed-off databases. Of `signoff/pending`, the row `release_time` (the run time below) concerns release 1.0; the other rows are release 1.1's.
 
 **Repeats.** A clean build repeats exactly on one machine (R10, R11 and R12 built the same base databases, and R12 S15's strip databases) but not across machines. The same `make signoff` on a second machine of the same kind (run R12b, [runs/17-release-check.rst](runs/17-release-check.rst)) built other databases from the clock-tree repair stage on, where `optimize_mirroring` mirrors two clock delay buffers or not depending on how the stage's threads are scheduled, and it too gave SIGNOFF PASS for both revisions, in 3 hours 40 minutes. The table's figures are R12's. R12b's base setup of +3.8 ps is the thinnest margin that a signed-off database has shown.
 
-**What is open.** Nothing in the targets. The release run took longer than the about six hours asked for on this project's usual machine: the strip revision's verdict came 6 hours 15 minutes after the start and the run ended after 6 hours 45 minutes, on a machine whose base stages ran about 8% slower than in R11 (R12b took 3 hours 40 minutes). Its critical path is two detailed routes in series (the base's 2 hours 0 minutes, then the strip revision's 2 hours 7 minutes, both on fourteen threads), since the strip revision starts from the base's final database. Known weaknesses:
+**What is open in release 1.0.** Nothing in the targets. The release run took longer than the about six hours asked for on this project's usual machine: the strip revision's verdict came 6 hours 15 minutes after the start and the run ended after 6 hours 45 minutes, on a machine whose base stages ran about 8% slower than in R11 (R12b took 3 hours 40 minutes). Its critical path is two detailed routes in series (the base's 2 hours 0 minutes, then the strip revision's 2 hours 7 minutes, both on fourteen threads), since the strip revision starts from the base's final database. Known weaknesses:
 
 - The clock-tree repair stage is not repeatable across machines: `optimize_mirroring` in `flow/cts_repair.tcl` leaves two clock delay buffers mirrored or not depending on the scheduling of its threads (run C3 on four cores wrote R12b's database, the other three runs R12's), so a build on another machine can differ from R12 from that stage on.
 - The margins are thin: setup +5.7 ps at SS and hold +2.0 ps at FF in the base (+3.8 ps of setup in R12b), +6.8 and +2.2 ps in the strip revision, after the ECOs, on sign-off's parasitics. The ECO aims at 5 ps of setup and 2 ps of hold margin, and a slower threshold voltage gives a hold path only a few picoseconds. The strip revision's port registers' clocks lie up to 50.3 ps from the mean, against a window of 53.3 ps.
@@ -103,7 +125,7 @@ The test command is `make ci` (it is what `.ci/run` calls). It runs, in this ord
 | `make scan-shift` | `scripts/scan_shift.sh` | shift simulation of every chain on the final netlist, with lengths and inversions traced from the database |
 | `make four-state` | `tests/four_state/run.sh` | Icarus run of the RTL from unknown registers, with no control output unknown after each reset alone |
 
-After the base, `make signoff` builds the strip revision and the ECO levels of late change 1 (`rpc_eco1` after the base's sign-off, `rpc_strip_eco1` once the strip revision's final database exists), each with its sign-off and checks; `LEVELS` names the levels to build (`LEVELS=rpc` builds and signs off the base alone). This four-level run has not been run end to end. `make strip` builds it into `build/strip/`: `flow/strip.tcl` on the base's final database (the strip's rows, taps and hold buffers go, the south pins move up with the edge, the standard cells of a band up to 40 um above the old edge, or up to the lowest macro's halo, are placed again over that band less the strip, column by column in their vertical order at the band's mean density, then legalization and repair on the placement estimate), then global route, a detailed route of every net, ECO, fill and stream. The strip script and the global-route stage run on two threads (`STRIP_THREADS=2`, part of both stages' input hashes), the count on which run S15 made the strip database that was first signed off, and the rest of the strip's flow on fourteen, so that a release run repeats that database exactly (R12 did, stage by stage). With `STRIP_KEEP_WIRES=1`, `flow/strip_wires.tcl` copies the base's routed wires onto every net that the strip left unchanged after the global-route stage and routes the other nets globally again among them; it is off, since it did not shorten the route (runs S12 and S13). The grid is built again on the reduced core with its horizontal straps at the base's places in the chip's frame. Then come the strip revision's feed points, views and sign-off (`signoff/rpc_strip.toml`), and these checks on it:
+After the base, `make signoff` builds the strip revision and the ECO levels of late change 1 (`rpc_eco1` after the base's sign-off, `rpc_strip_eco1` once the strip revision's final database exists), each with its sign-off and checks; `LEVELS` names the levels to build (`LEVELS=rpc` builds and signs off the base alone). Run R13 ran it once: its base chain passed, and its strip chain was finished outside the script after its router was killed for want of memory (run record). `make strip` builds it into `build/strip/`: `flow/strip.tcl` on the base's final database (the strip's rows, taps and hold buffers go, the south pins move up with the edge, the standard cells of a band up to 40 um above the old edge, or up to the lowest macro's halo, are placed again over that band less the strip, column by column in their vertical order at the band's mean density, then legalization and repair on the placement estimate), then global route, a detailed route of every net, ECO, fill and stream. The strip script and the global-route stage run on two threads (`STRIP_THREADS=2`, part of both stages' input hashes), the count on which run S15 made the strip database that was first signed off, and the rest of the strip's flow on fourteen, so that a release run repeats that database exactly (R12 did, stage by stage). With `STRIP_KEEP_WIRES=1`, `flow/strip_wires.tcl` copies the base's routed wires onto every net that the strip left unchanged after the global-route stage and routes the other nets globally again among them; it is off, since it did not shorten the route (runs S12 and S13). The grid is built again on the reduced core with its horizontal straps at the base's places in the chip's frame. Then come the strip revision's feed points, views and sign-off (`signoff/rpc_strip.toml`), and these checks on it:
 
 | target | script | checks |
 |---|---|---|
