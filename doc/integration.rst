@@ -114,7 +114,7 @@ Release 1.1 adds two revisions, ``rpc_eco1`` and ``rpc_strip_eco1``, made from t
 - The outline, origin, pins, pin order, macros and supply straps of each ECO revision are those of the revision it starts from, and its sign-off holds them so (``[frozen]``: ports, pins, pin order, outline, placement). No existing cell moves; new cells stand in free sites.
 - ``cfg_irq`` also rises one clk_cfg cycle after IRQ_STATUS bit 3 is set while IRQ_ENABLE bit 3 is 1. With IRQ_ENABLE bit 3 at 0 the port behaves as in release 1.0.
 - The scan chains are the same chains, each new flop stitched directly after a flop on the same clock leaf, so chain 16 (clk_cfg) is two flops longer and the clk_core chain of each new clk_core flop one flop longer. The scan ports and ``scan_en`` are unchanged.
-- The clock ports' budgets and the reset behaviour are those of the tables above. The change rebuilds no clock tree and adds four flops to existing leaves; each ECO revision's views give its own mean clock arrivals (``rpc_SS_insertion.txt`` and the like).
+- The clock ports' budgets and the reset behaviour are those of the tables above. The change rebuilds no clock tree and adds four flops to existing leaves; each ECO revision's views give its own mean clock arrivals (``rpc_SS_insertion.txt`` and the like). In run R13 they were, at SS, TT and FF, 546.3, 408.4 and 328.9 ps for clk_core, 606.3, 440.3 and 342.4 ps for clk_cfg and 74.0, 58.0 and 49.0 ps for clk_aon in ``rpc_eco1``, and 549.2, 410.4 and 330.3 ps, 605.7, 440.0 and 342.1 ps and 74.4, 57.9 and 48.6 ps in ``rpc_strip_eco1``: clk_cfg's mean is up to 4.0 ps later than in the revision each starts from (over 121 registers, two of them new) and clk_aon's up to 2.3 ps later (over the same 25 registers); the cause of either shift was not traced, and the top should balance each ECO revision's clock ports to its own views.
 
 ============== ========== ============================== =========================================================
 Revision       ID         IRQ_STATUS, IRQ_ENABLE         Built by

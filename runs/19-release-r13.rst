@@ -65,7 +65,7 @@ strip checks                     05:26:37   strip check (outline, 18 of 18 macro
 ``rpc_strip_eco1`` sign-off      05:57:27     **SIGNOFF PASS rpc_strip_eco1**, 29 checks, 1,323 s; setup +6.810 ps, hold +2.149 ps, 647,991 um
 ================================ ========== ========================================================================
 
-``rpc_strip_eco1``'s ``[frozen]`` figures against the strip revision's final database: 33 cells added, 0 removed, 0 moved, 0 resized, 176 nets rerouted (run E1 on R12's strip database: the same). Its mutants were 29 of 30 and 18 of 20 in control, with release 1.0's survivors. The own checks on both strip levels passed: clock skew (figures only), idle power (``rpc_strip`` 11.90%, ``rpc_strip_eco1`` 11.92%) and scan shift (18 of 18 chains; 8,858 flops in ``rpc_strip``, 8,862 in ``rpc_strip_eco1``). The views of all four levels were written (``make views``, ``make eco1-views``, ``make strip-views`` and ``make strip-eco1-views``), ``rpc_strip``'s by the run itself, each corner in a session of its own.
+``rpc_strip_eco1``'s ``[frozen]`` figures against the strip revision's final database: 33 cells added, 0 removed, 0 moved, 0 resized, 176 nets rerouted (run E1 on R12's strip database: the same). Its mutants were 29 of 30 and 18 of 20 in control, with release 1.0's survivors. The own checks on both strip levels passed: clock skew (figures only), idle power (``rpc_strip`` 11.90%, ``rpc_strip_eco1`` 11.92%) and scan shift (18 of 18 chains; 8,858 flops in ``rpc_strip``, 8,862 in ``rpc_strip_eco1``). The views of all four levels were written (``make views``, ``make eco1-views``, ``make strip-views`` and ``make strip-eco1-views``), ``rpc_strip``'s by the run itself, each corner in a session of its own. The script outside the run ended with ``15 passed, 0 failed``.
 
 Times
 -----
