@@ -83,7 +83,8 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_aon",
-      "+test=exit_enter"
+      "+test=exit_enter",
+      "+test=flush_snoops"
     ]
   },
   "spec": "doc/plan.rst",

@@ -224,7 +224,8 @@ State      Action                                                Leaves when
 RUN        normal operation, every way reported retained          ENTER is written. The mask is copied.
 QUIESCE    ``tp_drain_req`` high, lookups report the mask copy    ``tp_drain_ack`` is high
 SCAN       the scan engine walks all 1,024 sets                   every set is closed
-FLUSH      moves and writebacks finish                            no lock entry, claim or record update remains
+FLUSH      moves and writebacks finish                            no lock entry remains, and every move commit and scan
+                                                                  update has been written
 OFF_REQ    ``tp_off_req`` high, then the bank mask is loaded and  the always-on side reports ``pwr_ack`` high
            ``pwr_req`` rises once ``tp_off_ack`` is high
 OFF        banks are off                                          EXIT is written
@@ -233,6 +234,8 @@ ON_REQ     ``pwr_req`` falls                                      the always-on 
 ========== ===================================================== ==========================================================
 
 Data bank ``b`` holds physical ways 2b and 2b+1 and is turned off only when neither is in the mask copy. If relocation skipped a set because its record was uncorrectable, the handshake still runs, with a bank mask of zero. The interrupt sources are set when OFF is reached, when RUN is reached from ON_REQ, and on every uncorrectable record or beat.
+
+Snoops and fills are taken in every state, and FLUSH does not wait for them. When ``tp_off_req`` rises, no valid line is left in a way that is not retained (unless a set was skipped), so a request taken then finds its line in a retained way, misses, or is retried, and ``tp_off_ack`` covers the data access of any request still in flight.
 
 Relocation
 ----------

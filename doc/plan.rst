@@ -192,11 +192,11 @@ The lock and record-update protocol was model-checked in Murphi before the RTL o
 ================= ============ ============ ======== ===========================================================
 Model             States       Rules fired  Time     Scope
 ================= ============ ============ ======== ===========================================================
-``rpc_messages``  13,562,009   58,293,415   180 s    one set, two logical ways (one retained), one lock entry,
+``rpc_messages``  13,348,193   58,064,248   242 s    one set, two logical ways (one retained), one lock entry,
                                                      one request per channel, at most one core reset and one
                                                      uncorrectable record, each line written once, no
                                                      always-on reset
-``rpc_pipeline``  1,619,135    5,610,649    109 s    cycle by cycle: pin registers and compare, two sets in two
+``rpc_pipeline``  1,570,012    5,468,638    138 s    cycle by cycle: pin registers and compare, two sets in two
                                                      banks, two logical ways, one lock entry, requests to one
                                                      set and one claim per channel, the write buffers, the
                                                      update stages taken in any order, one update per bank,
@@ -204,7 +204,7 @@ Model             States       Rules fired  Time     Scope
                                                      cycles, one low-power entry, no record errors
 ================= ============ ============ ======== ===========================================================
 
-Both check ownership (no line has two claims or pending grants, or one of them and a lock entry, and no move is allocated on a claimed line), data (every read of a line returns its latest version, and no valid line sits in a bank that is off), order (at most one update of a line between its grant or allocation and its write, no update of a set lost, and responses in grant order on each channel) and deadlock (every request is answered, FLUSH ends, and a record access waits a bounded time for its bank). The times are with six threads. The message model treats a message that its state does not expect as an error. Each model states at its top what it leaves out. Larger sizes ran past five minutes: two writes per line took 8 minutes in the message model, and two lock entries did not finish in the pipeline model.
+Both check ownership (no line has two claims or pending grants, or one of them and a lock entry, and no move is allocated on a claimed line), data (every read of a line returns its latest version, no valid line sits in a bank that is off, and no request still claimed when the banks turn off reads or writes a way that is not retained), order (at most one update of a line between its grant or allocation and its write, no update of a set lost, and responses in grant order on each channel) and deadlock (every request is answered, FLUSH ends, and a record access waits a bounded time for its bank). The times are with six threads, beside a layout run. FLUSH waits only for relocation's own work (the lock entry, move commits and scan updates), so requests keep arriving through FLUSH and after it in both models. The message model treats a message that its state does not expect as an error. Each model states at its top what it leaves out. Larger sizes ran past five minutes: two writes per line took 8 minutes in the message model, and two lock entries did not finish in the pipeline model.
 
 The models found four faults in the protocol as first written. Each is kept in its model behind a switch (``CHECK_PENDING_GRANT``, ``STALL_READ_AFTER_READ``, ``LOOKUP_BUBBLE`` and ``AWAIT_AON_IDLE``), and ``make -C model counterexamples`` shows that each returns when its fix is switched off. The pipeline model was brought up to the request pin registers, the scan read that also does the closing update, and updates taken in turn, and found no new fault.
 

@@ -1,4 +1,3 @@
-diff -ruN a/rtl/rpc.sv b/rtl/rpc.sv
 --- a/rtl/rpc.sv
 +++ b/rtl/rpc.sv
 @@ -173,6 +173,7 @@
@@ -9,7 +8,7 @@ diff -ruN a/rtl/rpc.sv b/rtl/rpc.sv
    logic [7:0]  seq_bank_off;
    logic [15:0] cnt_rec_corr;
    logic [15:0] cnt_rec_uncorr;
-@@ -607,6 +608,7 @@
+@@ -604,6 +605,7 @@
      .seq_evt_off      (seq_evt_off),
      .seq_evt_run      (seq_evt_run),
      .seq_evt_error    (seq_evt_error),
@@ -17,7 +16,7 @@ diff -ruN a/rtl/rpc.sv b/rtl/rpc.sv
      .seq_bank_off     (seq_bank_off),
      .cnt_rec_corr     (cnt_rec_corr),
      .cnt_rec_uncorr   (cnt_rec_uncorr),
-@@ -651,6 +653,7 @@
+@@ -648,6 +650,7 @@
      .seq_evt_off      (seq_evt_off),
      .seq_evt_run      (seq_evt_run),
      .seq_evt_error    (seq_evt_error),
@@ -25,7 +24,6 @@ diff -ruN a/rtl/rpc.sv b/rtl/rpc.sv
      .seq_bank_off     (seq_bank_off),
      .cnt_rec_corr     (cnt_rec_corr),
      .cnt_rec_uncorr   (cnt_rec_uncorr),
-diff -ruN a/rtl/rpc_regs.sv b/rtl/rpc_regs.sv
 --- a/rtl/rpc_regs.sv
 +++ b/rtl/rpc_regs.sv
 @@ -35,6 +35,7 @@
@@ -90,7 +88,6 @@ diff -ruN a/rtl/rpc_regs.sv b/rtl/rpc_regs.sv
        irq_q <= |(irq_status & irq_enable);
      end
    end
-diff -ruN a/rtl/rpc_seq.sv b/rtl/rpc_seq.sv
 --- a/rtl/rpc_seq.sv
 +++ b/rtl/rpc_seq.sv
 @@ -31,6 +31,7 @@
@@ -139,10 +136,9 @@ diff -ruN a/rtl/rpc_seq.sv b/rtl/rpc_seq.sv
    assign seq_bank_off = bank_off;
  
    assign cnt_rec_corr = count[0];
-diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
 --- a/tb/rpc_tb.sv
 +++ b/tb/rpc_tb.sv
-@@ -314,6 +314,12 @@
+@@ -319,6 +319,12 @@
    int      second_tag;
    bit      second_beat;
    int      dropped_expected;
@@ -155,7 +151,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
    longint  last_cmd_at;
    bit      cmd_stalled;
    logic [19:0] cmd_stalled_fields;
-@@ -372,6 +378,13 @@
+@@ -377,6 +383,13 @@
    bit      pwr_req_at_core;
  
    // register side
@@ -169,7 +165,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
  
    initial begin
      u_ref = new();
-@@ -442,6 +455,16 @@
+@@ -450,6 +463,16 @@
      latency_checks = 0;
      fill_generation = '0;
      dropped_expected = 0;
@@ -186,7 +182,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      max_open = 0;
      core_in_reset = 1;
      core_release_at = -1;
-@@ -524,6 +547,9 @@
+@@ -532,6 +555,9 @@
        ch_grants[c] = 0;
      end
      rd_q.delete();
@@ -196,7 +192,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      second_pending = 0;
      second_tag = 0;
      second_beat = 0;
-@@ -576,6 +602,20 @@
+@@ -584,6 +610,20 @@
        stale_starts++;
      end
      pwr_req_at_core = pwr_req === 1'b1;
@@ -217,7 +213,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      if (cyc > watchdog)
        fail($sformatf("watchdog: test %s still running (queued %0d/%0d, awaiting response %0d/%0d, claims %0d/%0d, ready %0d/%0d, drain %0d/%0d, off %0d/%0d, moves open %0d)",
                       test_name, ch_q[0].size(), ch_q[1].size(), ch_granted[0].size(), ch_granted[1].size(), ch_claims[0], ch_claims[1],
-@@ -993,8 +1033,16 @@
+@@ -1030,8 +1070,16 @@
    function automatic void read_return_step();
      if (!dr_rd_valid)
        return;
@@ -234,7 +230,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        note($sformatf("beat %0d of tag %0d must be dropped", dr_rd_beat, dr_rd_tag));
      end
    endfunction
-@@ -1077,12 +1125,24 @@
+@@ -1114,12 +1162,24 @@
      dr_cmd_ready_next = chance(cmd_ready_pct);
      dw_ready_next = chance(dw_ready_pct);
      dr_rd_valid_next = 1'b0;
@@ -259,7 +255,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        return;
      end
      ready_count = 0;
-@@ -1110,6 +1170,23 @@
+@@ -1147,6 +1207,23 @@
        dr_rd_data_next = corrupt(snap[tag][~second_beat]);
        second_tag = tag;
        second_pending = 1;
@@ -283,7 +279,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        return;
      end
      if (bogus_pct > 0 && chance(bogus_pct)) begin
-@@ -1526,9 +1603,13 @@
+@@ -1571,9 +1648,13 @@
    endtask
  
    task automatic drain(input logic [15:0] mask);
@@ -298,7 +294,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      previous = S_RUN;
      do begin
        read_state(state);
-@@ -1659,6 +1740,161 @@
+@@ -1704,6 +1785,161 @@
        @(posedge clk_core);
    endtask
  
@@ -460,7 +456,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
    task automatic pass();
      lk_mode = 0;
      traffic = 0;
-@@ -2586,8 +2822,11 @@
+@@ -2631,8 +2867,11 @@
      logic [31:0] data;
      logic [1:0] resp;
      logic [11:0] unmapped [5];
@@ -473,7 +469,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      reg_expect(A_CTRL, 0);
      reg_expect(A_RETAIN, 32'h0000_ffff);
      reg_expect(A_STATUS, S_RUN, 32'h17);
-@@ -2605,7 +2844,11 @@
+@@ -2650,7 +2889,11 @@
        reg_expect(A_RETAIN, 32'h0000_1236);
      end
      reg_write(A_IRQ_ENABLE, 32'hffff_ffff);
@@ -486,7 +482,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      reg_write(A_IRQ_ENABLE, 32'h0);
      reg_expect(A_IRQ_ENABLE, 32'h0);
  
-@@ -2619,7 +2862,7 @@
+@@ -2664,7 +2907,7 @@
        reg_write(unmapped[i], 32'hffff_ffff, SLVERR);
      end
      axi_write(A_ID, 32'h0, 4'hf, resp);
@@ -495,7 +491,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
  
      // CTRL refused outside its states
      reg_write(A_CTRL, 32'h3, SLVERR);
-@@ -2636,21 +2879,116 @@
+@@ -2681,21 +2924,116 @@
      request(1, 5, 1, 1);
      wait_requests();
  
@@ -618,7 +614,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      if (cfg_irq)
        fail("cfg_irq high after IRQ_STATUS was cleared");
      reg_write(A_IRQ_ENABLE, 32'h2);
-@@ -2664,7 +3002,7 @@
+@@ -2709,7 +3047,7 @@
      if (cfg_irq)
        fail("cfg_irq high with every source disabled");
      reg_write(A_IRQ_STATUS, 32'h2);
@@ -627,7 +623,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      reg_write(A_CTRL, 32'h2, SLVERR);
      check_counters();
  
-@@ -2675,6 +3013,13 @@
+@@ -2720,6 +3058,13 @@
      bogus_pct = 0;
      core_cycles(10);
      reg_expect(A_DROPPED, 32'h0000_ffff);
@@ -641,7 +637,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      check_counters();
      pass();
    endtask
-@@ -2700,6 +3045,13 @@
+@@ -2745,6 +3090,13 @@
      core_cycles(6);
      @(negedge clk_core);
      rst_core_n = 1'b1;
@@ -655,7 +651,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      first_access = 1;
      watch_set = 17;
      watch_way = 9;
-@@ -2716,7 +3068,21 @@
+@@ -2761,7 +3113,21 @@
      int targets [5];
      int target;
      int delays [7];
@@ -677,7 +673,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      tp_ack_delay = 30;
      targets = '{S_SCAN, S_FLUSH, S_OFF_REQ, S_OFF, S_ON_REQ};
      /* verilator unroll_disable */
-@@ -2735,6 +3101,11 @@
+@@ -2780,6 +3146,11 @@
          pwr_hold_low = 1;
        if (target == S_ON_REQ)
          pwr_hold_high = 1;
@@ -689,7 +685,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        enter(16'h00ff);
        if (target == S_ON_REQ) begin
          wait_state(S_OFF);
-@@ -2746,7 +3117,12 @@
+@@ -2791,7 +3162,12 @@
            @(posedge clk_core);
        end
        reset_core_at_ready();
@@ -703,7 +699,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        lk_mode = 1;
        core_cycles(50);
        lk_mode = 0;
-@@ -2774,7 +3150,7 @@
+@@ -2819,7 +3195,7 @@
        @(negedge clk_core);
        note($sformatf("core reset with pwr_req %0d and pwr_ack %0d", pwr_req, pwr_ack));
        reset_core_with_access();
@@ -712,7 +708,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        load_lines(0, 63, 1, 0, 16'h00ff);
        lk_mode = 1;
        drain(16'h00ff);
-@@ -2791,7 +3167,7 @@
+@@ -2836,7 +3212,7 @@
      while (!(wb_half_line && fabric_out >= 2 && wb_beats >= 16))
        @(negedge clk_core);
      reset_core_with_access();
@@ -721,7 +717,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
  
      // the block starts again from 8 credits
      load_lines(0, 127, 2, 0, 16'h0001);
-@@ -2809,7 +3185,7 @@
+@@ -2854,7 +3230,7 @@
      pass();
    endtask
  
@@ -730,7 +726,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      dw_ready_pct = 100;
      pwr_hold_low = 0;
      pwr_hold_high = 0;
-@@ -2822,15 +3198,20 @@
+@@ -2867,15 +3243,20 @@
      check_counters();
      reg_expect(A_REC_CORR, 0);
      reg_expect(A_RETAIN, {16'h0, mask});
@@ -752,7 +748,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
  
      // mask writes refused after RUN, state by state
      load_lines(0, 255, 1, 0, 16'h00ff);
-@@ -2869,12 +3250,17 @@
+@@ -2914,12 +3295,17 @@
        wait_state(target);
        if (target == S_FLUSH)
          reg_write(A_RETAIN, 32'h0, SLVERR);
@@ -771,7 +767,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
          s_axi_wstrb = 4'hf;
          s_axi_awvalid = 1'b1;
          s_axi_wvalid = 1'b1;
-@@ -2904,11 +3290,26 @@
+@@ -2949,11 +3335,26 @@
          #0.01;
        end
        rst_cfg_n = 1'b0;
@@ -798,7 +794,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        repeat (3)
          @(posedge clk_cfg);
        if (s_axi_arready || s_axi_rvalid || cfg_irq)
-@@ -2917,6 +3318,7 @@
+@@ -2962,6 +3363,7 @@
        // a read in the first clk_cfg cycle after the reset
        @(negedge clk_cfg);
        rst_cfg_n = 1'b1;
@@ -806,7 +802,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        s_axi_araddr = A_RETAIN;
        s_axi_arvalid = 1'b1;
        accepted_at = 0;
-@@ -2940,14 +3342,25 @@
+@@ -2985,14 +3387,25 @@
        s_axi_rready = 1'b0;
        if (data != 32'h0000_ffff || s_axi_rresp != OKAY)
          fail($sformatf("RETAIN reads %h after rst_cfg_n, expected ffff", data));
@@ -833,7 +829,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
        reg_write(A_IRQ_ENABLE, 32'h7);
      end
      pass();
-@@ -2956,20 +3369,31 @@
+@@ -3001,20 +3414,31 @@
    task automatic run_reset_aon();
      int state;
      logic [31:0] data;
@@ -865,7 +861,7 @@ diff -ruN a/tb/rpc_tb.sv b/tb/rpc_tb.sv
      pwr_hold_high = 0;
      pwr_drop = 1;
      @(posedge clk_aon);
-@@ -2983,6 +3407,15 @@
+@@ -3028,6 +3452,15 @@
      reg_read(A_IRQ_STATUS, data);
      if (!data[0])
        fail("OFF reached again after rst_aon_n without setting IRQ_STATUS bit 0");

@@ -158,6 +158,16 @@ begin
   return false;
 end;
 
+function relocation_queued(): boolean;
+begin
+  for i: slot_t do
+    if i < update_count & updates[i].kind != UPDATE_REQUEST then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 function writing_non_retained(): boolean;
 begin
   for c: channel_t do
@@ -201,13 +211,10 @@ begin
   return latest[l] + 1;
 end;
 
-procedure push_update(kind: update_kind_t; c: channel_t; op: op_t; w: way_t);
+procedure push_update(kind: update_kind_t);
 begin
   assert update_count < QUEUE_DEPTH "update queue overflow";
   updates[update_count].kind := kind;
-  updates[update_count].channel := c;
-  updates[update_count].op := op;
-  updates[update_count].way := w;
   update_count := update_count + 1;
 end;
 
@@ -367,7 +374,10 @@ ruleset c: channel_t do
     channel[c].state := TP_WAIT_RESPONSE;
     channel[c].claimed := true;
     channel[c].claim_way := channel[c].way;
-    push_update(UPDATE_REQUEST, c, channel[c].op, channel[c].way);
+    push_update(UPDATE_REQUEST);
+    updates[update_count - 1].channel := c;
+    updates[update_count - 1].op := channel[c].op;
+    updates[update_count - 1].way := channel[c].way;
   end;
 end;
 
@@ -392,8 +402,10 @@ begin
     end;
     p := physical_of(u.way);
     r.physical := p;
-    r.hit := set_record.valid[u.way];
-    r.dirty := set_record.dirty[u.way];
+    if u.channel = SNOOP then
+      r.hit := set_record.valid[u.way];
+      r.dirty := set_record.dirty[u.way];
+    end;
     r.retry := false;
     r.failed := record_error;
     if !record_error then
@@ -416,7 +428,6 @@ begin
         else
           set_record.dirty[u.way] := true;
         end;
-      else
       end;
     end;
     channel[u.channel].response := r;
@@ -591,7 +602,7 @@ rule "set closing"
 ==>
 begin
   scan := SET_CLOSING;
-  push_update(UPDATE_CLOSE, SNOOP, PROBE, 0);
+  push_update(UPDATE_CLOSE);
 end;
 
 -- move data path and data array
@@ -634,7 +645,7 @@ begin
   end;
   move.accept_pending := false;
   move.state := MOVE_COMMIT;
-  push_update(UPDATE_COMMIT, SNOOP, PROBE, 0);
+  push_update(UPDATE_COMMIT);
 end;
 
 -- uncorrectable record
@@ -680,8 +691,10 @@ begin
   seq := FLUSH;
 end;
 
+-- claims and their updates are not waited for, because snoops and fills can
+-- keep coming for as long as FLUSH lasts
 rule "flush finished"
-  seq = FLUSH & move.state = MOVE_FREE & !any_claim() & update_count = 0
+  seq = FLUSH & move.state = MOVE_FREE & !relocation_queued()
 ==>
 begin
   seq := OFF_REQ;

@@ -112,6 +112,7 @@ var
   bank: array [set_t] of set_record_t;
   buffered: array [set_t] of boolean;
   buffer: array [set_t] of set_record_t;
+  buffer_relocation: array [set_t] of boolean;
   lost: array [set_t] of wait_t;
 
   -- ghost data
@@ -240,6 +241,18 @@ begin
     end;
   end;
   return n;
+end;
+
+function relocation_stage(st: stage_t): boolean;
+begin
+  return st.valid & (st.update.source = COMMIT_SOURCE | st.update.source = SCAN_SOURCE);
+end;
+
+function relocation_busy(): boolean;
+begin
+  return relocation_stage(read_stage) | relocation_stage(write_stage) |
+         (exists e: entry_t do lock[e].state != MOVE_FREE end) |
+         (exists b: set_t do buffered[b] & buffer_relocation[b] end);
 end;
 
 function in_flight(b: set_t): boolean;
@@ -428,6 +441,13 @@ begin
   if r.retry then
     return;
   end;
+
+  -- claims can outlast FLUSH
+  if phase = OFF & r.physical = NON_RETAINED &
+     (r.hit | claim[c][0].op = FILL_CLEAN | claim[c][0].op = FILL_DIRTY | claim[c][0].op = MARK_DIRTY) then
+    error "tag pipeline accesses a bank that is off";
+  end;
+
   switch claim[c][0].op
   case CLEAN, INVALIDATE:
     if r.hit then
@@ -463,6 +483,7 @@ begin
     end;
     buffered[s] := false;
     undefine buffer[s];
+    undefine buffer_relocation[s];
     lost[s] := 0;
     scan[s].state := SET_WAITING;
     undefine scan[s].copy;
@@ -657,9 +678,11 @@ begin
         assert !buffered[s] "write buffer overrun";
         buffered[s] := true;
         buffer[s] := write_stage.value;
+        buffer_relocation[s] := relocation_stage(write_stage);
       elsif buffered[s] then
         bank[s] := buffer[s];
         buffer[s] := write_stage.value;
+        buffer_relocation[s] := relocation_stage(write_stage);
         taken[s] := true;
       else
         bank[s] := write_stage.value;
@@ -754,6 +777,7 @@ begin
       bank[b] := buffer[b];
       buffered[b] := false;
       undefine buffer[b];
+      undefine buffer_relocation[b];
       taken[b] := true;
     end;
   end;
@@ -834,9 +858,7 @@ begin
       phase := FLUSH;
     end;
   elsif phase = FLUSH then
-    if !read_stage.valid & !write_stage.valid &
-       claims[SNOOP] = 0 & claims[FILL] = 0 & !ready[SNOOP] & !ready[FILL] &
-       forall e: entry_t do lock[e].state = MOVE_FREE end then
+    if !relocation_busy() then
       phase := OFF;
       for t: set_t do
         data[t][NON_RETAINED] := LOST;

@@ -241,7 +241,6 @@ module rpc #(
   logic [3:0]           fl_pending_way;
   logic [7:0]           claim_valid;
   logic [7:0][9:0]      claim_set;
-  logic                 claim_busy;
   logic [3:0]           open_valid;
   logic [3:0][9:0]      open_set;
   logic                 scan_busy;
@@ -389,8 +388,7 @@ module rpc #(
     .fl_result_valid  (fl_result_valid),
     .fl_result_way    (fl_result_way),
     .fl_result_retry  (fl_result_retry),
-    .fl_result_error  (fl_result_error),
-    .busy             (claim_busy)
+    .fl_result_error  (fl_result_error)
   );
 
   rpc_lock #(.N_MOVES(N_MOVES)) u_lock (
@@ -486,7 +484,6 @@ module rpc #(
     .inj_double          (inj_double),
     .inj_bit             (inj_bit),
     .lock_busy           (lock_busy),
-    .claim_busy          (claim_busy),
     .moves_idle          (moves_idle),
     .rec_skip            (rec_skip),
     .evt_rec_corr        (evt_rec_corr[1]),

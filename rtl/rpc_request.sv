@@ -70,9 +70,7 @@ module rpc_request #(
   input  logic             fl_result_valid,
   input  logic [3:0]       fl_result_way,
   input  logic             fl_result_retry,
-  input  logic             fl_result_error,
-
-  output logic             busy
+  input  logic             fl_result_error
 );
 
   // pin registers and grant flops, free clock
@@ -129,6 +127,7 @@ module rpc_request #(
   logic       sn_rsp_valid_q;
   logic       fl_rsp_valid_q;
   logic       gate_enable;
+  logic       busy;
 
   assign gate_enable = ~rst_n | sn_ready_q | fl_ready_q | busy | lock_busy | scan_busy
                      | sn_rsp_valid_q | fl_rsp_valid_q;

@@ -73,7 +73,6 @@ module rpc_update #(
   input  logic [6:0]          inj_bit,
 
   input  logic                lock_busy,
-  input  logic                claim_busy,
   output logic                moves_idle,
   output logic                rec_skip,
   output logic                evt_rec_corr,
@@ -170,6 +169,14 @@ module rpc_update #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic         modify_single;
   logic         modify_double;
+
+  // relocation in flight
+  logic [1:0]   held_relocation;
+  logic         macro_relocation;
+  logic         return_relocation;
+  logic         correct_relocation;
+  logic         modify_relocation;
+  logic [7:0]   buffer_relocation;
 
   // modify stage
   logic [15:0][3:0] old_remap;
@@ -668,7 +675,29 @@ module rpc_update #(
   assign evt_rec_corr = modify_valid & modify_single;
   assign evt_rec_uncorr = modify_valid & modify_double;
 
-  assign moves_idle = ~lock_busy & ~claim_busy & ~init_active & ~(|held_valid) & ~macro_valid & ~return_valid
-                    & ~correct_valid & ~modify_valid & ~(|commit_valid) & ~(|bank_buffer_valid);
+  // relocation's own work: lock entries, commits and scan updates
+  // Snoops and fills are left out, because they can be granted throughout
+  // FLUSH and would hold it for as long as they come.
+  for (genvar i = 0; i < 2; i++) begin : g_held_relocation
+    assign held_relocation[i] = held_valid[i]
+                              & ((held_access[i].kind == KIND_COMMIT) | (held_access[i].kind == KIND_SCAN));
+  end
+
+  assign macro_relocation = macro_valid & ((macro_access.kind == KIND_COMMIT) | (macro_access.kind == KIND_SCAN));
+  assign return_relocation = return_valid & ((return_access.kind == KIND_COMMIT) | (return_access.kind == KIND_SCAN));
+  assign correct_relocation = correct_valid
+                            & ((correct_access.kind == KIND_COMMIT) | (correct_access.kind == KIND_SCAN));
+  assign modify_relocation = modify_valid & ((modify_access.kind == KIND_COMMIT) | (modify_access.kind == KIND_SCAN));
+
+  always_ff @(posedge gclk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (bank_write[b])
+        buffer_relocation[b] <= modify_relocation;
+    end
+  end
+
+  assign moves_idle = ~lock_busy & ~init_active & ~(|commit_valid) & ~(|held_relocation) & ~macro_relocation
+                    & ~return_relocation & ~correct_relocation & ~modify_relocation
+                    & ~(|(bank_buffer_valid & buffer_relocation));
 
 endmodule

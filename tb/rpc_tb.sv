@@ -134,6 +134,7 @@ module rpc_tb;
     longint      granted;
     longint      due;
     logic [31:0] tok;
+    int          access_way;
   } grant_t;
 
   typedef struct packed {
@@ -219,6 +220,7 @@ module rpc_tb;
   int  beat_error_kind;
   int  beat_error_next;
   int  bogus_pct;
+  int  done_delay_min;
   int  done_delay_max;
   int  tp_ack_delay;
   bit  hold_drain_low;
@@ -229,6 +231,7 @@ module rpc_tb;
   bit  pwr_hold_low;
   bit  pwr_drop;
   int  lk_mode;
+  int  lookup_pct;
   int  hammer_bank;
   int  focus_set;
   int  focus_count;
@@ -251,6 +254,8 @@ module rpc_tb;
   int  watch_set;
   int  watch_way;
   int  watch_retry;
+  int  stream_lines [$];
+  bit  stream_watch;
 
   // lookup side
   lk_req_t lk_inflight [$];
@@ -396,6 +401,7 @@ module rpc_tb;
     beat_error_kind = 1;
     beat_error_next = 0;
     bogus_pct = 0;
+    done_delay_min = 1;
     done_delay_max = 3;
     tp_ack_delay = 4;
     hold_drain_low = 0;
@@ -406,6 +412,7 @@ module rpc_tb;
     pwr_hold_low = 0;
     pwr_drop = 0;
     lk_mode = 0;
+    lookup_pct = 100;
     hammer_bank = 0;
     focus_set = 0;
     focus_count = 0;
@@ -430,6 +437,7 @@ module rpc_tb;
     watch_set = -1;
     watch_way = -1;
     watch_retry = -1;
+    stream_watch = 0;
     sweep_next = 0;
     sweep_done = 0;
     lk_taken = 0;
@@ -746,6 +754,11 @@ module rpc_tb;
         if (lk_run[s % 8] < 15)
           return s * 16 + focus_way;
       end
+      8: begin
+        if (!chance(lookup_pct))
+          return -1;
+        s = pick(0, 1023);
+      end
       default: return -1;
     endcase
     bank = s % 8;
@@ -791,6 +804,16 @@ module rpc_tb;
       fail($sformatf("%s response with no request outstanding", c == 0 ? "snoop" : "fill"));
     g = ch_granted[c].pop_front();
     ch_responses[c]++;
+    if (c == 0 && sn_rsp_hit && !sn_rsp_error)
+      g.access_way = int'(sn_rsp_way);
+    if (c == 1 && !fl_rsp_retry && !fl_rsp_error)
+      g.access_way = int'(fl_rsp_way);
+
+    // once tp_off_req is high the tag pipeline reads and writes retained ways only
+    if (tp_off_req && g.access_way >= 0 && !u_ref.mask_copy[g.access_way])
+      fail($sformatf("%s of set %0d way %0d, answered with tp_off_req high, sends the tag pipeline to physical way %0d, which is not retained",
+                     c == 0 ? "snoop" : "fill", g.set, g.way, g.access_way));
+
     if (c == 0) begin
       u_ref.snoop_response(g.set, g.way, g.op, sn_rsp_way, sn_rsp_hit, sn_rsp_dirty, sn_rsp_error, cyc);
       // the tag pipeline reads a snooped line only after the response
@@ -815,7 +838,7 @@ module rpc_tb;
           dmem[g.set * 16 + int'(fl_rsp_way)][b] = u_ref.line_beat(g.set * 16 + g.way, b[0]);
       end
     end
-    g.due = cyc + pick(1, done_delay_max);
+    g.due = cyc + pick(done_delay_min, done_delay_max);
     if (g.set >= long_done_set && g.set < long_done_set + long_done_span && long_done_set >= 0
         && (g.way == long_done_way || long_done_way < 0))
       g.due = cyc + long_done_delay + (g.set - long_done_set) * long_done_step;
@@ -842,6 +865,7 @@ module rpc_tb;
       g.way = ch_current[c].way;
       g.op = ch_current[c].op;
       g.granted = cyc;
+      g.access_way = -1;
       if (cyc < ch_present_at[c] + 3)
         fail($sformatf("%s request for set %0d way %0d presented at cycle %0d was taken before its compare", name, g.set, g.way,
                        ch_present_at[c] + 1));
@@ -918,6 +942,15 @@ module rpc_tb;
     return r;
   endfunction
 
+  // a probe of a line from the stream, passing over lines that still hold a claim
+  function automatic req_t stream_request();
+    int line;
+    line = stream_lines[pick(0, stream_lines.size() - 1)];
+    for (int tries = 0; tries < 8 && u_ref.line_claimed[line]; tries++)
+      line = stream_lines[pick(0, stream_lines.size() - 1)];
+    return '{set: line / 16, way: line % 16, op: 0};
+  endfunction
+
   function automatic void request_drive(int c);
     logic ready;
     bit xfer;
@@ -937,6 +970,10 @@ module rpc_tb;
       ch_q[c].push_back(traffic_request(c));
       ch_gap_until[c] = cyc + pick(0, traffic_gap);
     end
+
+    // snoop stream, each line picked as the one before it is taken and presented in the next cycle
+    if (c == 0 && stream_lines.size() != 0 && ch_q[0].size() == 0 && !ch_pause[0] && (!ch_valid[0] || xfer))
+      ch_q[0].push_back(stream_request());
 
     if (ch_valid[c] && !xfer) begin
       ch_valid_next[c] = 1'b1;
@@ -1149,15 +1186,17 @@ module rpc_tb;
     end
   endfunction
 
-  // FLUSH ends only once no claim remains, so only requests granted at its very end may still hold one
-  function automatic void old_claim_check();
+  // A claim may outlive FLUSH only on a retained line or on a line that relocation emptied, so a data access still
+  // in flight at tp_off_req goes to a retained way. Claims still awaiting their response are checked at the response.
+  function automatic void off_claim_check();
+    grant_t g;
     for (int c = 0; c < 2; c++) begin
-      foreach (ch_granted[c][i])
-        if (ch_granted[c][i].granted < cyc - 4)
-          fail($sformatf("tp_off_req rose while set %0d way %0d, granted at cycle %0d, awaits its response", ch_granted[c][i].set, ch_granted[c][i].way, ch_granted[c][i].granted));
-      foreach (ch_wait_done[c][i])
-        if (ch_wait_done[c][i].granted < cyc - 4)
-          fail($sformatf("tp_off_req rose while set %0d way %0d, granted at cycle %0d, still holds its claim", ch_wait_done[c][i].set, ch_wait_done[c][i].way, ch_wait_done[c][i].granted));
+      foreach (ch_wait_done[c][i]) begin
+        g = ch_wait_done[c][i];
+        if (g.access_way >= 0 && !u_ref.mask_copy[g.access_way])
+          fail($sformatf("tp_off_req rose while set %0d way %0d, granted at cycle %0d, holds its claim for a data access to physical way %0d, which is not retained",
+                         g.set, g.way, g.granted, g.access_way));
+      end
     end
   endfunction
 
@@ -1190,8 +1229,14 @@ module rpc_tb;
     end
     if (tp_off_req && !off_req_prev) begin
       if (u_ref.reloc_active) begin
-        old_claim_check();
+        off_claim_check();
         u_ref.reloc_end(cyc);
+      end
+      if (stream_watch) begin
+        if (!sn_valid || ch_claims[0] == 0)
+          fail($sformatf("snoops stopped before tp_off_req rose: sn_valid %0d, %0d snoop claims, last snoop granted at cycle %0d",
+                         sn_valid, ch_claims[0], last_grant_at[0]));
+        stream_watch = 0;
       end
       ch_pause[0] = 1;
       ch_pause[1] = 1;
@@ -3040,6 +3085,62 @@ module rpc_tb;
     pass();
   endtask
 
+  // probes of valid retained lines in every cycle that the channel allows, from ENTER until tp_off_req
+  task automatic run_flush_snoops();
+    logic [15:0] mask;
+    int granted;
+    longint start;
+    power_on();
+    mask = 16'h00ff;
+    load_lines(0, 255, 2, 8, mask);
+
+    // one move in each of the last sets scanned, so that FLUSH holds lock entries for a read round trip with no commit
+    // in the update pipeline
+    load_lines(1016, 1023, 1, 0, mask);
+    stream_lines.delete();
+    for (int s = 0; s < 1024; s++) begin
+      for (int l = 0; l < 16; l++) begin
+        if (u_ref.hyp[s][0].valid[l] && mask[u_ref.hyp[s][0].remap[4*l +: 4]])
+          stream_lines.push_back(s * 16 + l);
+      end
+    end
+
+    // a done goes out in the cycle after it falls due, so this gives 8 to 12 cycles after the response
+    done_delay_min = 7;
+    done_delay_max = 11;
+    lookup_pct = 30;
+    lk_mode = 8;
+    stream_watch = 1;
+    fork
+      drain(mask);
+      begin
+        while (!u_ref.reloc_active)
+          @(posedge clk_core);
+        start = cyc;
+        granted = ch_grants[0];
+
+        // The scan's four slots spend eight cycles on each record read, so the 1,024 sets take at least 2,048 cycles,
+        // and the 520 moves at one line per two cycles fit within them. The bound is about twice that, because
+        // lookups and snoops take the record banks too.
+        while (!tp_off_req) begin
+          if (cyc - start > 5000)
+            fail($sformatf("tp_off_req still low %0d cycles after ENTER, with %0d snoops on retained lines granted since", cyc - start,
+                           ch_grants[0] - granted));
+          @(posedge clk_core);
+        end
+        $display("tp_off_req rose %0d cycles after ENTER, %0d snoops granted in between", cyc - start, ch_grants[0] - granted);
+        stream_lines.delete();
+      end
+    join
+    done_delay_min = 1;
+    done_delay_max = 3;
+    lk_mode = 1;
+    wait_requests();
+    sweep();
+    wake();
+    pass();
+  endtask
+
   initial begin
     @(posedge clk_core);
     case (test_name)
@@ -3055,6 +3156,7 @@ module rpc_tb;
       "reset_cfg": run_reset_cfg();
       "reset_aon": run_reset_aon();
       "exit_enter": run_exit_enter();
+      "flush_snoops": run_flush_snoops();
       default: fail({"unknown test ", test_name});
     endcase
   end
