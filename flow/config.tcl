@@ -63,7 +63,8 @@ set target_utilization 0.51
 set placement_growth 1.045
 set final_growth 1.12
 set aspect_ratio 1.5
-set core_size {}
+# frozen at RTL freeze: 51% of the free area at the routed size of release 1.0
+set core_size {207.576 138.510}
 set die_margin 2.16
 set macro_halo 2.0
 set bank_channel 8.0

@@ -41,6 +41,23 @@ set die [$block getDieArea]
 set die_top [microns [$die yMax]]
 set die_right [microns [$die xMax]]
 
+# outline frozen at RTL freeze, in either direction
+set frozen_core {2.160 2.160 209.736 140.670}
+set frozen_die {0.000 0.000 211.896 142.830}
+set die_box [list [microns [$die xMin]] [microns [$die yMin]] $die_right $die_top]
+set problems {}
+foreach {name box frozen} [list core $core_box $frozen_core die $die_box $frozen_die] {
+  foreach value $box limit $frozen {
+    if {abs($value - $limit) > 0.0005} {
+      lappend problems "$name is [join $box { }], frozen at [join $frozen { }]"
+      break
+    }
+  }
+}
+verdict outline [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join $problems {, }] : [format "core %.3f x %.3f um, die %.3f x %.3f um, as frozen" \
+    $core_width [expr {$core_uy - $core_ly}] $die_right $die_top]}]
+
 set macros {}
 set cell_area 0.0
 set cells {}
