@@ -51,7 +51,7 @@ clk_cfg  468.75 MHz divided from clk_core outside the block, rising edges aligne
 clk_aon  19.2 MHz   asynchronous
 ======== ========== ===================================================================================================
 
-The block's clock trees are built and balanced inside it, and clk_cfg is balanced to clk_core's insertion delay. The top balances its clock ports against the mean clock arrival at the block's registers, which ``make views`` writes for each corner (``rpc_SS_insertion.txt`` and the like). In release 1.0 (run R12, whose base database equals R11's, built on the same machine) the mean arrival of clk_core was 546.2 ps at SS, 408.3 ps at TT and 328.8 ps at FF, that of clk_cfg 602.3, 437.6 and 340.3 ps, and that of clk_aon 72.9, 57.2 and 48.2 ps. In the strip revision of the same run they were 549.2, 410.4 and 330.3 ps for clk_core, 602.8, 438.0 and 340.7 ps for clk_cfg, and 72.1, 56.2 and 47.2 ps for clk_aon. Each port was signed off against its budget from that mean arrival:
+The block's clock trees are built and balanced inside it, and clk_cfg is balanced to clk_core's insertion delay. Both modes' constraints create clk_core and clk_cfg on their ports at time 0, so every path between the two (the ENTER, EXIT and INJECT pulses, status and counter reads) was signed off with the two port edges aligned, with +2.0 ps of hold at FF. clk_cfg must therefore reach its port with its rising edges aligned to clk_core's at clk_core's port. The top balances both ports to clk_core's mean clock arrival at the block's registers, not clk_cfg's port to clk_cfg's own, and times any skew between the two ports flat with the block's netlist and parasitics. clk_aon is asynchronous and its port is balanced to its own mean arrival. ``make views`` writes the mean arrivals for each corner (``rpc_SS_insertion.txt`` and the like). In release 1.0 (run R12, whose base database equals R11's, built on the same machine) the mean arrival of clk_core was 546.2 ps at SS, 408.3 ps at TT and 328.8 ps at FF, that of clk_cfg 602.3, 437.6 and 340.3 ps, and that of clk_aon 72.9, 57.2 and 48.2 ps. In the strip revision of the same run they were 549.2, 410.4 and 330.3 ps for clk_core, 602.8, 438.0 and 340.7 ps for clk_cfg, and 72.1, 56.2 and 47.2 ps for clk_aon. Each port was signed off against its budget from that mean arrival:
 
 =================== ======== ===== ======
 Ports               Clock    Input Output
@@ -114,7 +114,7 @@ Release 1.1 adds two revisions, ``rpc_eco1`` and ``rpc_strip_eco1``, made from t
 - The outline, origin, pins, pin order, macros and supply straps of each ECO revision are those of the revision it starts from, and its sign-off holds them so (``[frozen]``: ports, pins, pin order, outline, placement). No existing cell moves; new cells stand in free sites.
 - ``cfg_irq`` also rises one clk_cfg cycle after IRQ_STATUS bit 3 is set while IRQ_ENABLE bit 3 is 1. With IRQ_ENABLE bit 3 at 0 the port behaves as in release 1.0.
 - The scan chains are the same chains, each new flop stitched directly after a flop on the same clock leaf, so chain 16 (clk_cfg) is two flops longer and the clk_core chain of each new clk_core flop one flop longer. The scan ports and ``scan_en`` are unchanged.
-- The clock ports' budgets and the reset behaviour are those of the tables above. The change rebuilds no clock tree and adds four flops to existing leaves; each ECO revision's views give its own mean clock arrivals (``rpc_SS_insertion.txt`` and the like). In run R13 they were, at SS, TT and FF, 546.3, 408.4 and 328.9 ps for clk_core, 606.3, 440.3 and 342.4 ps for clk_cfg and 74.0, 58.0 and 49.0 ps for clk_aon in ``rpc_eco1``, and 549.2, 410.4 and 330.3 ps, 605.7, 440.0 and 342.1 ps and 74.4, 57.9 and 48.6 ps in ``rpc_strip_eco1``: clk_cfg's mean is up to 4.0 ps later than in the revision each starts from (over 121 registers, two of them new) and clk_aon's up to 2.3 ps later (over the same 25 registers); the cause of either shift was not traced, and the top should balance each ECO revision's clock ports to its own views.
+- The clock ports' budgets and the reset behaviour are those of the tables above. The change rebuilds no clock tree and adds four flops to existing leaves; each ECO revision's views give its own mean clock arrivals (``rpc_SS_insertion.txt`` and the like). In run R13 they were, at SS, TT and FF, 546.3, 408.4 and 328.9 ps for clk_core, 606.3, 440.3 and 342.4 ps for clk_cfg and 74.0, 58.0 and 49.0 ps for clk_aon in ``rpc_eco1``, and 549.2, 410.4 and 330.3 ps, 605.7, 440.0 and 342.1 ps and 74.4, 57.9 and 48.6 ps in ``rpc_strip_eco1``: clk_cfg's mean is up to 4.0 ps later than in the revision each starts from (over 121 registers, two of them new) and clk_aon's up to 2.3 ps later (over the same 25 registers); the cause of either shift was not traced. The top balances each ECO revision's clk_core and clk_cfg ports to that revision's clk_core mean arrival, with clk_cfg's edges aligned to clk_core's at the ports, as above.
 
 ============== ========== ============================== =========================================================
 Revision       ID         IRQ_STATUS, IRQ_ENABLE         Built by

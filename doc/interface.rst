@@ -18,10 +18,10 @@ clk_aon    19.2 MHz     port, asynchronous                             bank powe
 Each clock has its own active-low reset port. A reset is asserted asynchronously and released through a two-stage synchronizer, so logic behind it leaves reset two edges of its clock after the port rises. While a domain is in reset, every ready and valid output of that domain is low, and no transfer takes place on its ports.
 
 Core reset alone (``rst_core_n``)
-  All relocation is abandoned. Lock entries, claims, open sets, staged beats and the writeback credit count are cleared, and the credit count restarts at 8. The records are written again with the identity map and every way invalid, which takes 128 cycles, and ``lk_ready``, ``sn_ready`` and ``fl_ready`` stay low until then. The sequencer restarts in ON_REQ with ``tp_drain_req`` and ``tp_off_req`` high, and every way is reported as not retained (so every fill is retried) until it reaches RUN. It leaves ON_REQ once the records are written and the always-on side has reported its handshake idle for 256 cycles in a row, then drops both requests and waits for both acknowledges to fall. The 256 cycles cover a request that was on its way into the always-on side's synchronizer when the reset asserted. The tag pipeline sees ``rst_core_n`` too and abandons its outstanding snoops and fills, so no response or done from before a core reset reaches the block after it. A read return for a tag without a lock entry is dropped and counted. The status counters are cleared. The register block and the always-on side are unaffected. An always-on handshake that is in progress is finished by the always-on side, with the mask that it loaded before the reset.
+  All relocation is abandoned. Lock entries, claims, open sets, staged beats and the writeback credit count are cleared, and the credit count restarts at 8. The records are written again with the identity map and every way invalid, which takes 128 cycles, and ``lk_ready``, ``sn_ready`` and ``fl_ready`` stay low until then. The sequencer restarts in ON_REQ with ``tp_drain_req`` and ``tp_off_req`` high, and every way is reported as not retained (so every fill is retried) until it reaches RUN. It leaves ON_REQ once the records are written and the always-on side has reported its handshake idle for 256 cycles in a row, then drops both requests and waits for both acknowledges to fall. An always-on side in reset reports no idle. The 256 cycles cover a request that was on its way into the always-on side's synchronizer when the reset asserted. The tag pipeline sees ``rst_core_n`` too and abandons its outstanding snoops and fills, so no response or done from before a core reset reaches the block after it. A read return for a tag without a lock entry is dropped and counted. The status counters are cleared and an armed injection is cancelled. The register block and the always-on side are otherwise unaffected. An always-on handshake that is in progress is finished by the always-on side, with the mask that it loaded before the reset.
 
 Configuration reset alone (``rst_cfg_n``)
-  The registers return to their reset values (RETAIN to 0xFFFF, IRQ_ENABLE and IRQ_STATUS to 0), ``cfg_irq`` falls, and an AXI4-Lite transfer in progress is lost without a response. The sequencer keeps its own copy of the mask and its state, so a power-off in progress completes with the mask that was copied at ENTER.
+  The registers return to their reset values (RETAIN to 0xFFFF, IRQ_ENABLE and IRQ_STATUS to 0), ``cfg_irq`` falls, and an AXI4-Lite transfer in progress is lost without a response. The sequencer keeps its own copy of the mask and its state, so a power-off in progress completes with the mask that was copied at ENTER. A write takes effect at the first clk_cfg edge after its address and data have both been taken, so a reset asserted after that edge loses only its response.
 
 Always-on reset alone (``rst_aon_n``)
   ``pwr_req`` falls at once and ``pwr_bank_off`` at the first clk_aon edge in reset. If the sequencer is in OFF_REQ or OFF it keeps its request high, returns to OFF_REQ, and the always-on side repeats the handshake after its reset, with the same bank mask.
@@ -78,14 +78,14 @@ tp_off_ack       1     in   no data access to a non-retained way is in flight an
 Lookups
 ~~~~~~~
 
-A lookup is taken in every cycle in which ``lk_valid`` and ``lk_ready`` are both high. Its response is on ``lk_rsp_*`` with ``lk_rsp_valid`` exactly six cycles later. Lookups never change a record and always win the record bank. ``lk_ready`` is high in every cycle outside reset and the 128-cycle record initialization, with one exception. When a record read or a buffered record write has lost its bank to lookups for 16 cycles in a row, ``lk_ready`` is low for exactly one cycle, so that the waiting access gets the bank. Lookups to random sets never cause this in practice. Lookups that hit one bank in every cycle lose one cycle in 17.
+A lookup is taken in every cycle in which ``lk_valid`` and ``lk_ready`` are both high. Its response is on ``lk_rsp_*`` with ``lk_rsp_valid`` exactly six cycles later. Lookups never change a record and always win the record bank. ``lk_ready`` is high in every cycle outside reset and the 128-cycle record initialization, with one exception. When a record read or a buffered record write has lost its bank to lookups for 16 cycles in a row, ``lk_ready`` is low for exactly one cycle, so that the waiting access gets the bank. Lookups to random sets never cause this in practice. Lookups that hit one bank in every cycle lose at most one cycle in 17.
 
 The response reflects every record update that became visible before the lookup's third cycle (the cycle after it was taken is the first). An update that becomes visible later may or may not be reflected. ``lk_rsp_busy`` reports a lock entry whose source or target line is the lookup's line in that same cycle. ``lk_rsp_retained`` is 1 for every way in RUN, the bit of the retained-way mask copied at ENTER from QUIESCE to ON_REQ, and 0 for every way while the sequencer is in ON_REQ after a core reset.
 
 Snoops and fills
 ~~~~~~~~~~~~~~~~
 
-Each channel is a valid/ready channel. A request must hold its valid and fields until it is taken. The request is registered at the pins in the cycle in which it is presented. In the next cycle its line (set, logical way) is compared with every lock entry's source and target line, with every set that the scan engine holds open, with every claim of either channel, and with the request of the other channel that is being granted. If nothing matches, ready rises in the cycle after the compare and the request is taken then, two cycles after it was first presented. After a transfer, ready is low for at least two cycles, so each channel takes at most one request every three cycles. When a snoop and a fill on the same line are compared in the same cycle, the snoop is granted first.
+Each channel is a valid/ready channel. A request must hold its valid and fields until it is taken. The request is registered at the pins in the cycle in which it is presented. In the next cycle its line (set, logical way) is compared with every lock entry's source and target line, with every set that the scan engine holds open, and with every claim of either channel. A snoop is also compared with the fill that is being granted, and a fill with every snoop presented on its line, which it then waits behind until that snoop's done. If nothing matches, ready rises in the cycle after the compare and the request is taken then, two cycles after it was first presented. After a transfer, ready is low for at least two cycles, so each channel takes at most one request every three cycles. When a snoop and a fill on the same line are compared in the same cycle, the snoop is granted first.
 
 Every request holds a claim on its line from its grant (the cycle in which its ready is high) until its done pulse. Each channel holds at most four claims and keeps ready low while it holds four. The tag pipeline sends one ``sn_done`` or ``fl_done`` pulse for each response, in response order, once its data access to the way named in the response has finished. For a retry or error response, done follows the response without a data access.
 
@@ -175,13 +175,13 @@ scan_in         18    in   none      scan chain inputs
 scan_out        18    out  none      scan chain outputs
 =============== ===== ==== ========= ================================================
 
-The AXI4-Lite slave handles one write and one read at a time. The write address and data may arrive in either order or together. The write response comes two clk_cfg edges after both have been taken, and the read data two edges after the read address, and ready stays low until the response is taken. A register is written only when all four strobes are set. Otherwise a write to a mapped address is ignored with OKAY, outside RUN too. Writes to read-only registers are ignored with OKAY. An address whose bits [1:0] are not zero is unmapped. ``cfg_irq`` follows IRQ_STATUS one clk_cfg cycle later.
+The AXI4-Lite slave handles one write and one read at a time. The write address and data may arrive in either order or together. ``s_axi_bvalid`` rises at the first clk_cfg edge after the one at which address and data have both been taken, so the response can be taken at the second. ``s_axi_rvalid`` likewise rises at the first edge after the one at which the read address is taken. Ready stays low until the response is taken. A register is written only when all four strobes are set. Otherwise a write to a mapped address is ignored with OKAY, outside RUN too. Writes to read-only registers are ignored with OKAY. An address whose bits [1:0] are not zero is unmapped. ``cfg_irq`` follows IRQ_STATUS one clk_cfg cycle later.
 
 =========== ============= ======== ==================================================================
 Offset      Name          Access   Content
 =========== ============= ======== ==================================================================
 0x000       ID            RO       0x52504301
-0x004       CTRL          WO       bit 0 ENTER, bit 1 EXIT. Reads 0.
+0x004       CTRL          WO       bit 0 ENTER, bit 1 EXIT, other bits ignored. Reads 0.
 0x008       RETAIN        RW       [15:0] retained-way mask, 1 = the physical way stays powered. Reset 0xFFFF.
 0x00C       STATUS        RO       [2:0] state, [4] relocation skipped a set, [15:8] bank-off mask of the last request
 0x010       IRQ_STATUS    RW1C     bit 0 OFF reached, bit 1 RUN reached after ON_REQ, bit 2 uncorrectable error
@@ -211,7 +211,7 @@ Offset      Name          Access   Content in ``rpc_eco1`` and ``rpc_strip_eco1`
 
 IRQ_STATUS bit 3 is set by every beat that is dropped (see South edge: data array), including beats that arrive after DROPPED has saturated. The sequencer passes each drop on as a pulse of two clk_core cycles, so the first rising edge of clk_cfg within the pulse sets the bit. A write of 1 to bit 3 clears it, and a drop whose pulse is sampled by the edge that completes the clearing write leaves the bit set, as for the other bits. ``cfg_irq`` is high one clk_cfg cycle after an enabled bit is set. A core reset alone leaves IRQ_STATUS and IRQ_ENABLE as they are and cancels a pulse in progress. A configuration reset alone clears bit 3 with the rest of IRQ_STATUS and IRQ_ENABLE, and a beat dropped while clk_cfg is in reset is counted in DROPPED but sets no bit. Revisions ``rpc`` and ``rpc_strip`` (release 1.0) read ID 0x52504301, keep IRQ_STATUS bit 3 and IRQ_ENABLE bit 3 at 0, and ignore writes to them.
 
-The state codes are RUN 0, QUIESCE 1, SCAN 2, FLUSH 3, OFF_REQ 4, OFF 5 and ON_REQ 6. STATUS bit 4 is cleared at ENTER and set when relocation skips a set. STATUS bits [15:8] are loaded in OFF_REQ and cleared by the core reset. A read of an unmapped address returns 0 with SLVERR, and a write to one is ignored with SLVERR. ENTER is accepted only in RUN and EXIT only in OFF. A CTRL write that sets a bit outside those states, or sets both bits, is refused with SLVERR and has no effect. A write to RETAIN outside RUN is refused with SLVERR and the mask is unchanged. The counters are cleared by the core reset. A lookup and an update that meet errors in the same cycle both count.
+The state codes are RUN 0, QUIESCE 1, SCAN 2, FLUSH 3, OFF_REQ 4, OFF 5 and ON_REQ 6. STATUS bit 4 is cleared at ENTER and by the core reset, and set when relocation skips a set. STATUS bits [15:8] are loaded in OFF_REQ and cleared by the core reset. A read of an unmapped address returns 0 with SLVERR, and a write to one is ignored with SLVERR. ENTER is accepted only in RUN and EXIT only in OFF. A CTRL write that sets a bit outside those states, or sets both bits, is refused with SLVERR and has no effect. A write to RETAIN outside RUN is refused with SLVERR and the mask is unchanged. The counters are cleared by the core reset. A lookup and an update that meet errors in the same cycle both count.
 
 A write to INJECT arms an error injection. The next record write to the given set after the write response has the given record bit flipped after encoding, and also the next bit up (bit 0 after bit 127) when bit 16 is set. The injection is then disarmed. A later INJECT write replaces an armed one. A record is written by a snoop that changes the line, by a fill that is not retried, by every move commit, and by a scan read that invalidates a clean line. A probe, or a snoop that changes nothing, does not write. Every update reads its record once, and each lookup reads it once, so REC_CORR and REC_UNCORR count one for each such read that meets an error. A beat with both a corrected and an uncorrectable word counts in BEAT_CORR and in BEAT_UNCORR.
 
