@@ -83,8 +83,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_aon",
-      "+test=exit_enter",
-      "+test=flush_snoops"
+      "+test=exit_enter"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3082,15 +3082,16 @@ module rpc_tb;
       fail("the store in flight at ENTER was left in a way that is turned off");
     sweep();
     wake();
+    fresh_records();
+    flush_snoops();
     pass();
   endtask
 
   // probes of valid retained lines in every cycle that the channel allows, from ENTER until tp_off_req
-  task automatic run_flush_snoops();
+  task automatic flush_snoops();
     logic [15:0] mask;
     int granted;
     longint start;
-    power_on();
     mask = 16'h00ff;
     load_lines(0, 255, 2, 8, mask);
 
@@ -3138,7 +3139,6 @@ module rpc_tb;
     wait_requests();
     sweep();
     wake();
-    pass();
   endtask
 
   initial begin
@@ -3156,7 +3156,6 @@ module rpc_tb;
       "reset_cfg": run_reset_cfg();
       "reset_aon": run_reset_aon();
       "exit_enter": run_exit_enter();
-      "flush_snoops": run_flush_snoops();
       default: fail({"unknown test ", test_name});
     endcase
   end
