@@ -1,10 +1,23 @@
 # Dillweed-RPC
 
-The retention partition controller (RPC) of one 1 MiB system-cache slice, in ASAP7 at 937.5 MHz. It keeps a 128-bit record for each of the slice's 1,024 sets that maps every logical way to its physical way, answers one lookup per cycle from the tag pipeline six cycles later, and on low-power entry moves the dirty lines of the ways that lose power into retained ways (or writes them back to the fabric) before it tells the power controller which data banks may turn off. The block is one flat level, `rpc`, with 16 record macros (fakeram7_128x64) and 2 staging macros (fakeram7_64x256). It is delivered in two outlines: the base revision `rpc`, and the strip revision `rpc_strip`, the same netlist in an outline that gives a 5.670 um strip at its south edge to the data-array partition. Release 1.1, in progress, adds an ECO level of each, `rpc_eco1` and `rpc_strip_eco1`, with a dropped-beat interrupt.
+The retention partition controller (RPC) of one 1 MiB system-cache slice, in ASAP7 at 937.5 MHz. It keeps a 128-bit record for each of the slice's 1,024 sets that maps every logical way to its physical way, answers one lookup per cycle from the tag pipeline six cycles later, and on low-power entry moves the dirty lines of the ways that lose power into retained ways (or writes them back to the fabric) before it tells the power controller which data banks may turn off. The block is one flat level, `rpc`, with 16 record macros (fakeram7_128x64) and 2 staging macros (fakeram7_64x256). It is delivered in two outlines: the base revision `rpc`, and the strip revision `rpc_strip`, the same netlist in an outline that gives a 5.670 um strip at its south edge to the data-array partition. Release 1.1 adds an ECO level of each, `rpc_eco1` and `rpc_strip_eco1`, with a dropped-beat interrupt. The RTL of this commit also carries a later fix to the power-down sequence (FLUSH no longer waits for snoops and fills), which has not yet been laid out.
 
 The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipelines, clocking, floorplan and sizes) and [doc/interface.rst](doc/interface.rst) (every port, register and collision rule). The review of the plan is in [doc/design_review.rst](doc/design_review.rst), the notes for chip integration in [doc/integration.rst](doc/integration.rst), and the runs are recorded in [runs/](runs/).
 
 ![routed layout of rpc_eco1 in release 1.1 (run R13): record macros in the north-west, staging macros in the east column](runs/route_r13_eco1.png)
+
+## After release 1.1: FLUSH rule and frozen outline (not laid out)
+
+Since commit 6c6023d the sequencer leaves FLUSH once relocation's own work is done: no lock entry, no move commit queued or in the update stages, no scan update in the update stages, and no relocation write waiting in a record bank's buffer ([doc/interface.rst](doc/interface.rst), Power-state sequence). Before, it also waited for every snoop and fill claim and their record updates, so snoops granted back to back held it in FLUSH for as long as they came. The change is in `rtl/rpc_update.sv` (8 flops that mark relocation writes in the bank buffers), so it changes the RTL of all four revisions, and `eco/eco1.patch` was regenerated against it with the same changes. Since commit 61d883c `flow/config.tcl` sets the core to the frozen 207.576 x 138.510 um instead of deriving it from the synthesized area, and the floorplan check in CI fails when the core or die differs from the frozen figures in either direction.
+
+**Closed.** The bench's `exit_enter` run ends with back-to-back snoop probes to retained lines from ENTER, each done 8 to 12 cycles after its response, and requires `tp_off_req` within 5,000 cycles of ENTER while they continue. It fails on the RTL of commit 5f913ff (`tp_off_req still low 5001 cycles after ENTER, with 841 snoops on retained lines granted since`) and passes on this RTL (2,691 cycles). The bench's check of claims at `tp_off_req` now holds the new rule (every data access of a claim from then on goes to a retained way) and was seen to fail on a scan that ignores claims. The function check passes with mutants (29 of 30, 18 of 20 in control, release 1.0's survivors), and the four-state check passes. Both Murphi models end FLUSH on relocation's own work and pass, and each fix's counterexample still returns ([doc/plan.rst](doc/plan.rst), Protocol models). The outline check was seen to fail on `tests/cases/check_floorplan/outline_moved.tcl` (`outline FAIL core is 2.16 2.16 209.736 140.94, frozen at 2.160 2.160 209.736 140.670, die is 0.0 0.0 211.842 142.83, ...`, exit 1).
+
+**Open.** No level has been laid out or signed off with this RTL (`signoff/pending`, `flush_rule`). A trial build through global route, run F1 ([runs/21-flush-rule.rst](runs/21-flush-rule.rst)), placed the new synthesis (52,116 cells) in the frozen outline with every floorplan check passing and reached setup -31.2 ps and hold +12.0 ps at global route with no overflow. It was not routed. The releases' databases are rebuilt from their own commits: release 1.0 from cb8d1b0 and release 1.1 from 5f913ff, at which `eco/eco1.patch` and `flow/eco1.tcl` run as they stand there. Weaknesses of the change:
+
+- The bench's tag-pipeline model raises `tp_off_ack` only once every claim has ended, which the interface does not ask, so no run raises `pwr_req` while claims on retained ways are still open.
+- Only `exit_enter` has a gap of a read round trip with lock entries held and no commit in the update stages at the end of relocation. The workload run alone would not catch `moves_idle` ignoring the lock table.
+- The message model retries mark dirty only on a line that is not valid, not also on a way that is not retained as the interface states. After the scan every line in a way that is not retained is invalid, so FLUSH's rule is not affected.
+- The message model took 242 s on six threads beside a layout run, close to the five minutes allowed.
 
 ## Release 1.1, in progress
 
@@ -75,7 +88,7 @@ The project's own checks passed on both final databases, and `runs/signoff.csv` 
 | Scan shift through every chain | every chain shifts its traced length | 18 of 18 chains, 8,858 flops | 18 of 18 chains | met |
 | Cells | about 50,000 | 52,356 synthesized, 59,015 routed | 59,326 routed | planned size corrected in the plan |
 
-**RTL freeze.** The RTL is frozen as of commit 072ecb2, and the outline with it: core 207.576 x 138.510 um (28,751 um2), die 211.896 x 142.830 um (30,265 um2 against the locked limit's goal of at most 30,266 um2), 16,480 um2 of free placement area, and a southern strip of 7.56 um, of which the strip revision removes 5.670 um (21 rows). The plan derives these figures from 51% of the free area at the routed size.
+**RTL freeze.** The RTL is frozen as of commit 072ecb2, and the outline with it: core 207.576 x 138.510 um (28,751 um2), die 211.896 x 142.830 um (30,265 um2 against the locked limit's goal of at most 30,266 um2), 16,480 um2 of free placement area, and a southern strip of 7.56 um, of which the strip revision removes 5.670 um (21 rows). The plan derives these figures from 51% of the free area at the routed size. Since commit 61d883c the flow sets this core (`core_size` in `flow/config.tcl`) and the floorplan check holds the core and die to it, and since commit 6c6023d the RTL differs from the frozen one by the FLUSH fix (above).
 
 **What is closed in release 1.0.** Both revisions are signed off in release 1.0, in one run of one commit: the routes converge (the base's after pass 7, the strip revision's after pass 13), routing, LVS and DRC find nothing beyond a stock block's markers, setup and hold are met at every corner in both modes, no pin is over the slew or load limits, every port register lies inside its port window, the strip revision's frozen ports, logic and pin order equal the base's, and the project's own checks pass on both. The hand-off views of both revisions (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) were written by the same run from the signed-off databases. Of `signoff/pending`, the row `release_time` (the run time below) concerns release 1.0; the other rows are release 1.1's.
 
@@ -113,7 +126,7 @@ The test command is `make ci` (it is what `.ci/run` calls). It runs, in this ord
 | eco1 (beside the rest) | `make eco1-source`, `signoff run signoff/rpc_eco1.toml --only lock,design,bench,coverage`, `make eco1-synth`, and `signoff run --early` on the patched synthesis for `rpc_eco1` and `rpc_strip_eco1` |
 | place | `make place`: synthesis, scan swap, floorplan, power grid, placement, scan stitching, timing repair |
 | early | `signoff run signoff/rpc.toml --early build/flow/place.odb` |
-| floorplan | `make check-floorplan`: utilization of the free area (scaled to the routed design), keep-outs, pin sides and zones, macro orientation, scan chains, routing layers |
+| floorplan | `make check-floorplan`: outline against the frozen core and die, utilization of the free area (scaled to the routed design), keep-outs, pin sides and zones, macro orientation, scan chains, routing layers |
 
 `make signoff` (`scripts/signoff.sh`) is the full sign-off and runs outside CI, with fourteen threads in every multi-threaded flow step and eight in `signoff`. It builds every stage into `build/flow/` (`make gds`: synthesis, floorplan, placement, clock tree, global route, detailed route, ECO, fill, stream), writes the power feed points into `signoff/power_sources.toml`, runs `signoff run signoff/rpc.toml --record` in both modes at every corner, then the project's own checks on the final database, and last the views:
 
@@ -142,3 +155,5 @@ The floorplan check was seen to fail on a bad input: `tests/cases/check_floorpla
 
     openroad -no_init -exit tests/cases/check_floorplan/wb_pin_low.tcl
     CHECK_DB=build/flow/cases/wb_pin_low.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+`tests/cases/check_floorplan/outline_moved.tcl` does the same for the outline check (die one site narrower, core one row taller).
