@@ -42,11 +42,11 @@ congestion: $(BUILD)/place_congestion.txt
 check-floorplan: $(BUILD)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# a stage runs again only when the content of its inputs changes, since a fresh checkout has new file dates
+# a stage runs again only when the content of its inputs changes, since a fresh checkout has new file dates; each
+# make writes its own temporary stamp, because make signoff's two chains check the same stamps at once
 define content_hash
 	@mkdir -p $(BUILD)/log
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@stamp=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$stamp; if cmp -s $$stamp $@; then rm $$stamp; else mv $$stamp $@; fi
 endef
 
 $(BUILD)/synth.hash: $(SYNTH_INPUTS) FORCE
@@ -68,8 +68,7 @@ STRIP_THREADS ?= 2
 ifdef STRIP_BASE
 $(BUILD)/cts.hash: $(STRIP_BASE)/final.odb $(STRIP_INPUTS) FORCE
 	@mkdir -p $(BUILD)/log
-	@(sha256sum $(filter-out FORCE,$^); echo "threads $(STRIP_THREADS)") > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@stamp=$@.$$$$; (sha256sum $(filter-out FORCE,$^); echo "threads $(STRIP_THREADS)") > $$stamp; if cmp -s $$stamp $@; then rm $$stamp; else mv $$stamp $@; fi
 else
 $(BUILD)/cts.hash: $(BUILD)/cts_tree.odb $(CTS_REPAIR_INPUTS) FORCE
 	$(content_hash)
@@ -84,8 +83,7 @@ $(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) flow/strip_wires.tcl FOR
 else ifdef STRIP_BASE
 $(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) FORCE
 	@mkdir -p $(BUILD)/log
-	@(sha256sum $(filter-out FORCE,$^); echo "threads $(STRIP_THREADS)") > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@stamp=$@.$$$$; (sha256sum $(filter-out FORCE,$^); echo "threads $(STRIP_THREADS)") > $$stamp; if cmp -s $$stamp $@; then rm $$stamp; else mv $$stamp $@; fi
 else
 $(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) FORCE
 	$(content_hash)
@@ -96,8 +94,7 @@ ROUTE_PASSES ?= 64
 export ROUTE_PASSES
 $(BUILD)/route.hash: $(BUILD)/groute.odb $(ROUTE_INPUTS) FORCE
 	@mkdir -p $(BUILD)/log
-	@(sha256sum $(filter-out FORCE,$^); echo "router passes $(ROUTE_PASSES)") > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@stamp=$@.$$$$; (sha256sum $(filter-out FORCE,$^); echo "router passes $(ROUTE_PASSES)") > $$stamp; if cmp -s $$stamp $@; then rm $$stamp; else mv $$stamp $@; fi
 
 $(BUILD)/eco.hash: $(BUILD)/route.odb $(ECO_INPUTS) FORCE
 	$(content_hash)
