@@ -34,6 +34,13 @@ done
 # the layout, from synthesis to the stream
 step flow make gds
 
+# waits until a step of the other chain has passed or failed
+wait_for_step() {
+  while ! grep -qE "^(pass|FAIL) $1$" "$results"; do
+    sleep 30
+  done
+}
+
 has_level() {
   case " $LEVELS " in
     *" $1 "*) return 0 ;;
@@ -74,6 +81,13 @@ base_steps() {
     step four-state-eco1 make four-state-eco1
   fi
   if has_level rpc_eco1; then
+    # Its scratch route needs up to 19 GB, so it waits for the strip chain's routers (27 GB, then the strip ECO level's
+    # scratch route). Beside the strip revision's router it left under 1 GB of the machine's 47 GB free (run R14).
+    if has_level rpc_strip && has_level rpc_strip_eco1; then
+      wait_for_step strip-eco1
+    elif has_level rpc_strip; then
+      wait_for_step strip
+    fi
     step eco1 make eco1
     step check-targets-rpc_eco1 make check-targets BUILD=build/eco1/flow
     level_signoff rpc_eco1 build/eco1/flow "make eco1-views" eco1
