@@ -23,7 +23,7 @@ Since commit 6c6023d the sequencer leaves FLUSH once relocation's own work is do
 
 Release 1.1 adds late change 1, an interrupt for dropped read beats (IRQ_STATUS bit 3, ID 0x52504302, [doc/interface.rst](doc/interface.rst), Dropped-beat interrupt), as an ECO of both signed-off revisions: the levels `rpc_eco1` (from `rpc`) and `rpc_strip_eco1` (from `rpc_strip`). It delivers four revisions: `rpc` and `rpc_strip` as in release 1.0 (ID 0x52504301), and `rpc_eco1` and `rpc_strip_eco1` (ID 0x52504302). Release 1.0's RTL, bench, scripts and databases are unchanged, and `make` still builds release 1.0. The RTL and bench change is `eco/eco1.patch`, which make applies to a copy (`make eco1-source`, `make eco1-synth`), and the layout change is `flow/eco1.tcl` (`make eco1`, `make strip-eco1`): 4 scan flops and 29 gates in free sites, both modes timed before routing, and a route of only the touched nets and those crossing the new cells, with every other net held as routing obstructions ([doc/plan.rst](doc/plan.rst), Late change 1; integration notes, Late change 1).
 
-**Release 1.1 is not signed off as a release**: no single `make signoff` of one commit has yet built and signed off all four levels. Run R13, `make signoff` of commit fe5104a in a clean checkout ([runs/19-release-r13.rst](runs/19-release-r13.rst)), rebuilt release 1.0's base with R12's clock-tree database, router counts and sign-off figures, and signed off `rpc` and `rpc_eco1`. Its strip router was killed by the kernel for want of memory, after probe sessions had been started beside it, and the strip levels were then finished in the same build folder, outside `make signoff`'s script, with its own targets and arguments. Every level gave SIGNOFF PASS in both modes with `--record`: `rpc` 1 hour 52 minutes after the start, `rpc_eco1` after 3 hours 4 minutes, `rpc_strip` after 4 hours 37 minutes and `rpc_strip_eco1` after 4 hours 44 minutes, and the project's own checks passed on all four final databases (the strip check on both strip levels). `runs/signoff.csv` holds R13's figures for the four levels. The figures below are R13's:
+**Release 1.1 is not signed off as a release**: no single `make signoff` of one commit has yet built and signed off all four levels. Run R13, `make signoff` of commit fe5104a in a clean checkout ([runs/19-release-r13.rst](runs/19-release-r13.rst)), rebuilt release 1.0's base with R12's clock-tree database, router counts and sign-off figures, and signed off `rpc` and `rpc_eco1`. Its strip router was killed by the kernel for want of memory, after probe sessions had been started beside it, and the strip levels were then finished in the same build folder, outside `make signoff`'s script, with its own targets and arguments. Every level gave SIGNOFF PASS in both modes with `--record`: `rpc` 1 hour 52 minutes after the start, `rpc_eco1` after 3 hours 4 minutes, `rpc_strip` after 4 hours 37 minutes and `rpc_strip_eco1` after 4 hours 44 minutes, and the project's own checks passed on all four final databases (the strip check on both strip levels). `runs/signoff.csv` holds R13's figures for the four levels. Run R14, `make signoff` of commit 5f913ff in a clean checkout beside other work ([runs/20-release-r14.rst](runs/20-release-r14.rst)), signed off `rpc` again (R12b's variant of the base, setup +3.8 ps, hold +2.0 ps, own checks and views passed) and was stopped unfinished with the strip router in its third pass, before `rpc_eco1`'s sign-off. The figures below are R13's:
 
     SIGNOFF PASS rpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rpc_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -48,11 +48,12 @@ Release 1.1 adds late change 1, an interrupt for dropped read beats (IRQ_STATUS 
 
 **What is closed for release 1.1.** The change itself: the patched RTL and bench (each kind of drop, back-to-back drops, a drop in the clearing write's cycle, enable and `cfg_irq`, the ID, each reset alone), the layout change on both revisions with no existing cell, macro or pin moved, and the sign-off of each ECO level against the patched RTL's synthesis. The route trial (review row E1) held the router to the touched nets: the ECO levels route 183 nets in about 12 minutes (R13). The layout change's own rule check around the change stops on any marker between the change and other metal; five router-check markers that name one rerouted net alone (`u_regs/_108_`) are reported and not counted, since the signed-off base shows the same kind at seven spots in the same box and sign-off's rule deck, which ran on the window that holds them, finds nothing there (run record, ECO level `rpc_eco1`). The views of every level were written in R13 (`rpc_strip_eco1`'s by the same steps, outside the script, as its sign-off).
 
-**What is open for release 1.1.** One `make signoff` of one commit that builds and signs off the four levels (`signoff/pending`, `release_1.1`); on this machine the four levels need about 4 hours 30 minutes (R13's stage times less the route that was lost; estimated, not run), which fits a working day only if it starts at the day's beginning and nothing else runs beside the routers. `signoff/pending` also keeps two rows starting 'tool:' for the ECO levels' early runs on the synthesized netlist, which count the scan-port exceptions as matching no path while the chains are not yet stitched (tried again with signoff 1.6d: the same). The patched bench's changed-logic mutants: 3 drawn over 15 seeds in run E1, all caught, and six further faults made by hand in the changed lines, all caught; seeds 8, 9 and 10 miss the mutant bar on unchanged logic with release 1.0's bench too. Weaknesses of the change:
+**What is open for release 1.1.** One `make signoff` of one commit that builds and signs off the four levels (`signoff/pending`, `release_1.1`); on this machine the four levels need about 4 hours 30 minutes (R13's stage times less the route that was lost; estimated, not run), which fits a working day only if it starts at the day's beginning and nothing else runs beside it: in R14 other work beside it stretched the base's stages from 1 hour 29 minutes to 3 hours 29 minutes. `signoff/pending` also keeps two rows starting 'tool:' for the ECO levels' early runs on the synthesized netlist, which count the scan-port exceptions as matching no path while the chains are not yet stitched (tried again with signoff 1.6d: the same). The patched bench's changed-logic mutants: 3 drawn over 15 seeds in run E1, all caught, and six further faults made by hand in the changed lines, all caught; seeds 8, 9 and 10 miss the mutant bar on unchanged logic with release 1.0's bench too. Weaknesses of the change:
 
 - `drt::check_drc` reports different markers for the same layout depending on the box it is given (no marker at the `u_regs/_108_` spot in a 4 by 3.5 um box, five in the change's box), so the layout change's own rule check is only as good as that command on the change's box; sign-off's sampled deck is the judge.
 - The scratch route holds every other net as an obstruction, so a rerouted net can only go around them; a change whose nets cannot be routed so fails the step, with no fallback but a full detailed route.
 - Release 1.1's run is longer than release 1.0's by the strip ECO level's change and sign-off, which follow the strip revision's route. A detailed router needs up to 28 GB, so a second router or sessions that load a whole database beside it exhaust the machine's 47 GB: in R13 the kernel killed the strip router twice.
+- In R14 two `make` processes of the two chains shared a temporary content stamp and the power feed points' step failed (its output, written again afterwards, equals the committed file that the sign-off read); each `make` now writes its own stamp. `rpc_eco1`'s scratch route (up to 19 GB) ran beside the strip router (27 GB) with under 1 GB free; it now waits for the strip ECO level's change, which has not yet been seen in a release run.
 - In R13 the run's strip chain, after its failed build, went on to the strip revision's views, whose target built the revision again; `scripts/signoff.sh` now marks a failed level's sign-off, checks and views failed without running them, which has not yet been seen in a release run.
 
 ## Release 1.0
