@@ -16,9 +16,9 @@ PLACE_INPUTS := flow/config.tcl flow/setup.tcl flow/place.tcl flow/scan_chains.t
 CTS_INPUTS := flow/config.tcl flow/corners.tcl flow/cts.tcl flow/scan_chains.tcl flow/scan_restitch.tcl flow/rpc_func.sdc
 CTS_REPAIR_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/cts_repair.tcl flow/cts_shift.tcl flow/rpc_func.sdc \
   flow/rpc_shift.sdc
-GROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/global_route.tcl flow/rpc_func.sdc
+GROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/global_route.tcl flow/edge_swaps.tcl flow/rpc_func.sdc
 ROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/route.tcl flow/rpc_func.sdc
-ECO_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/eco.tcl flow/eco_apply.tcl flow/rpc_func.sdc
+ECO_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/eco.tcl flow/edge_swaps.tcl flow/eco_apply.tcl flow/rpc_func.sdc
 FINISH_INPUTS := flow/config.tcl flow/corners.tcl flow/finish.tcl flow/rpc_func.sdc
 STRIP_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/strip.tcl flow/pdn.tcl flow/rpc_func.sdc
 FLOW_HOME ?= /opt/orfs/flow

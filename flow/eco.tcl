@@ -28,37 +28,52 @@ foreach inst [$block getInsts] {
 # then stopped with DRT-1231 on a pin that the ECO had not touched
 # a swap outside the global router's incremental mode stopped with signal 11 in GlobalRouter::addDirtyNet
 set setup_margin 5
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -verbose
+# pin swaps, cloning and buffering are ruled out, since the applied list carries only masters (run R15: 3 pin swaps
+# that the routed database would not have got)
+set repair_args [list -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -verbose]
 
 # the setup repair's swap sequence may also take a larger drive in the new threshold voltage (run S15: AO21x1 in R
 # to AO21x2 in L), whose outline differs; such a cell takes the new threshold voltage at its old drive, or keeps its
-# old master where that has no twin, and the hold rounds and the reports below time the result
+# old master where that has no twin, is held from further change, and the repair runs again, so that it looks for
+# swaps elsewhere on the path (run R15: one such buffer, BUFx3 to BUFx6f, left setup at -3.0 ps after one round)
 proc same_outline {a b} {
   expr {[$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight]}
 }
 set redriven 0
 set kept 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} continue
-  set before [dict get $masters $name]
-  set after [$inst getMaster]
-  if {$before eq $after || [same_outline $before $after]} continue
-  set twin NULL
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$after getName] -> vt] && [regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$before getName] -> base]} {
-    set twin [[ord::get_db] findMaster $base$vt]
+set held {}
+global_route -start_incremental
+for {set setup_round 1} {$setup_round <= 4} {incr setup_round} {
+  repair_timing {*}$repair_args
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} continue
+    set before [dict get $masters $name]
+    set after [$inst getMaster]
+    if {$before eq $after || [same_outline $before $after]} continue
+    set twin NULL
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$after getName] -> vt] && [regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$before getName] -> base]} {
+      set twin [[ord::get_db] findMaster $base$vt]
+    }
+    if {$twin ne "NULL" && [same_outline $before $twin]} {
+      puts "eco: $name takes [$twin getName] in place of [$after getName], which has another outline"
+      $inst swapMaster $twin
+      incr redriven
+    } else {
+      puts "eco: $name keeps [$before getName] in place of [$after getName], which has another outline"
+      $inst swapMaster $before
+      incr kept
+    }
+    $inst setDoNotTouch 1
+    lappend held $inst
+    incr changed
   }
-  if {$twin ne "NULL" && [same_outline $before $twin]} {
-    puts "eco: $name takes [$twin getName] in place of [$after getName], which has another outline"
-    $inst swapMaster $twin
-    incr redriven
-  } else {
-    puts "eco: $name keeps [$before getName] in place of [$after getName], which has another outline"
-    $inst swapMaster $before
-    incr kept
-  }
+  puts "eco: setup round $setup_round, worst setup slack [format %.2f [worst_slack -max]] ps, $changed cells held at their outline"
+  if {!$changed} break
 }
+foreach inst $held { $inst setDoNotTouch 0 }
 puts "eco: $redriven resized cells took their old drive in the new threshold voltage, $kept kept their old master"
 
 # hold by swaps to a slower threshold voltage (SLVT to LVT, LVT to RVT), which add delay on the data path without a
@@ -76,40 +91,57 @@ proc slower_master {master} {
   if {$vt eq "R"} { return NULL }
   return [[ord::get_db] findMaster $base[dict get {SL L L R} $vt]]
 }
+proc hold_rounds {} {
+  global hold_margin hold_setup_floor tree hold_swaps hold_reverted
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
+    if {![llength $ends]} break
+    set swaps_before $hold_swaps
+    # the paths are read before any swap, since a swap frees the timer's paths
+    set path_pins [lmap end $ends { [$end path] pins }]
+    foreach pins $path_pins {
+      set endpoint [lindex $pins 0]
+      foreach pin [lrange $pins 1 end] {
+        if {[get_property $endpoint slack_min] >= $hold_margin} break
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[dict exists $tree [$inst getName]] || [[$inst getMaster] isBlock]} break
+        set master [$inst getMaster]
+        set slower [slower_master $master]
+        if {$slower ne "NULL"} {
+          $inst swapMaster $slower
+          if {[get_property $pin slack_max] < $hold_setup_floor} {
+            $inst swapMaster $master
+            incr hold_reverted
+          } else {
+            incr hold_swaps
+          }
+        }
+        # the launching register ends the data path
+        if {[$master findMTerm CLK] ne "NULL"} break
+      }
+    }
+    puts "eco: hold round $round, [llength $ends] endpoints within $hold_margin ps, [expr {$hold_swaps - $swaps_before}] swaps"
+    if {$hold_swaps == $swaps_before} break
+  }
+}
 set hold_swaps 0
 set hold_reverted 0
-for {set round 1} {$round <= 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
-  if {![llength $ends]} break
-  set swaps_before $hold_swaps
-  # the paths are read before any swap, since a swap frees the timer's paths
-  set path_pins [lmap end $ends { [$end path] pins }]
-  foreach pins $path_pins {
-    set endpoint [lindex $pins 0]
-    foreach pin [lrange $pins 1 end] {
-      if {[get_property $endpoint slack_min] >= $hold_margin} break
-      if {[get_property $pin direction] ne "output"} continue
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {[dict exists $tree [$inst getName]] || [[$inst getMaster] isBlock]} break
-      set master [$inst getMaster]
-      set slower [slower_master $master]
-      if {$slower ne "NULL"} {
-        $inst swapMaster $slower
-        if {[get_property $pin slack_max] < $hold_setup_floor} {
-          $inst swapMaster $master
-          incr hold_reverted
-        } else {
-          incr hold_swaps
-        }
-      }
-      # the launching register ends the data path
-      if {[$master findMTerm CLK] ne "NULL"} break
-    }
-  }
-  puts "eco: hold round $round, [llength $ends] endpoints within $hold_margin ps, [expr {$hold_swaps - $swaps_before}] swaps"
-  if {$hold_swaps == $swaps_before} break
-}
+hold_rounds
 puts "eco: $hold_swaps cells swapped to a slower threshold voltage for hold, $hold_reverted swaps undone for setup"
+
+# the launching registers and the clock gates at the ends of the paths still within the setup margin
+# (flow/edge_swaps.tcl); a faster clock gate clocks its registers a few picoseconds earlier, and here no buffer can
+# be added for hold, so each swap is kept only while the worst hold slack stays at or above zero, or where it was.
+# In R15's first trial of this pass, before the hold rounds and without that rule, a gate's registers missed hold by
+# 2.3 ps into a record macro whose data path was all RVT, so the pass runs after the hold rounds, and they run once
+# more after it
+source flow/edge_swaps.tcl
+edge_swaps $setup_margin 1
+
+hold_rounds
+puts "eco: $hold_swaps cells swapped to a slower threshold voltage for hold in all, $hold_reverted swaps undone for setup"
+
 
 # the swaps go to a list that flow/eco_apply.tcl puts on the routed database, since the repair's own updates of the
 # global routes destroy the routed wires of the nets that they touch (201 nets open in run R6)
