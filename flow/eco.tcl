@@ -137,7 +137,7 @@ puts "eco: $hold_swaps cells swapped to a slower threshold voltage for hold, $ho
 # 2.3 ps into a record macro whose data path was all RVT, so the pass runs after the hold rounds, and they run once
 # more after it
 source flow/edge_swaps.tcl
-edge_swaps $setup_margin 1
+edge_swaps $setup_margin 1 1
 
 hold_rounds
 puts "eco: $hold_swaps cells swapped to a slower threshold voltage for hold in all, $hold_reverted swaps undone for setup"

@@ -3,9 +3,9 @@
 # the update unit, clocked at a leaf 605 ps after the port, into the enables of the lookup unit's clock gates near the
 # root (248 ps), with every cell between them already in SLVT; the launching register in SLVT took the worst to
 # -14.6 ps, and the gates in SLVT to +0.5 ps. On each path within the setup margin, the launching register and then a
-# clock gate at its end take the next faster threshold voltage (same outline and pins), each kept only if the path's
-# slack rises and the worst setup slack does not fall, and with hold_guard set, only if the worst hold slack stays at
-# or above zero or where it was. Needs same_outline and worst_slack.
+# clock gate at its end (with gates set) take the next faster threshold voltage (same outline and pins), each kept
+# only if the path's slack rises and the worst setup slack does not fall, and with hold_guard set, only if the worst
+# hold slack stays at or above zero or where it was.
 proc faster_master {master} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base vt]} { return NULL }
   if {$vt eq "SL"} { return NULL }
@@ -18,20 +18,27 @@ proc try_faster {inst endpoint hold_guard} {
   if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
     return 0
   }
+  # a clock gate's swap moves the clock arrivals of its registers, which the timer's incremental update did not
+  # carry to their endpoints in run R15 (a gate kept for a worst slack of -14.7 ps read -36.6 ps once the round
+  # ended), so its slacks are read after a full update
+  set gate [string match ICG* [$master getName]]
+  if {$gate} { sta::delays_invalid }
   set worst [worst_slack -max]
   set hold [expr {$hold_guard ? [worst_slack -min] : 0.0}]
   set before [get_property $endpoint slack_max]
   $inst swapMaster $faster
+  if {$gate} { sta::delays_invalid }
   if {[get_property $endpoint slack_max] > $before && [worst_slack -max] >= min($worst, $before)
       && (!$hold_guard || [worst_slack -min] >= min($hold, 0.0))} {
     puts "edge swaps: [$inst getName] takes [$faster getName] for setup"
     return 1
   }
   $inst swapMaster $master
+  if {$gate} { sta::delays_invalid }
   return 0
 }
 
-proc edge_swaps {setup_margin hold_guard} {
+proc edge_swaps {setup_margin hold_guard gates} {
   set swaps 0
   for {set round 1} {$round <= 4} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin]
@@ -53,7 +60,8 @@ proc edge_swaps {setup_margin hold_guard} {
         break
       }
       set capture [sta::sta_to_db_inst [$endpoint instance]]
-      if {[get_property $endpoint slack_max] < $setup_margin && [string match ICG* [[$capture getMaster] getName]]} {
+      if {$gates && [get_property $endpoint slack_max] < $setup_margin
+          && [string match ICG* [[$capture getMaster] getName]]} {
         incr swaps [try_faster $capture $endpoint $hold_guard]
       }
     }
