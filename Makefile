@@ -16,10 +16,10 @@ PLACE_INPUTS := flow/config.tcl flow/setup.tcl flow/place.tcl flow/scan_chains.t
 CTS_INPUTS := flow/config.tcl flow/corners.tcl flow/cts.tcl flow/scan_chains.tcl flow/scan_restitch.tcl flow/rpc_func.sdc
 CTS_REPAIR_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/cts_repair.tcl flow/cts_shift.tcl flow/rpc_func.sdc \
   flow/rpc_shift.sdc
-GROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/global_route.tcl flow/edge_swaps.tcl flow/rpc_func.sdc
+GROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/global_route.tcl flow/rpc_func.sdc
 ROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/route.tcl flow/rpc_func.sdc
 ECO_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/eco.tcl flow/edge_swaps.tcl flow/eco_apply.tcl flow/rpc_func.sdc
-FINISH_INPUTS := flow/config.tcl flow/corners.tcl flow/finish.tcl flow/rpc_func.sdc
+FINISH_INPUTS := flow/config.tcl flow/corners.tcl flow/finish.tcl flow/eco_buffer.tcl flow/rpc_func.sdc
 STRIP_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/strip.tcl flow/pdn.tcl flow/rpc_func.sdc
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -163,8 +163,14 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 	done
 	cat $(BUILD)/eco1_timing.txt
 else
+# then the last slew misses: a buffer for the farther loads of each net over the aim, and a route of only the changed
+# nets (flow/eco_buffer.tcl; nothing changes when no pin is over)
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/log/finish.log flow/finish.tcl
+	for step in change route; do \
+	  ECO_STEP=$$step ECO_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
+	    $(OPENROAD) -log $(BUILD)/log/buffer_$$step.log flow/eco_buffer.tcl || exit 1; \
+	done
 endif
 
 # the layer map's LEF paths count from the folder of the DEF

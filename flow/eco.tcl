@@ -120,6 +120,42 @@ proc hold_rounds {} {
         # the launching register ends the data path
         if {[$master findMTerm CLK] ne "NULL"} break
       }
+      # a data path that can give no more: the capturing register's hold time depends on its threshold voltage (run
+      # R15: a port's path of six RVT buffers into an LVT register missed by 0.2 ps, and met at +2.8 ps with the
+      # register in RVT), so the register takes the threshold voltage with the most hold slack at its data pin,
+      # while its own outputs keep the setup floor and their hold slack within the margin
+      set capture [sta::sta_to_db_inst [$endpoint instance]]
+      if {[get_property $endpoint slack_min] < $hold_margin && $capture ne "NULL"} {
+        set master [$capture getMaster]
+        if {[$master findMTerm CLK] ne "NULL" && ![$master isBlock] && ![string match ICG* [$master getName]] &&
+            ![dict exists $tree [$capture getName]] &&
+            [regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base vt]} {
+          set best $master
+          set best_slack [get_property $endpoint slack_min]
+          foreach other {R L SL} {
+            set candidate [[ord::get_db] findMaster $base$other]
+            if {$candidate eq "NULL" || $candidate eq $master || [$candidate getWidth] != [$master getWidth]} continue
+            $capture swapMaster $candidate
+            set fits [expr {[get_property $endpoint slack_max] >= $hold_setup_floor}]
+            foreach out [get_pins -of_objects [$endpoint instance]] {
+              if {[get_property $out direction] ne "output"} continue
+              if {[get_property $out slack_max] < $hold_setup_floor ||
+                  [get_property $out slack_min] < $hold_margin} {
+                set fits 0
+              }
+            }
+            if {$fits && [get_property $endpoint slack_min] > $best_slack} {
+              set best $candidate
+              set best_slack [get_property $endpoint slack_min]
+            }
+          }
+          $capture swapMaster $best
+          if {$best ne $master} {
+            puts "eco: [$capture getName] takes [$best getName] for hold at its data pin"
+            incr hold_swaps
+          }
+        }
+      }
     }
     puts "eco: hold round $round, [llength $ends] endpoints within $hold_margin ps, [expr {$hold_swaps - $swaps_before}] swaps"
     if {$hold_swaps == $swaps_before} break
@@ -131,13 +167,13 @@ hold_rounds
 puts "eco: $hold_swaps cells swapped to a slower threshold voltage for hold, $hold_reverted swaps undone for setup"
 
 # the launching registers and the clock gates at the ends of the paths still within the setup margin
-# (flow/edge_swaps.tcl); a faster clock gate clocks its registers a few picoseconds earlier, and here no buffer can
-# be added for hold, so each swap is kept only while the worst hold slack stays at or above zero, or where it was.
-# In R15's first trial of this pass, before the hold rounds and without that rule, a gate's registers missed hold by
-# 2.3 ps into a record macro whose data path was all RVT, so the pass runs after the hold rounds, and they run once
-# more after it
+# (flow/edge_swaps.tcl). A faster clock gate clocks its registers a few picoseconds earlier, and here no buffer can
+# be added for hold, so a swap is kept only while the worst hold slack stays above -3 ps (or where it was), which the
+# hold rounds then take up, as they did the 0.2 ps miss at a port register that R15's gates in SLVT left; the pass
+# runs after the hold rounds, and they run once more after it
 source flow/edge_swaps.tcl
-edge_swaps $setup_margin 1 1
+set edge_hold_floor -3.0
+edge_swaps $setup_margin $edge_hold_floor 1
 
 hold_rounds
 puts "eco: $hold_swaps cells swapped to a slower threshold voltage for hold in all, $hold_reverted swaps undone for setup"

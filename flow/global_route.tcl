@@ -93,25 +93,6 @@ legalize_around_clocks {*}$legalize_reach
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_design.rpt
 
 repair_timing -setup -setup_margin $setup_margin -verbose
-# the launching registers that repair_timing leaves alone (flow/edge_swaps.tcl): in run R15's trials from the same
-# clock-tree database, setup here went from -31.2 to -16.9 ps with them; the clock gates are left to the routed ECO,
-# since their swaps here took setup to -54.9 ps. Swaps outside the global router's incremental mode stopped with
-# signal 11 in the routed ECO, so they run inside it
-source flow/edge_swaps.tcl
-global_route -start_incremental
-edge_swaps $setup_margin 0 0
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_edges.rpt
-
-# the design repair at 40% of slew margin before the hold repair: in run R15 a net of 60 loads along 63 um of a
-# record bank's column read 216 ps here and 341 ps at SS (356 ps at FF) on the routed database, 1.6 times the
-# estimate, which a margin of 30% (224 ps) let pass; run after the hold repair, its 243 buffers took hold from 12.0
-# to 0.3 ps here (trial E1)
-estimate_parasitics -global_routing
-repair_design -slew_margin 40 -cap_margin 20
-global_route -start_incremental
-legalize_around_clocks {*}$legalize_reach
-global_route -end_incremental -congestion_report_file $build_dir/route_congestion_slew.rpt
-
 # hold was repaired at the clock tree, so few buffers are needed here, but the routed ECO adds none; R6's repair
 # spent 615 buffers, about its cap of 1%, and left -14.3 ps, and sign-off found -10.8 ps on 40 macro inputs after routing
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
@@ -130,9 +111,9 @@ global_route -end_incremental -congestion_report_file $build_dir/route_congestio
 
 # the timing repairs resize and add cells after the design repair: on run R8's routed database 76 pins in 17 nets
 # were over the slew limit at SS, most of them behind weak drivers on 50 to 200 um of wire, so the design repair
-# runs once more on the final global routes, at the same 40%
+# runs once more on the final global routes
 estimate_parasitics -global_routing
-repair_design -slew_margin 40 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 legalize_around_clocks {*}$legalize_reach
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_final.rpt
