@@ -164,12 +164,19 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 	cat $(BUILD)/eco1_timing.txt
 else
 # then the last slew misses: a buffer for the farther loads of each net over the aim, and a route of only the changed
-# nets (flow/eco_buffer.tcl; nothing changes when no pin is over)
+# nets (flow/eco_buffer.tcl), again on sign-off's parasitics of the result until no pin is over, up to three rounds
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/log/finish.log flow/finish.tcl
-	for step in change route; do \
-	  ECO_STEP=$$step ECO_SPEF_DIR=$(BUILD)/eco_parasitics/parasitics \
-	    $(OPENROAD) -log $(BUILD)/log/buffer_$$step.log flow/eco_buffer.tcl || exit 1; \
+	spef=$(BUILD)/eco_parasitics/parasitics; \
+	for round in 1 2 3; do \
+	  BUFFER_ROUND=$$round ECO_STEP=change ECO_SPEF_DIR=$$spef \
+	    $(OPENROAD) -log $(BUILD)/log/buffer_change_$$round.log flow/eco_buffer.tcl || exit 1; \
+	  [ -s $(BUILD)/buffer_nets.txt ] || break; \
+	  BUFFER_ROUND=$$round ECO_STEP=route $(OPENROAD) -log $(BUILD)/log/buffer_route_$$round.log flow/eco_buffer.tcl || exit 1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics -D flow=$(BUILD) -D stage=final \
+	    --out $(BUILD)/buffer_parasitics_$$round > $(BUILD)/log/buffer_parasitics_$$round.log 2>&1 \
+	    || (tail $(BUILD)/log/buffer_parasitics_$$round.log; exit 1); \
+	  spef=$(BUILD)/buffer_parasitics_$$round/parasitics; \
 	done
 endif
 

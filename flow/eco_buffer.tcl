@@ -8,6 +8,9 @@ source flow/corners.tcl
 # threshold-voltage swap could take up (its driver in SLVT: 332 ps at SS), while global route had put it at 216 ps.
 # With no pin over the limit, the step changes nothing.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "change"}]
+# the rounds of the step (make runs up to three, each on sign-off's parasitics of the last), which name their cells and
+# nets apart
+set round [expr {[info exists ::env(BUFFER_ROUND)] ? $::env(BUFFER_ROUND) : 1}]
 # the limit of the specification (ps), and the slew that a split net is aimed at
 set slew_limit 320.0
 set slew_aim 300.0
@@ -57,7 +60,7 @@ proc module_of {inst} {
 }
 
 proc new_net {prefix} {
-  set name "${prefix}slew_net_[llength $::new_nets]"
+  set name "${prefix}slew${::round}_net_[llength $::new_nets]"
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType SIGNAL
   lappend ::new_nets $net
@@ -71,7 +74,7 @@ proc new_cell {master_name name near} {
     error "buffer: no master $master_name"
   }
   if {$name eq ""} {
-    set name "[module_of $near]slew_buffer_[incr ::cell_count]"
+    set name "[module_of $near]slew${::round}_buffer_[incr ::cell_count]"
   }
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   lassign [$near getLocation] x y
