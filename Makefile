@@ -164,7 +164,8 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 	cat $(BUILD)/eco1_timing.txt
 else
 # then the last slew misses: a buffer for the farther loads of each net over the aim, and a route of only the changed
-# nets (flow/eco_buffer.tcl), again on sign-off's parasitics of the result until no pin is over, up to three rounds
+# nets (flow/eco_buffer.tcl), again on sign-off's parasitics of the result until no pin is over, up to three rounds,
+# then one round for the clock nets against the clock slew limit
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/log/finish.log flow/finish.tcl
 	spef=$(BUILD)/eco_parasitics/parasitics; \
@@ -177,7 +178,12 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 	    --out $(BUILD)/buffer_parasitics_$$round > $(BUILD)/log/buffer_parasitics_$$round.log 2>&1 \
 	    || (tail $(BUILD)/log/buffer_parasitics_$$round.log; exit 1); \
 	  spef=$(BUILD)/buffer_parasitics_$$round/parasitics; \
-	done
+	done; \
+	BUFFER_KIND=clock ECO_STEP=change ECO_SPEF_DIR=$$spef \
+	  $(OPENROAD) -log $(BUILD)/log/buffer_change_clock.log flow/eco_buffer.tcl || exit 1; \
+	if [ -s $(BUILD)/buffer_nets.txt ]; then \
+	  BUFFER_KIND=clock ECO_STEP=route $(OPENROAD) -log $(BUILD)/log/buffer_route_clock.log flow/eco_buffer.tcl || exit 1; \
+	fi
 endif
 
 # the layer map's LEF paths count from the folder of the DEF

@@ -1,4 +1,15 @@
-source flow/corners.tcl
+if {[info exists ::env(BUFFER_KIND)] && $::env(BUFFER_KIND) eq "clock" &&
+    (![info exists ::env(ECO_STEP)] || $::env(ECO_STEP) eq "change")} {
+  # the clock slew limit holds at TT, and a session with several corners mixes them, so the typical corner alone
+  source flow/config.tcl
+  set_thread_count $threads
+  suppress_message STA 1212
+  foreach lib [concat $cell_libs(TT) $macro_libs] {
+    read_liberty $lib
+  }
+} else {
+  source flow/corners.tcl
+}
 
 # the routed base's last slew misses: a net whose loads miss the slew limit on sign-off's parasitics gets a buffer that
 # drives its farther loads, placed among them in free sites, and only the changed nets (and those that cross the new
@@ -11,6 +22,12 @@ set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "change"}]
 # the rounds of the step (make runs up to three, each on sign-off's parasitics of the last), which name their cells and
 # nets apart
 set round [expr {[info exists ::env(BUFFER_ROUND)] ? $::env(BUFFER_ROUND) : 1}]
+# BUFFER_KIND=clock: a round for the clock nets after the data rounds, against the clock slew limit of 60 ps at TT,
+# timed in a session of the typical corner alone (run R15c: the always-on domain's leaf net reached two reset
+# synchronizer flops 85 um west of its buffer and the rest 21 to 30 um east, 83.6 ps at the far flops)
+set kind [expr {[info exists ::env(BUFFER_KIND)] ? $::env(BUFFER_KIND) : "data"}]
+set clock_aim 55.0
+set kind_tag [expr {$kind eq "clock" ? "c" : ""}]
 # the limit of the specification (ps), and the slew that a split net is aimed at
 set slew_limit 320.0
 set slew_aim 300.0
@@ -60,7 +77,7 @@ proc module_of {inst} {
 }
 
 proc new_net {prefix} {
-  set name "${prefix}slew${::round}_net_[llength $::new_nets]"
+  set name "${prefix}slew${::round}${::kind_tag}_net_[llength $::new_nets]"
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType SIGNAL
   lappend ::new_nets $net
@@ -74,7 +91,7 @@ proc new_cell {master_name name near} {
     error "buffer: no master $master_name"
   }
   if {$name eq ""} {
-    set name "[module_of $near]slew${::round}_buffer_[incr ::cell_count]"
+    set name "[module_of $near]slew${::round}${::kind_tag}_buffer_[incr ::cell_count]"
   }
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   lassign [$near getLocation] x y
@@ -301,7 +318,36 @@ proc copy_wire {source net} {
   $encoder end
 }
 
-if {$step eq "change"} {
+if {$step eq "change" && $kind eq "clock"} {
+  read_db $build_dir/final.odb
+  set ::clock_tree_built 1
+  read_sdc flow/rpc_func.sdc
+  set block [ord::get_db_block]
+  set spef_dir $::env(ECO_SPEF_DIR)
+  # sign-off extracts one set of wires for every corner
+  read_spef [expr {[file exists $spef_dir/TT.spef] ? "$spef_dir/TT.spef" : "$spef_dir/SS.spef"}]
+  set_max_transition $slew_aim [current_design]
+  set_max_transition -clock_path $clock_aim [all_clocks]
+  set over [dict create]
+  report_check_types -max_slew -violators > $build_dir/buffer_slews_clock.rpt
+  set file [open $build_dir/buffer_slews_clock.rpt]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+    # a clock net: its driver is a buffer or gate of a clock tree
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+    if {![string match clk* [$net getName]] && [$iterm getMTerm] ne "NULL" &&
+        [[$iterm getMTerm] getName] ni {CLK clk}} continue
+    dict set over [$net getName] 1
+  }
+  close $file
+} elseif {$step eq "change"} {
   read_db $build_dir/final.odb
   set ::clock_tree_built 1
   read_sdc flow/rpc_func.sdc
@@ -325,6 +371,8 @@ if {$step eq "change"} {
     }
     close $file
   }
+}
+if {$step eq "change"} {
   set_max_transition $slew_limit [current_design]
   set file [open $build_dir/buffer_nets.txt w]
   close $file
@@ -332,6 +380,7 @@ if {$step eq "change"} {
     puts "buffer: no pin over the slew limit, nothing changed"
     exit
   }
+  set swapped {}
   foreach name [dict keys $over] {
     set net [$block findNet $name]
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
@@ -349,13 +398,48 @@ if {$step eq "change"} {
     if {$driver eq "NULL" || [llength [$net getBTerms]]} {
       error "buffer: $name has no driving cell, or a port"
     }
+    # a net whose loads come under the limit, less 5 ps, with its driver in the next faster threshold voltage (same
+    # outline and pins) takes that swap and needs no route (run R15c: a neighbouring bank's net at 323 ps, driven by
+    # an LVT buffer, after the first round)
+    if {$kind eq "data"} {
+      set master [[$driver getInst] getMaster]
+      if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> base vt]} {
+        set faster [[ord::get_db] findMaster $base[dict get {R L L SL} $vt]]
+        if {$faster ne "NULL" && [$faster getWidth] == [$master getWidth]} {
+          [$driver getInst] swapMaster $faster
+          set worst 0.0
+          foreach iterm $loads {
+            set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+          }
+          if {$worst <= $slew_limit - 5.0} {
+            puts "buffer: [[$driver getInst] getName] takes [$faster getName], and the loads of $name reach\
+              [format %.1f $worst] ps"
+            lappend swapped [[$driver getInst] getName]
+            continue
+          }
+          [$driver getInst] swapMaster $master
+        }
+      }
+    }
     # the loads farther from the driver than the median go to the new buffer, which sits at their centre
     lassign [$driver getAvgXY] ok dx dy
     set ranked [lsort -integer -index 0 [lmap iterm $loads {
       lassign [$iterm getAvgXY] ok x y
       list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y
     }]]
-    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    if {$kind eq "clock"} {
+      # a clock net's far cluster: the sinks farther than half the farthest one
+      set reach [lindex $ranked end 0]
+      set far {}
+      foreach entry $ranked {
+        if {[lindex $entry 0] > $reach / 2} {
+          lappend far $entry
+        }
+      }
+    } else {
+      set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    }
     set sx 0
     set sy 0
     foreach entry $far {
@@ -370,7 +454,12 @@ if {$step eq "change"} {
       set cy [expr {($cy + $dy) / 2}]
     }
     set near [[lindex $far 0 1] getInst]
-    set buffer [new_cell [expr {[llength $far] >= 16 ? "BUFx12f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}] {} $near]
+    if {$kind eq "clock"} {
+      # the clock trees' own buffer
+      set buffer [new_cell BUFx12_ASAP7_75t_L {} $near]
+    } else {
+      set buffer [new_cell [expr {[llength $far] >= 16 ? "BUFx12f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}] {} $near]
+    }
     $buffer setLocation $cx $cy
     set new [new_net [module_of $near]]
     touch $net
@@ -382,6 +471,18 @@ if {$step eq "change"} {
     puts "buffer: [llength $far] of [llength $loads] loads of $name moved to [$buffer getName]      ([[$buffer getMaster] getName]) at [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] um"
   }
 
+  if {![llength $new_cells]} {
+    # swaps alone: every routed wire stands, and the final database is written here
+    set fillers {}
+    foreach flavor {L R SL} {
+      lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+    }
+    write_db $build_dir/final.odb
+    write_def $build_dir/final.def
+    write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build_dir/final.v
+    puts "buffer: [llength $swapped] drivers swapped, no net changed"
+    exit
+  }
   remove_fillers
   legalize_new $new_cells
 
