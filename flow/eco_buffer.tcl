@@ -326,25 +326,25 @@ if {$step eq "change" && $kind eq "clock"} {
   set spef_dir $::env(ECO_SPEF_DIR)
   # sign-off extracts one set of wires for every corner
   read_spef [expr {[file exists $spef_dir/TT.spef] ? "$spef_dir/TT.spef" : "$spef_dir/SS.spef"}]
-  set_max_transition $slew_aim [current_design]
-  set_max_transition -clock_path $clock_aim [all_clocks]
+  # the clock pins of the registers, read one by one, as sign-off counts them (8,872 pins in R15c)
   set over [dict create]
-  report_check_types -max_slew -violators > $build_dir/buffer_slews_clock.rpt
-  set file [open $build_dir/buffer_slews_clock.rpt]
-  while {[gets $file line] >= 0} {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isOutputSignal]} continue
-    # a clock net: its driver is a buffer or gate of a clock tree
-    set driver NULL
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver $other }
+  set file [open $build_dir/buffer_slews_clock.rpt w]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set pin [get_pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $clock_aim} continue
+      puts $file [format "%-60s %8.2f ps" [get_full_name $pin] $slew]
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+      }
+      if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+      dict set over [$net getName] 1
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
-    if {![string match clk* [$net getName]] && [$iterm getMTerm] ne "NULL" &&
-        [[$iterm getMTerm] getName] ni {CLK clk}} continue
-    dict set over [$net getName] 1
   }
   close $file
 } elseif {$step eq "change"} {
@@ -383,8 +383,8 @@ if {$step eq "change"} {
   set swapped {}
   foreach name [dict keys $over] {
     set net [$block findNet $name]
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-      error "buffer: $name is not a plain signal net"
+    if {[$net isSpecial] || [$net getSigType] ne [expr {$kind eq "clock" ? "CLOCK" : "SIGNAL"}]} {
+      error "buffer: $name is not a plain [expr {$kind eq "clock" ? "clock" : "signal"}] net"
     }
     set driver NULL
     set loads {}
@@ -462,6 +462,7 @@ if {$step eq "change"} {
     }
     $buffer setLocation $cx $cy
     set new [new_net [module_of $near]]
+    $new setSigType [$net getSigType]
     touch $net
     foreach entry $far {
       connect [[lindex $entry 1] getInst] [[[lindex $entry 1] getMTerm] getName] $new
@@ -489,8 +490,19 @@ if {$step eq "change"} {
   # the slews, setup and hold again on the placement estimate of the new nets and sign-off's wires of the rest
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
-  read_spef -corner ss $spef_dir/SS.spef
-  read_spef -corner ff $spef_dir/FF.spef
+  if {$kind eq "clock"} {
+    read_spef [expr {[file exists $spef_dir/TT.spef] ? "$spef_dir/TT.spef" : "$spef_dir/SS.spef"}]
+    foreach inst $new_cells {
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        puts "buffer: [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps on the placement estimate"
+      }
+    }
+  } else {
+    read_spef -corner ss $spef_dir/SS.spef
+    read_spef -corner ff $spef_dir/FF.spef
+  }
   report_check_types -max_slew -violators
   puts "buffer: [sta::max_slew_violation_count] pins over the slew limit, worst setup [format %.2f [worst_slack -max]] ps, worst hold [format %.2f [worst_slack -min]] ps"
 
