@@ -9,19 +9,19 @@ rpc,bench_move_lines_per_kcycle_latency128,385
 rpc,bench_move_lines_per_kcycle_latency64,500
 rpc,bench_moves_in_flight_latency128,55
 rpc,bench_one_bank_lookups_per_kcycle,953
-rpc,cell_area_um2,8412.81
+rpc,cell_area_um2,8391.62
 rpc,core_area_um2,28751.4
 rpc,die_area_um2,30265.1
 rpc,excepted_endpoints,140
 rpc,exceptions,18
-rpc,hold_slack_ns,0.002036
+rpc,hold_slack_ns,0.003953
 rpc,max_delays_ns,16.6
 rpc,period_ns,1.06667
-rpc,power_mw,83.3888
-rpc,setup_slack_ns,0.005657
-rpc,synth_cells,52356
-rpc,timed_endpoints,40588
-rpc,wire_length_um,621001
+rpc,power_mw,83.3533
+rpc,setup_slack_ns,0.001396
+rpc,synth_cells,52116
+rpc,timed_endpoints,40620
+rpc,wire_length_um,619906
 rpc_eco1,bench_cycles,35869
 rpc_eco1,bench_hammer_other_bank_moves,308
 rpc_eco1,bench_idle_end_ns,3992

@@ -1,19 +1,43 @@
 # Dillweed-RPC
 
-The retention partition controller (RPC) of one 1 MiB system-cache slice, in ASAP7 at 937.5 MHz. It keeps a 128-bit record for each of the slice's 1,024 sets that maps every logical way to its physical way, answers one lookup per cycle from the tag pipeline six cycles later, and on low-power entry moves the dirty lines of the ways that lose power into retained ways (or writes them back to the fabric) before it tells the power controller which data banks may turn off. The block is one flat level, `rpc`, with 16 record macros (fakeram7_128x64) and 2 staging macros (fakeram7_64x256). It is delivered in two outlines: the base revision `rpc`, and the strip revision `rpc_strip`, the same netlist in an outline that gives a 5.670 um strip at its south edge to the data-array partition. Release 1.1 adds an ECO level of each, `rpc_eco1` and `rpc_strip_eco1`, with a dropped-beat interrupt. The RTL of this commit also carries a later fix to the power-down sequence (FLUSH no longer waits for snoops and fills), which has not yet been laid out.
+The retention partition controller (RPC) of one 1 MiB system-cache slice, in ASAP7 at 937.5 MHz. It keeps a 128-bit record for each of the slice's 1,024 sets that maps every logical way to its physical way, answers one lookup per cycle from the tag pipeline six cycles later, and on low-power entry moves the dirty lines of the ways that lose power into retained ways (or writes them back to the fabric) before it tells the power controller which data banks may turn off. The block is one flat level, `rpc`, with 16 record macros (fakeram7_128x64) and 2 staging macros (fakeram7_64x256). It is delivered in two outlines: the base revision `rpc`, and the strip revision `rpc_strip`, the same netlist in an outline that gives a 5.670 um strip at its south edge to the data-array partition. Release 1.1 adds an ECO level of each, `rpc_eco1` and `rpc_strip_eco1`, with a dropped-beat interrupt. The RTL of this commit also carries a later fix to the power-down sequence (FLUSH no longer waits for snoops and fills), with which the base is signed off and the other three levels are not yet built.
 
 The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipelines, clocking, floorplan and sizes) and [doc/interface.rst](doc/interface.rst) (every port, register and collision rule). The review of the plan is in [doc/design_review.rst](doc/design_review.rst), the notes for chip integration in [doc/integration.rst](doc/integration.rst), and the runs are recorded in [runs/](runs/).
 
-![routed layout of rpc_eco1 in release 1.1 (run R13): record macros in the north-west, staging macros in the east column](runs/route_r13_eco1.png)
+![routed layout of rpc with the FLUSH rule (run R16): record macros in the north-west, staging macros in the east column](runs/route_r16.png)
 
-## After release 1.1: FLUSH rule and frozen outline (not laid out)
+## This commit: FLUSH rule and frozen outline
 
-Since commit 6c6023d the sequencer leaves FLUSH once relocation's own work is done: no lock entry, no move commit queued or in the update stages, no scan update in the update stages, and no relocation write waiting in a record bank's buffer ([doc/interface.rst](doc/interface.rst), Power-state sequence). Before, it also waited for every snoop and fill claim and their record updates, so snoops granted back to back held it in FLUSH for as long as they came. The change is in `rtl/rpc_update.sv` (8 flops that mark relocation writes in the bank buffers), so it changes the RTL of all four revisions, and `eco/eco1.patch` was regenerated against it with the same changes. Since commit 61d883c `flow/config.tcl` sets the core to the frozen 207.576 x 138.510 um instead of deriving it from the synthesized area, and the floorplan check in CI fails when the core or die differs from the frozen figures in either direction.
+Since commit 6c6023d the sequencer leaves FLUSH once relocation's own work is done: no lock entry, no move commit queued or in the update stages, no scan update in the update stages, and no relocation write waiting in a record bank's buffer ([doc/interface.rst](doc/interface.rst), Power-state sequence). Snoops and fills granted after ENTER no longer hold it. The change is in `rtl/rpc_update.sv` (8 flops that mark relocation writes in the bank buffers) and changes the RTL of all four revisions, and `eco/eco1.patch` applies to it with the same changes. The flow sets the core to the frozen 207.576 x 138.510 um (`core_size` in `flow/config.tcl`), and the floorplan check in CI fails when the core or die differs from the frozen figures in either direction.
 
-**Closed.** The bench's `exit_enter` run ends with back-to-back snoop probes to retained lines from ENTER, each done 8 to 12 cycles after its response, and requires `tp_off_req` within 5,000 cycles of ENTER while they continue. It fails on the RTL of commit 5f913ff (`tp_off_req still low 5001 cycles after ENTER, with 841 snoops on retained lines granted since`) and passes on this RTL (2,691 cycles). The bench's check of claims at `tp_off_req` now holds the new rule (every data access of a claim from then on goes to a retained way) and was seen to fail on a scan that ignores claims. The function check passes with mutants (29 of 30, 18 of 20 in control, release 1.0's survivors), and the four-state check passes. Both Murphi models end FLUSH on relocation's own work and pass, and each fix's counterexample still returns ([doc/plan.rst](doc/plan.rst), Protocol models). The outline check was seen to fail on `tests/cases/check_floorplan/outline_moved.tcl` (`outline FAIL core is 2.16 2.16 209.736 140.94, frozen at 2.160 2.160 209.736 140.670, die is 0.0 0.0 211.842 142.83, ...`, exit 1).
+**Closed.** The base `rpc` with this RTL is signed off. Run R16, `make signoff LEVELS=rpc` of commit 2a5ff9e in a clean checkout ([runs/23-release-r16.rst](runs/23-release-r16.rst)), built it from synthesis and gave SIGNOFF PASS 2 hours 15 minutes after the start, and the project's own checks passed on its final database:
 
-**Open.** No level has been laid out or signed off with this RTL (`signoff/pending`, `flush_rule`). A trial build through global route, run F1 ([runs/21-flush-rule.rst](runs/21-flush-rule.rst)), placed the new synthesis (52,116 cells) in the frozen outline with every floorplan check passing and reached setup -31.2 ps and hold +12.0 ps at global route with no overflow. It was not routed. The releases' databases are rebuilt from their own commits: release 1.0 from cb8d1b0 and release 1.1 from 5f913ff, at which `eco/eco1.patch` and `flow/eco1.tcl` run as they stand there. Weaknesses of the change:
+    SIGNOFF PASS rpc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+The lock check was not applicable there because no locked limits stood beside that checkout; `signoff lock` passes on this commit in CI, and the committed limits file equals the locked one. `runs/signoff.csv` holds R16's figures for `rpc`.
+
+| Target | Limit | `rpc`, run R16 |
+|---|---|---|
+| Setup at SS, 937.5 MHz, func and shift | slack at least 0 | +1.4 ps (TT +146.6, FF +216.3); -28.5 ps before the ECO's 92 swaps |
+| Hold at SS and FF | slack at least 0 | +4.0 ps at FF, +10.3 ps at SS |
+| Slew, capacitance, fanout | 320 ps slew | no pin over |
+| Clock at the registers | slew at most 60 ps at TT; port registers inside the port window | 46.2 ps; 43.8 ps against 53.3 ps |
+| Wire, router violations, LVS, DRC | M2 to M7, none, clean, no class beyond a stock block's | 619,906 um, 0, clean, none on the sampled windows |
+| Static IR drop | at most 3% per rail | 1.55% (estimated: macro power from the specification's figures) |
+| Utilization, SLVT share | 51% within 2 points; at most 28% | 50.92%, 8.56% |
+| Idle standard-cell power | at most 15% of full load | 12.01% (3.213 of 26.744 mW, TT) |
+| Scan shift, four-state | every chain; no control output unknown | 18 of 18 chains, 8,866 flops; pass |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% | 29 of 30, 18 of 20; 100% lines and branches |
+| Cells | about 50,000 | 52,116 synthesized, 58,995 routed |
+
+The bench's `exit_enter` run ends with back-to-back snoop probes to retained lines from ENTER, each done 8 to 12 cycles after its response, and requires `tp_off_req` within 5,000 cycles of ENTER while they continue. It fails on the RTL of commit 5f913ff (`tp_off_req still low 5001 cycles after ENTER, with 841 snoops on retained lines granted since`) and passes on this RTL (2,691 cycles). The bench's check of claims at `tp_off_req` holds the new rule (every data access of a claim from then on goes to a retained way) and was seen to fail on a scan that ignores claims. Both Murphi models end FLUSH on relocation's own work and pass, and each fix's counterexample still returns ([doc/plan.rst](doc/plan.rst), Protocol models). The outline check was seen to fail on `tests/cases/check_floorplan/outline_moved.tcl` (`outline FAIL core is 2.16 2.16 209.736 140.94, frozen at 2.160 2.160 209.736 140.670, ...`, exit 1).
+
+**Open.** The strip revision and the two levels of late change 1 have not been built and signed off with this RTL (`signoff/pending`, `flush_rule`), and no single `make signoff` of one commit has built and signed off the four levels (`release_1.1`). The databases of the earlier releases are rebuilt from their own commits: release 1.0 from cb8d1b0 and release 1.1 from 5f913ff, at which `eco/eco1.patch` and `flow/eco1.tcl` run as they stand there. Weaknesses:
+
+- Setup closes by 1.4 ps at SS, below the ECO's aim of 5 ps, and the last setup swaps are on the lookup unit's clock gates, whose swaps move clock arrivals as well as data delays.
+- The buffer step after fill reroutes every net that crosses a new buffer, clock nets among them, and such a reroute can lengthen a neighbouring net (run R15c: a net of bank 7 from under 300 ps to 323 ps of slew). It checks the rerouted design again on sign-off's parasitics, up to three rounds, but a miss left after them fails only at sign-off.
+- Global route put the slew of a 60-load net of bank 6 at 216 ps, and the routed wires gave 341 ps at SS. Global route's slew figures are not a safe estimate of the routed ones, and the buffer step repairs what they miss.
+- The clock round's timing session reads the new nets on the placement estimate and showed hold of -7.73 ps at TT in R16. The routed database with sign-off's parasitics gave +6.89 ps at TT, but the step does not check hold on routed wires itself.
 - The bench's tag-pipeline model raises `tp_off_ack` only once every claim has ended, which the interface does not ask, so no run raises `pwr_req` while claims on retained ways are still open.
 - Only `exit_enter` has a gap of a read round trip with lock entries held and no commit in the update stages at the end of relocation. The workload run alone would not catch `moves_idle` ignoring the lock table.
 - The message model retries mark dirty only on a line that is not valid, not also on a way that is not retained as the interface states. After the scan every line in a way that is not retained is invalid, so FLUSH's rule is not affected.
@@ -129,7 +153,7 @@ The test command is `make ci` (it is what `.ci/run` calls). It runs, in this ord
 | early | `signoff run signoff/rpc.toml --early build/flow/place.odb` |
 | floorplan | `make check-floorplan`: outline against the frozen core and die, utilization of the free area (scaled to the routed design), keep-outs, pin sides and zones, macro orientation, scan chains, routing layers |
 
-`make signoff` (`scripts/signoff.sh`) is the full sign-off and runs outside CI, with fourteen threads in every multi-threaded flow step and eight in `signoff`. It builds every stage into `build/flow/` (`make gds`: synthesis, floorplan, placement, clock tree, global route, detailed route, ECO, fill, stream), writes the power feed points into `signoff/power_sources.toml`, runs `signoff run signoff/rpc.toml --record` in both modes at every corner, then the project's own checks on the final database, and last the views:
+`make signoff` (`scripts/signoff.sh`) is the full sign-off and runs outside CI, with fourteen threads in every multi-threaded flow step and eight in `signoff`. It builds every stage into `build/flow/` (`make gds`: synthesis, floorplan, placement, clock tree, global route, detailed route, ECO, fill, buffer step, stream), writes the power feed points into `signoff/power_sources.toml`, runs `signoff run signoff/rpc.toml --record` in both modes at every corner, then the project's own checks on the final database, and last the views:
 
 | target | script | checks |
 |---|---|---|
@@ -146,7 +170,7 @@ After the base, `make signoff` builds the strip revision and the ECO levels of l
 | `make check-strip` | `scripts/check_strip.tcl` | strip height against 7% of the base's free area, macros at the base's positions and orientations, north, east and west pins unchanged, south pins moved up with the edge in the same order and pitch, no east or west pin in the southern 15% of the reduced edge |
 | `make strip-targets` | `scripts/check_targets.tcl` with `scripts/strip_targets.tcl` | utilization of the reduced free area (55% within 2 points) and SLVT share |
 
-The routed database's last timing misses are repaired by `make eco`: sign-off extracts the routed database (`signoff run --only parasitics -D stage=route`), `flow/eco.tcl` repairs setup on those parasitics by swaps to a faster threshold voltage, then hold by swaps to a slower one on the data paths that miss it (each kept only while the swapped cell's output keeps 20 ps of setup slack), and lists the swaps, and `flow/eco_apply.tcl` puts them on the routed database, so that every routed wire stands and no router runs. On R6's routed database it swapped 79 cells and took setup at SS from -79.8 ps to met (run R6e), and the hold swaps, added later, took hold at FF from -10.8 to +2.0 ps with 114 more (a scratch run of the stage on the same database, recorded in [runs/10-full-run.rst](runs/10-full-run.rst)). On R9's routed database it swapped 96 cells (63 for setup, 33 for hold) and took setup from -43.7 to +3.8 ps and hold from -4.7 to +2.0 ps, the database that sign-off passed ([runs/11-run-r9.rst](runs/11-run-r9.rst)). `make views` writes the hand-off views of the base into `build/flow/views/` (see the integration notes).
+The routed database's last timing misses are repaired by `make eco`: sign-off extracts the routed database (`signoff run --only parasitics -D stage=route`), and `flow/eco.tcl` repairs on those parasitics by threshold-voltage swaps alone, which keep every cell's outline and pins. Setup is repaired first by swaps to a faster threshold voltage, then hold by swaps to a slower one on the data paths that miss it (each kept only while the swapped cell's output keeps 20 ps of setup slack, and on the capturing register where the data path can give no more). Then the launching registers and the clock gates at the ends of the paths still within 5 ps of setup take a faster threshold voltage (`flow/edge_swaps.tcl`), a clock gate together with the copies that the clock-tree stage made of it, each kept only while hold stays above -3 ps, which the hold rounds that follow take up. `flow/eco_apply.tcl` puts the list of swaps on the routed database, so that every routed wire stands and no router runs. On R15's routed database it made 92 swaps and took setup at SS from -28.5 to +1.3 ps and hold from -6.3 to +2.8 ps in its report (run R16: +1.4 and +4.0 ps at sign-off). After fill, `flow/eco_buffer.tcl` repairs the slews that the routed wires put over the limit less 20 ps, on sign-off's parasitics: it first tries the net's driver in the next faster threshold voltage, and otherwise splits the net with a buffer for its farther loads and routes only the changed nets and those crossing the new cell, in a scratch session that holds every other net as an obstruction, followed by a rule check around the change. It runs again on sign-off's parasitics of its result, up to three rounds, and then once for clock nets against the clock slew limit at TT. In R16 it took 30 of the 60 loads of a bank 6 net to a new buffer (341 ps at SS before), swapped one driver in bank 7 to SLVT, and moved 2 of the 13 sinks of the always-on domain's leaf net to a new buffer (83.6 ps at TT before). `make views` writes the hand-off views of the base into `build/flow/views/` (see the integration notes).
 
 Each check was seen to fail on a bad input made by a script under `tests/cases/` (or, for the four-state check, by a copy of `rpc_seq.sv` without one register's reset). The strip check failed on `tests/cases/check_strip/macro_pin_moved.tcl`, which moves one record macro by one site and `wb_credit` by one track (`macros FAIL 17 of 18 macros at the base's position and orientation`, `pins FAIL ... 1 differ: wb_credit`, exit 1). The stages can be run one at a time: `make synth`, `floorplan`, `place`, `cts-tree`, `cts`, `groute`, `route`, `eco`, `finish` and `gds`. Every stage keeps its database under `build/flow/` (another folder with `BUILD=`, and `-D flow=` for `signoff`) and runs again only when the content of its inputs changes. `ROUTE_PASSES=N` stops the detailed router after pass N for a first look at a layout (run R5 used 1), and `make picture` writes the routed layout picture into `runs/`. `make bench` runs the testbench alone (`tests/run_bench.sh`, Verilator), and `make model` runs the Murphi models of the lock and update protocol (not in CI; needs Debian's `rumur`).
 
