@@ -647,133 +647,159 @@ if {$step eq "route"} {
   set touched [concat $touched $crossing]
   puts "eco1: [llength $crossing] nets cross the new cells and are routed again"
 
-  # a net that a violation names with a touched one is routed again with them, up to three rounds
+  # the router counts nothing against metal that it holds, so a held net that the check below finds too close to the
+  # change is routed again with the touched ones (run R16e1: a corner-spacing marker on M3 between a new net and a
+  # held one), up to three checks
   set start [clock seconds]
-  for {set round 1} {1} {incr round} {
+  set round 0
+  for {set check 1} {1} {incr check} {
+    # a net that a violation names with a touched one is routed again with them, up to three rounds
+    for {set pass_round 1} {1} {incr pass_round} {
+      incr round
+      foreach name $touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} {
+          error "eco1: $name is not a plain signal net"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+      }
+      set file [open $build_dir/eco1_touched.txt w]
+      puts $file [join $touched \n]
+      close $file
+      # the scratch session reads a DEF, since the router crashes on nets held from a database
+      write_def $build_dir/eco1_held.def
+      exec env ECO_STEP=scratch openroad -no_init -exit -log $build_dir/log/eco1_scratch_$round.log flow/eco1.tcl \
+        >@ stdout 2>@ stderr
+      set violations [lindex [read_lines eco1_violations.txt] 0]
+      puts "eco1: round $round, [llength $touched] nets routed, $violations violations"
+      if {$violations == 0} break
+      if {$pass_round == 3} {
+        error "eco1: $violations violations left after $pass_round rounds of the scratch route"
+      }
+      # held metal shows in the report as an unnamed obstruction, so the nets with wires at each marker are taken
+      set file [open $build_dir/eco1_route_drc.rpt]
+      set report [read $file]
+      close $file
+      set boxes {}
+      foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+        lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * 1000)}}]
+      }
+      set touched [concat $touched [nets_near $boxes {M1 M2 M3 M4 M5 M6 M7} 100 $touched]]
+    }
+    puts "eco1: scratch route of [llength $touched] nets in [expr {[clock seconds] - $start}] s"
+
+    set routed_db [odb::dbDatabase_create]
+    odb::read_db $routed_db $build_dir/eco1_scratch.odb
+    set routed_block [[$routed_db getChip] getBlock]
     foreach name $touched {
       set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL"} {
-        error "eco1: $name is not a plain signal net"
+      set source [$routed_block findNet $name]
+      if {[$source getWire] eq "NULL"} {
+        error "eco1: the scratch session left $name unrouted"
       }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      copy_wire $source $net
+      foreach guide [$source getGuides] {
+        set via_layer [$guide getViaLayer]
+        if {$via_layer ne "NULL"} {
+          set via_layer [$tech findLayer [$via_layer getName]]
+        }
+        odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer [$guide getBox] \
+          [$guide isCongested]
       }
-      $net clearGuides
     }
-    set file [open $build_dir/eco1_touched.txt w]
-    puts $file [join $touched \n]
-    close $file
-    # the scratch session reads a DEF, since the router crashes on nets held from a database
-    write_def $build_dir/eco1_held.def
-    exec env ECO_STEP=scratch openroad -no_init -exit -log $build_dir/log/eco1_scratch_$round.log flow/eco1.tcl \
-      >@ stdout 2>@ stderr
-    set violations [lindex [read_lines eco1_violations.txt] 0]
-    puts "eco1: round $round, [llength $touched] nets routed, $violations violations"
-    if {$violations == 0} break
-    if {$round == 3} {
-      error "eco1: $violations violations left after $round rounds of the scratch route"
+    odb::dbDatabase_destroy $routed_db
+
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      if {[$net getWire] eq "NULL"} {
+        error "eco1: net [$net getName] has no routed wire"
+      }
     }
-    # held metal shows in the report as an unnamed obstruction, so the nets with wires at each marker are taken
-    set file [open $build_dir/eco1_route_drc.rpt]
+
+    # the router counts nothing against metal that it holds, so the rules are checked again around the change. A marker
+    # that names a new cell, or a touched net together with another net or cell, is a fault between the change and the
+    # metal that it was routed against, and stops the step. A marker that names one touched net alone lies between two
+    # shapes of that net: the router checked those in the scratch session, and the signed-off base shows such markers on
+    # untouched nets that the router routed clean (28 in the route trial's box), so they are counted against the
+    # untouched nets' markers in the same box, written to eco1_single_net.rpt and left to sign-off's rule deck. A marker
+    # between two touched nets is treated the same way, since both were routed in one scratch session that counted no
+    # violation between them; the signed-off base shows corner-spacing markers between two nets in the same box
+    # (run R16e1: three, between nets of u_seq and u_regs that the change did not touch)
+    set x1 inf
+    set y1 inf
+    set x2 -inf
+    set y2 -inf
+    set names [new_cell_names]
+    foreach name $names {
+      set box [[find_inst $name] getBBox]
+      set x1 [expr {min($x1, [$box xMin] - 2000)}]
+      set y1 [expr {min($y1, [$box yMin] - 2000)}]
+      set x2 [expr {max($x2, [$box xMax] + 2000)}]
+      set y2 [expr {max($y2, [$box yMax] + 2000)}]
+    }
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+    drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $build_dir/eco1_check_drc.rpt
+    set file [open $build_dir/eco1_check_drc.rpt]
     set report [read $file]
     close $file
-    set boxes {}
-    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
-      lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * 1000)}}]
+    set markers [regexp -all -inline {srcs:[^\n]*} $report]
+    if {[llength $markers] != [regexp -all {violation type} $report]} {
+      error "eco1: check_drc report has [regexp -all {violation type} $report] violations but [llength $markers] source lines"
     }
-    set touched [concat $touched [nets_near $boxes {M1 M2 M3 M4 M5 M6 M7} 100 $touched]]
-  }
-  puts "eco1: scratch route of [llength $touched] nets in [expr {[clock seconds] - $start}] s"
-
-  set routed_db [odb::dbDatabase_create]
-  odb::read_db $routed_db $build_dir/eco1_scratch.odb
-  set routed_block [[$routed_db getChip] getBlock]
-  foreach name $touched {
-    set net [$block findNet $name]
-    set source [$routed_block findNet $name]
-    if {[$source getWire] eq "NULL"} {
-      error "eco1: the scratch session left $name unrouted"
-    }
-    copy_wire $source $net
-    foreach guide [$source getGuides] {
-      set via_layer [$guide getViaLayer]
-      if {$via_layer ne "NULL"} {
-        set via_layer [$tech findLayer [$via_layer getName]]
+    set new_markers {}
+    set single_net {}
+    set touched_pair {}
+    set untouched 0
+    set unnamed {}
+    foreach marker $markers {
+      set objects [lsort -unique [lmap {match kind name} [regexp -all -inline {(net|inst|obs|bterm|iterm):(\S+)} $marker] {
+        list $kind $name
+      }]]
+      set mine [lmap object $objects {
+        lassign $object kind name
+        expr {($kind eq "net" && $name in $touched) || ($kind eq "inst" && $name in $names)}
+      }]
+      if {[llength $objects] == 0} {
+        lappend unnamed $marker
+      } elseif {1 ni $mine} {
+        incr untouched
+      } elseif {[llength $objects] == 1 && [lindex $objects 0 0] eq "net"} {
+        lappend single_net $marker
+      } elseif {0 ni $mine && [lsearch -exact -index 0 -not $objects net] < 0} {
+        lappend touched_pair $marker
+      } else {
+        lappend new_markers $marker
       }
-      odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer [$guide getBox] \
-        [$guide isCongested]
     }
-  }
-  odb::dbDatabase_destroy $routed_db
-
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-      error "eco1: net [$net getName] has no routed wire"
+    set file [open $build_dir/eco1_single_net.rpt w]
+    puts $file [join [concat $single_net $touched_pair] \n]
+    close $file
+    puts "eco1: check_drc around the change, [llength $markers] markers: [llength $new_markers] between the change and\
+      other metal, [llength $single_net] on one touched net alone, [llength $touched_pair] between touched nets alone,\
+      $untouched on untouched nets and cells alone, [llength $unnamed] that name nothing"
+    foreach marker $unnamed {
+      puts "eco1: marker that names nothing: $marker"
     }
-  }
-
-  # the router counts nothing against metal that it holds, so the rules are checked again around the change. A marker
-  # that names a new cell, or a touched net together with another net or cell, is a fault between the change and the
-  # metal that it was routed against, and stops the step. A marker that names one touched net alone lies between two
-  # shapes of that net: the router checked those in the scratch session, and the signed-off base shows such markers on
-  # untouched nets that the router routed clean (28 in the route trial's box), so they are counted against the
-  # untouched nets' markers in the same box, written to eco1_single_net.rpt and left to sign-off's rule deck
-  set x1 inf
-  set y1 inf
-  set x2 -inf
-  set y2 -inf
-  set names [new_cell_names]
-  foreach name $names {
-    set box [[find_inst $name] getBBox]
-    set x1 [expr {min($x1, [$box xMin] - 2000)}]
-    set y1 [expr {min($y1, [$box yMin] - 2000)}]
-    set x2 [expr {max($x2, [$box xMax] + 2000)}]
-    set y2 [expr {max($y2, [$box yMax] + 2000)}]
-  }
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $build_dir/eco1_check_drc.rpt
-  set file [open $build_dir/eco1_check_drc.rpt]
-  set report [read $file]
-  close $file
-  set markers [regexp -all -inline {srcs:[^\n]*} $report]
-  if {[llength $markers] != [regexp -all {violation type} $report]} {
-    error "eco1: check_drc report has [regexp -all {violation type} $report] violations but [llength $markers] source lines"
-  }
-  set new_markers {}
-  set single_net {}
-  set untouched 0
-  set unnamed {}
-  foreach marker $markers {
-    set objects [lsort -unique [lmap {match kind name} [regexp -all -inline {(net|inst|obs|bterm|iterm):(\S+)} $marker] {
-      list $kind $name
-    }]]
-    set mine [lmap object $objects {
-      lassign $object kind name
-      expr {($kind eq "net" && $name in $touched) || ($kind eq "inst" && $name in $names)}
-    }]
-    if {[llength $objects] == 0} {
-      lappend unnamed $marker
-    } elseif {1 ni $mine} {
-      incr untouched
-    } elseif {[llength $objects] == 1 && [lindex $objects 0 0] eq "net"} {
-      lappend single_net $marker
-    } else {
-      lappend new_markers $marker
-    }
-  }
-  set file [open $build_dir/eco1_single_net.rpt w]
-  puts $file [join $single_net \n]
-  close $file
-  puts "eco1: check_drc around the change, [llength $markers] markers: [llength $new_markers] between the change and\
-    other metal, [llength $single_net] on one touched net alone, $untouched on untouched nets and cells alone,\
-    [llength $unnamed] that name nothing"
-  foreach marker $unnamed {
-    puts "eco1: marker that names nothing: $marker"
-  }
-  if {[llength $new_markers] > 0} {
+    if {[llength $new_markers] == 0} break
     puts [join $new_markers \n]
-    error "eco1: [llength $new_markers] rule violations between the rerouted nets or the new cells and other metal"
+    set others {}
+    foreach marker $new_markers {
+      foreach {match kind name} [regexp -all -inline {(net|inst|obs|bterm|iterm):(\S+)} $marker] {
+        if {$kind eq "net" && $name ni $touched} {
+          lappend others $name
+        }
+      }
+    }
+    set others [lsort -unique $others]
+    if {$check == 3 || [llength $others] == 0} {
+      error "eco1: [llength $new_markers] rule violations between the rerouted nets or the new cells and other metal"
+    }
+    puts "eco1: check $check, [llength $new_markers] markers between the change and other metal, routed again with\
+      [join $others]"
+    set touched [concat $touched $others]
   }
 
   # fill, as in the finish stage
