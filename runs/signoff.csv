@@ -32,19 +32,19 @@ rpc_eco1,bench_move_lines_per_kcycle_latency128,385
 rpc_eco1,bench_move_lines_per_kcycle_latency64,500
 rpc_eco1,bench_moves_in_flight_latency128,55
 rpc_eco1,bench_one_bank_lookups_per_kcycle,953
-rpc_eco1,cell_area_um2,8416.7
+rpc_eco1,cell_area_um2,8395.44
 rpc_eco1,core_area_um2,28751.4
 rpc_eco1,die_area_um2,30265.1
 rpc_eco1,excepted_endpoints,140
 rpc_eco1,exceptions,18
-rpc_eco1,hold_slack_ns,0.002033
+rpc_eco1,hold_slack_ns,0.002623
 rpc_eco1,max_delays_ns,16.6
 rpc_eco1,period_ns,1.06667
-rpc_eco1,power_mw,83.3955
-rpc_eco1,setup_slack_ns,0.005657
-rpc_eco1,synth_cells,52233
-rpc_eco1,timed_endpoints,40604
-rpc_eco1,wire_length_um,621323
+rpc_eco1,power_mw,83.3581
+rpc_eco1,setup_slack_ns,0.001399
+rpc_eco1,synth_cells,52189
+rpc_eco1,timed_endpoints,40636
+rpc_eco1,wire_length_um,620422
 rpc_strip,bench_cycles,35869
 rpc_strip,bench_hammer_other_bank_moves,308
 rpc_strip,bench_idle_end_ns,3992
