@@ -39,7 +39,7 @@ Sign-off
 
     SIGNOFF PASS rpc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The lock check was not applicable, because the checkout had no locked limits beside it (``there is no ../shared/lock, so nothing was compared``). The committed limits file is the locked one, byte for byte, and ``signoff lock`` passed in the CI run of the same commit.
+The lock check was not applicable, because the checkout had no locked limits beside it, so the tool compared nothing (its line for the lock check is left out of ``r16_excerpts.txt``). The committed limits file is the locked one, byte for byte, and ``signoff lock`` passed in the CI run of the same commit.
 
 ================================ ===================== ==================== ====================
 Check                            Limit                 R15c                 R16
