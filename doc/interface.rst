@@ -137,7 +137,7 @@ dw_data        288   out  four (72,64) words
 
 A line is two 288-bit beats. The block sends at most one read command every two cycles and holds a command until ``dr_cmd_ready``. The data array returns the two beats of a command on consecutive cycles, in either beat order, with the command's tag, and beats of different commands in any order relative to each other. There is no ready on the return path and the block takes every beat. A beat whose tag has no read outstanding, or whose beat number has already arrived for that tag, is dropped and counted in DROPPED. The data array must empty its return queue when ``rst_core_n`` is asserted. The throughput figures assume a read latency of 64 cycles from command to first beat.
 
-The write port takes one beat per cycle under ``dw_valid`` and ``dw_ready``. The two beats of a line are sent in either order. The data array must apply an accepted write before any read of the same set and way that it accepts later, because the block commits the move once both beats are accepted and a later lookup then names the new way.
+The write port takes one beat per cycle under ``dw_valid`` and ``dw_ready``. A line's two beats are sent in either order, and beats of other lines may come between them. The data array must apply an accepted write before any read of the same set and way that it accepts later, because the block commits the move once both beats are accepted and a later lookup then names the new way.
 
 East edge: fabric writeback
 ---------------------------
@@ -153,7 +153,7 @@ wb_data      288   out  four (72,64) words
 wb_credit    1     in   one credit returned
 ============ ===== ==== ==============================================================
 
-A beat is sent only while the block holds a credit, and each beat uses one. The block starts with 8 credits after a core reset. The fabric returns one credit per pulse of ``wb_credit``. The fabric must drop any partial line and restart its own credit count when ``rst_core_n`` is asserted, and must order an accepted writeback ahead of any later read of the same line, because the block invalidates the line once both beats are sent.
+A beat is sent only while the block holds a credit, and each beat uses one. A line's two beats are sent in either order, and beats of other lines may come between them. The block starts with 8 credits after a core reset. The fabric returns one credit per pulse of ``wb_credit``. The fabric must drop any partial line and restart its own credit count when ``rst_core_n`` is asserted, and must order an accepted writeback ahead of any later read of the same line, because the block invalidates the line once both beats are sent.
 
 North edge: registers, interrupt and power
 ------------------------------------------
@@ -213,7 +213,7 @@ IRQ_STATUS bit 3 is set by every beat that is dropped (see South edge: data arra
 
 The state codes are RUN 0, QUIESCE 1, SCAN 2, FLUSH 3, OFF_REQ 4, OFF 5 and ON_REQ 6. STATUS bit 4 is cleared at ENTER and by the core reset, and set when relocation skips a set. STATUS bits [15:8] are loaded in OFF_REQ and cleared by the core reset. A read of an unmapped address returns 0 with SLVERR, and a write to one is ignored with SLVERR. ENTER is accepted only in RUN and EXIT only in OFF. A CTRL write that sets a bit outside those states, or sets both bits, is refused with SLVERR and has no effect. A write to RETAIN outside RUN is refused with SLVERR and the mask is unchanged. The counters are cleared by the core reset. A lookup and an update that meet errors in the same cycle both count.
 
-A write to INJECT arms an error injection. The next record write to the given set after the write response has the given record bit flipped after encoding, and also the next bit up (bit 0 after bit 127) when bit 16 is set. The injection is then disarmed. A later INJECT write replaces an armed one. A record is written by a snoop that changes the line, by a fill that is not retried, by every move commit, and by a scan read that invalidates a clean line. A probe, or a snoop that changes nothing, does not write. Every update reads its record once, and each lookup reads it once, so REC_CORR and REC_UNCORR count one for each such read that meets an error. A beat with both a corrected and an uncorrectable word counts in BEAT_CORR and in BEAT_UNCORR.
+A write to INJECT arms an error injection. The next record write to the given set after the write takes effect has the given record bit flipped after encoding, and also the next bit up (bit 0 after bit 127) when bit 16 is set. The injection is then disarmed. A later INJECT write replaces an armed one. A record is written by a snoop that changes the line, by a fill that is not retried, by every move commit, and by a scan read that invalidates a clean line. A probe, or a snoop that changes nothing, does not write. Every update reads its record once, and each lookup reads it once, so REC_CORR and REC_UNCORR count one for each such read that meets an error. A beat with both a corrected and an uncorrectable word counts in BEAT_CORR and in BEAT_UNCORR.
 
 Power-state sequence
 --------------------
@@ -232,6 +232,8 @@ OFF        banks are off                                          EXIT is writte
 ON_REQ     ``pwr_req`` falls                                      the always-on side is idle (``pwr_ack`` has fallen), then
                                                                   both requests fall and both acknowledges have fallen
 ========== ===================================================== ==========================================================
+
+The always-on side reports a change of ``pwr_ack`` to the sequencer within three clk_aon periods and three clk_core cycles.
 
 Data bank ``b`` holds physical ways 2b and 2b+1 and is turned off only when neither is in the mask copy. If relocation skipped a set because its record was uncorrectable, the handshake still runs, with a bank mask of zero. The interrupt sources are set when OFF is reached, when RUN is reached from ON_REQ, and on every uncorrectable record or beat.
 

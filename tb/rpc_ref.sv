@@ -1248,7 +1248,7 @@ class rpc_ref;
     end
   endfunction
 
-  // record error injection, armed by the INJECT write response
+  // record error injection, armed when the INJECT write takes effect
   function void arm_injection(int s, bit double_error);
     inject_armed = 1;
     inject_set = s;
