@@ -74,6 +74,10 @@ $(BUILD)/cts.hash: $(BUILD)/cts_tree.odb $(CTS_REPAIR_INPUTS) FORCE
 	$(content_hash)
 endif
 
+# the strip revision's global route takes the most critical tenth of its nets first and chooses their layers by
+# resistance (flow/global_route.tcl)
+STRIP_CRITICAL_NETS ?= 10
+
 # with STRIP_KEEP_WIRES=1 the strip revision's global-route stage keeps the base's wires on the nets that the strip
 # left unchanged; it is off, since it did not shorten the detailed route (runs S12 and S13), so the strip routes in full
 STRIP_KEEP_WIRES ?= 0
@@ -83,7 +87,7 @@ $(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) flow/strip_wires.tcl FOR
 else ifdef STRIP_BASE
 $(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) FORCE
 	@mkdir -p $(BUILD)/log
-	@stamp=$@.$$$$; (sha256sum $(filter-out FORCE,$^); echo "threads $(STRIP_THREADS)") > $$stamp; if cmp -s $$stamp $@; then rm $$stamp; else mv $$stamp $@; fi
+	@stamp=$@.$$$$; (sha256sum $(filter-out FORCE,$^); echo "threads $(STRIP_THREADS)"; echo "critical nets $(STRIP_CRITICAL_NETS)") > $$stamp; if cmp -s $$stamp $@; then rm $$stamp; else mv $$stamp $@; fi
 else
 $(BUILD)/groute.hash: $(BUILD)/cts.odb $(GROUTE_INPUTS) FORCE
 	$(content_hash)
@@ -136,7 +140,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 endif
 
 $(BUILD)/groute.odb: $(BUILD)/groute.hash
-	$(if $(STRIP_BASE),THREADS=$(STRIP_THREADS)) $(OPENROAD) -log $(BUILD)/log/groute.log flow/global_route.tcl
+	$(if $(STRIP_BASE),THREADS=$(STRIP_THREADS) GROUTE_CRITICAL_NETS=$(STRIP_CRITICAL_NETS)) $(OPENROAD) -log $(BUILD)/log/groute.log flow/global_route.tcl
 ifneq ($(and $(STRIP_BASE),$(filter 1,$(STRIP_KEEP_WIRES))),)
 	BASE_DIR=$(STRIP_BASE) $(OPENROAD) -log $(BUILD)/log/strip_wires.log flow/strip_wires.tcl
 endif

@@ -70,7 +70,18 @@ hang_registers_on_leaves [ord::get_db_block]
 set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.10
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion.rpt -verbose
+# the strip revision gives the global router the slack of each net on the placement estimate, so that its tenth most
+# critical nets are routed first and their layers are chosen by resistance; the base, signed off without them in run
+# R16, keeps its global route. In R16s the strip's global route sent the nets of the lookup clock gates' enable cone
+# round detours (u_update/net9162 routed with 165 um of wire between pins 100 um apart, 114 um in the base) and read
+# -121.2 ps of setup; with these settings the same database read +4.3 ps (run R17s)
+set critical_nets [expr {[info exists ::env(GROUTE_CRITICAL_NETS)] ? $::env(GROUTE_CRITICAL_NETS) : 0}]
+set route_args {}
+if {$critical_nets > 0} {
+  estimate_parasitics -placement
+  set route_args [list -critical_nets_percentage $critical_nets -resistance_aware]
+}
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/route_congestion.rpt {*}$route_args -verbose
 write_db $build_dir/groute_initial.odb
 
 # repair with global-route parasitics, then legalize and reroute only the nets that moved
