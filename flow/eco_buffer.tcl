@@ -76,6 +76,30 @@ proc module_of {inst} {
   return [expr {$path eq "." ? "" : "$path/"}]
 }
 
+# a net's ends are cell pins or ports: a port over the slew aim is a load of the net inside, and an input port drives
+# its net (run R16s: the output port lk_rsp_hit at 335 ps stopped the step, which looked it up as a cell pin)
+proc is_port {term} {
+  string match *dbBTerm* $term
+}
+
+proc term_xy {term} {
+  if {[is_port $term]} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$term getAvgXY] ok x y
+  return [list $x $y]
+}
+
+proc term_slew {term} {
+  if {[is_port $term]} {
+    set pin [sta::get_port_pin [get_ports [$term getName]]]
+  } else {
+    set pin [get_pins [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]]
+  }
+  return [get_property $pin slew_max]
+}
+
 proc new_net {prefix} {
   set name "${prefix}slew${::round}${::kind_tag}_net_[llength $::new_nets]"
   set net [odb::dbNet_create [ord::get_db_block] $name]
@@ -124,7 +148,9 @@ proc legalize_new {cells} {
     $inst setPlacementStatus PLACED
   }
   set_placement_padding -global -left 1 -right 1
-  detailed_placement
+  # the search for a free site reaches across the die, as in the flow's other legalizations: in the strip revision
+  # (R16s's routed database) a buffer for a lookup net found no free site within the default reach (DPL-0036)
+  detailed_placement -max_displacement {2000 400}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -364,8 +390,16 @@ if {$step eq "change" && $kind eq "clock"} {
     set file [open $build_dir/buffer_slews_$corner.rpt]
     while {[gets $file line] >= 0} {
       if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-      set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-      set net [$iterm getNet]
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin]} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+      } else {
+        set bterm [$block findBTerm $pin_name]
+        if {$bterm eq "NULL"} {
+          error "buffer: $pin_name in the slew report is neither a cell pin nor a port"
+        }
+        set net [$bterm getNet]
+      }
       if {$net eq "NULL"} continue
       dict set over [$net getName] 1
     }
@@ -395,22 +429,28 @@ if {$step eq "change"} {
         lappend loads $iterm
       }
     }
-    if {$driver eq "NULL" || [llength [$net getBTerms]]} {
-      error "buffer: $name has no driving cell, or a port"
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads $bterm
+      } elseif {$driver eq "NULL"} {
+        set driver $bterm
+      }
+    }
+    if {$driver eq "NULL" || ![llength $loads]} {
+      error "buffer: $name has no driver or no load"
     }
     # a net whose loads come under the limit, less 5 ps, with its driver in the next faster threshold voltage (same
     # outline and pins) takes that swap and needs no route (run R15c: a neighbouring bank's net at 323 ps, driven by
     # an LVT buffer, after the first round)
-    if {$kind eq "data"} {
+    if {$kind eq "data" && ![is_port $driver]} {
       set master [[$driver getInst] getMaster]
       if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> base vt]} {
         set faster [[ord::get_db] findMaster $base[dict get {R L L SL} $vt]]
         if {$faster ne "NULL" && [$faster getWidth] == [$master getWidth]} {
           [$driver getInst] swapMaster $faster
           set worst 0.0
-          foreach iterm $loads {
-            set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
+          foreach term $loads {
+            set worst [expr {max($worst, [term_slew $term])}]
           }
           if {$worst <= $slew_limit - 5.0} {
             puts "buffer: [[$driver getInst] getName] takes [$faster getName], and the loads of $name reach\
@@ -423,10 +463,10 @@ if {$step eq "change"} {
       }
     }
     # the loads farther from the driver than the median go to the new buffer, which sits at their centre
-    lassign [$driver getAvgXY] ok dx dy
-    set ranked [lsort -integer -index 0 [lmap iterm $loads {
-      lassign [$iterm getAvgXY] ok x y
-      list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y
+    lassign [term_xy $driver] dx dy
+    set ranked [lsort -integer -index 0 [lmap term $loads {
+      lassign [term_xy $term] x y
+      list [expr {abs($x - $dx) + abs($y - $dy)}] $term $x $y
     }]]
     if {$kind eq "clock"} {
       # a clock net's far cluster: the sinks farther than half the farthest one
@@ -453,7 +493,20 @@ if {$step eq "change"} {
       set cx [expr {($cx + $dx) / 2}]
       set cy [expr {($cy + $dy) / 2}]
     }
-    set near [[lindex $far 0 1] getInst]
+    # the new cell takes the module of a far cell, or of the driver when only ports are far
+    set near NULL
+    foreach entry $far {
+      if {![is_port [lindex $entry 1]]} {
+        set near [[lindex $entry 1] getInst]
+        break
+      }
+    }
+    if {$near eq "NULL"} {
+      if {[is_port $driver]} {
+        error "buffer: $name runs from a port to ports only"
+      }
+      set near [$driver getInst]
+    }
     if {$kind eq "clock"} {
       # the clock trees' own buffer
       set buffer [new_cell BUFx12_ASAP7_75t_L {} $near]
@@ -465,7 +518,13 @@ if {$step eq "change"} {
     $new setSigType [$net getSigType]
     touch $net
     foreach entry $far {
-      connect [[lindex $entry 1] getInst] [[[lindex $entry 1] getMTerm] getName] $new
+      set term [lindex $entry 1]
+      if {[is_port $term]} {
+        $term connect $new
+        touch $new
+      } else {
+        connect [$term getInst] [[$term getMTerm] getName] $new
+      }
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $new
