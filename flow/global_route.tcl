@@ -33,6 +33,10 @@ proc hang_registers_on_leaves {block} {
     foreach iterm [$net getITerms] {
       set load [$iterm getInst]
       if {[$iterm isOutputSignal] || ![string match BUF* [[$load getMaster] getName]]} continue
+      # a buffer of the buffer step's clock round (flow/eco_buffer.tcl) splits a leaf net, which stays a leaf: in the
+      # strip revision (run R17s), built from the base's final database, the 11 registers of the always-on domain's
+      # leaf net moved 49 to 58 um onto the round's buffer beside the two reset-synchronizer flops
+      if {[regexp {(^|/)slew[0-9]+c_buffer_[0-9]+$} [$load getName]]} continue
       set below [[$load findITerm Y] getNet]
       if {$below ne "NULL" && [llength [register_clock_pins $below]]} { lappend leaves $load }
     }
