@@ -1,52 +1,60 @@
 # Dillweed-RPC
 
-The retention partition controller (RPC) of one 1 MiB system-cache slice, in ASAP7 at 937.5 MHz. It keeps a 128-bit record for each of the slice's 1,024 sets that maps every logical way to its physical way, answers one lookup per cycle from the tag pipeline six cycles later, and on low-power entry moves the dirty lines of the ways that lose power into retained ways (or writes them back to the fabric) before it tells the power controller which data banks may turn off. The block is one flat level, `rpc`, with 16 record macros (fakeram7_128x64) and 2 staging macros (fakeram7_64x256). It is delivered in two outlines: the base revision `rpc`, and the strip revision `rpc_strip`, the same netlist in an outline that gives a 5.670 um strip at its south edge to the data-array partition. Release 1.1 adds an ECO level of each, `rpc_eco1` and `rpc_strip_eco1`, with a dropped-beat interrupt. The RTL of this commit also carries a later fix to the power-down sequence (FLUSH no longer waits for snoops and fills), with which the base and `rpc_eco1` are signed off and the two strip levels are not.
+The retention partition controller (RPC) of one 1 MiB system-cache slice, in ASAP7 at 937.5 MHz. It keeps a 128-bit record for each of the slice's 1,024 sets that maps every logical way to its physical way, answers one lookup per cycle from the tag pipeline six cycles later, and on low-power entry moves the dirty lines of the ways that lose power into retained ways (or writes them back to the fabric) before it tells the power controller which data banks may turn off. The block is one flat level, `rpc`, with 16 record macros (fakeram7_128x64) and 2 staging macros (fakeram7_64x256). It is delivered in two outlines: the base revision `rpc`, and the strip revision `rpc_strip`, the same netlist in an outline that gives a 5.670 um strip at its south edge to the data-array partition. Release 1.1 adds an ECO level of each, `rpc_eco1` and `rpc_strip_eco1`, with a dropped-beat interrupt. The RTL of this commit also carries a later fix to the power-down sequence (FLUSH no longer waits for snoops and fills), with which each of the four levels is signed off, though not yet in one release run.
 
 The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipelines, clocking, floorplan and sizes) and [doc/interface.rst](doc/interface.rst) (every port, register and collision rule). The review of the plan is in [doc/design_review.rst](doc/design_review.rst), the notes for chip integration in [doc/integration.rst](doc/integration.rst), and the runs are recorded in [runs/](runs/).
 
 ![routed layout of rpc with the FLUSH rule (run R16): record macros in the north-west, staging macros in the east column](runs/route_r16.png)
 
-## This commit: FLUSH rule and frozen outline
+## This commit: FLUSH rule, frozen outline and the strip revision's global route
 
 Since commit 6c6023d the sequencer leaves FLUSH once relocation's own work is done: no lock entry, no move commit queued or in the update stages, no scan update in the update stages, and no relocation write waiting in a record bank's buffer ([doc/interface.rst](doc/interface.rst), Power-state sequence). Snoops and fills granted after ENTER no longer hold it. The change is in `rtl/rpc_update.sv` (8 flops that mark relocation writes in the bank buffers) and changes the RTL of all four revisions, and `eco/eco1.patch` applies to it with the same changes. The flow sets the core to the frozen 207.576 x 138.510 um (`core_size` in `flow/config.tcl`), and the floorplan check in CI fails when the core or die differs from the frozen figures in either direction.
 
-**Closed.** The base `rpc` and its ECO level `rpc_eco1` are signed off with this RTL. Run R16, `make signoff LEVELS=rpc` of commit 2a5ff9e in a clean checkout ([runs/23-release-r16.rst](runs/23-release-r16.rst)), built the base from synthesis and gave SIGNOFF PASS 2 hours 15 minutes after the start, and the project's own checks and views passed. `rpc_eco1` was then built in the same checkout by `make eco1`, with the `flow/eco1.tcl` of commit 5a0e2fc, and signed off with its checks by the steps of `scripts/signoff.sh` run by hand (run R16e1), so it is not the product of one `make signoff`:
+Since commit 29845c2 the strip revision's global route gives the router each net's slack on the placement estimate, routes the most critical tenth of the nets first and chooses their layers by resistance (`STRIP_CRITICAL_NETS`), and since commit 8f1b865 its global-route stage leaves registers on a leaf net that the buffer step's clock round has split. Neither changes what the base's global route does: the first applies to the strip revision alone, and the base's stage finds no such buffer, since its buffer step runs later.
+
+**Closed.** All four levels are signed off with this RTL, in runs R16, R16e1, R17s2 and R17se1. Run R16, `make signoff LEVELS=rpc` of commit 2a5ff9e in a clean checkout ([runs/23-release-r16.rst](runs/23-release-r16.rst)), built the base from synthesis and gave SIGNOFF PASS 2 hours 15 minutes after the start, and the project's own checks and views passed. `rpc_eco1` was then built in the same checkout by `make eco1`, with the `flow/eco1.tcl` of commit 5a0e2fc, and signed off with its checks by the steps of `scripts/signoff.sh` run by hand (run R16e1). Run R17s2 ([runs/24-strip-r17s.rst](runs/24-strip-r17s.rst)) built the strip revision by `make` at commit 8f1b865 on R16's base database, in a second checkout, and signed it off with its checks by the same steps run by hand, and `rpc_strip_eco1` was built on it by `make strip-eco1` in the same checkout and signed off the same way (run R17se1). None of the four is the product of one `make signoff`:
 
     SIGNOFF PASS rpc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rpc_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rpc_strip: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rpc_strip_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The base's lock check was not applicable because no locked limits stood beside that checkout. They stood beside it for `rpc_eco1`, whose lock check passed, and the committed limits file equals them. `runs/signoff.csv` holds R16's figures for `rpc` and `rpc_eco1`.
+The base's lock check was not applicable because no locked limits stood beside that checkout. They stood beside it for the other levels, whose lock checks passed, and the committed limits file equals them. `runs/signoff.csv` holds R16's figures for `rpc` and `rpc_eco1` and R17s2's for `rpc_strip` and `rpc_strip_eco1`.
 
-| Target | Limit | `rpc`, run R16 | `rpc_eco1`, run R16e1 |
-|---|---|---|---|
-| Setup at SS, 937.5 MHz, func and shift | slack at least 0 | +1.4 ps (TT +146.6, FF +216.3); -28.5 ps before the ECO's 92 swaps | +1.4 ps |
-| Hold at SS and FF | slack at least 0 | +4.0 ps at FF, +10.3 ps at SS | +2.6 ps at FF, +10.0 ps at SS |
-| Frozen against the start | ports, pins, pin order, outline, placement | | 32 cells added, 0 removed, moved or resized, 182 nets rerouted |
-| Slew, capacitance, fanout | 320 ps slew | no pin over | no pin over |
-| Clock at the registers | slew at most 60 ps at TT; port registers inside the port window | 46.2 ps; 43.8 ps against 53.3 ps | 46.2 ps; 43.8 ps |
-| Wire, router violations, LVS, DRC | M2 to M7, none, clean, no class beyond a stock block's | 619,906 um, 0, clean, none on the sampled windows | 620,422 um, 0, clean, none on the sampled windows |
-| Static IR drop | at most 3% per rail | 1.55% (estimated: macro power from the specification's figures) | 1.55% |
-| Utilization, SLVT share | 51% within 2 points; at most 28% | 50.92%, 8.56% | 50.94%, 8.55% |
-| Idle standard-cell power | at most 15% of full load | 12.01% (3.213 of 26.744 mW, TT) | 12.03% (3.218 of 26.749 mW, TT) |
-| Scan shift, four-state | every chain; no control output unknown | 18 of 18 chains, 8,866 flops; pass | 18 of 18 chains, 8,870 flops; pass |
-| Mutants, coverage | 85% of 30, 70% of 20; 90% | 29 of 30, 18 of 20; 100% lines and branches | 29 of 30, 18 of 20 |
-| Cells | about 50,000 | 52,116 synthesized, 58,995 routed | 52,189 synthesized, 59,027 routed |
+| Target | Limit | `rpc`, run R16 | `rpc_eco1`, run R16e1 | `rpc_strip`, run R17s2 | `rpc_strip_eco1`, run R17se1 |
+|---|---|---|---|---|---|
+| Setup at SS, 937.5 MHz, func and shift | slack at least 0 | +1.4 ps (TT +146.6, FF +216.3); -28.5 ps before the ECO's 92 swaps | +1.4 ps | +6.5 ps (TT +148.5, FF +206.8); -91.0 ps before the ECO's 35 swaps | +6.4 ps |
+| Hold at SS and FF | slack at least 0 | +4.0 ps at FF, +10.3 ps at SS | +2.6 ps at FF, +10.0 ps at SS | +3.3 ps at FF, +16.9 ps at SS | +3.3 ps at FF, +14.2 ps at SS |
+| Frozen against the start | as configured | | ports, pins, pin order, outline, placement: 32 cells added, 0 removed, moved or resized, 182 nets rerouted | ports, logic, pin order: 0 changes against `rpc` | as `rpc_eco1`: 33 cells added, 0 removed, moved or resized, 197 nets rerouted |
+| Strip check | strip, macros, pins | | | pass: 18 of 18 macros, 548 pins kept, 623 moved 5.670 um | pass, the same figures |
+| Slew, capacitance, fanout | 320 ps slew | no pin over | no pin over | no pin over (283.4 ps at most) | no pin over |
+| Clock at the registers | slew at most 60 ps at TT; port registers inside the port window | 46.2 ps; 43.8 ps against 53.3 ps | 46.2 ps; 43.8 ps | 34.0 ps; 37.7 ps | 34.1 ps; 37.8 ps |
+| Wire, router violations, LVS, DRC | M2 to M7, none, clean, no class beyond a stock block's | 619,906 um, 0, clean, none on the sampled windows | 620,422 um, 0, clean, none on the sampled windows | 635,264 um, 0, clean, none on 62 of 308 windows | 635,726 um, 0, clean, none on 62 of 308 windows |
+| Static IR drop | at most 3% per rail | 1.55% (estimated: macro power from the specification's figures) | 1.55% | 1.63% | 1.63% |
+| Utilization, SLVT share | 51% (55% strip) within 2 points; at most 28% | 50.92%, 8.56% | 50.94%, 8.55% | 54.89%, 8.72% | 54.92%, 8.72% |
+| Idle standard-cell power | at most 15% of full load | 12.01% (3.213 of 26.744 mW, TT) | 12.03% (3.218 of 26.749 mW, TT) | 11.90% (3.215 of 27.028 mW) | 11.92% (3.222 of 27.035 mW) |
+| Scan shift, four-state | every chain; no control output unknown | 18 of 18 chains, 8,866 flops; pass | 18 of 18 chains, 8,870 flops; pass | 18 of 18 chains, 8,866 flops; the base's RTL | 18 of 18 chains, 8,870 flops; pass |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% | 29 of 30, 18 of 20; 100% lines and branches | 29 of 30, 18 of 20 | 29 of 30, 18 of 20; 100% | 29 of 30, 18 of 20; 100% |
+| Cells | about 50,000 | 52,116 synthesized, 58,995 routed | 52,189 synthesized, 59,027 routed | 59,065 routed | 52,189 synthesized, 59,098 routed |
 
 The bench's `exit_enter` run ends with back-to-back snoop probes to retained lines from ENTER, each done 8 to 12 cycles after its response, and requires `tp_off_req` within 5,000 cycles of ENTER while they continue. It fails on the RTL of commit 5f913ff (`tp_off_req still low 5001 cycles after ENTER, with 841 snoops on retained lines granted since`) and passes on this RTL (2,691 cycles). The bench's check of claims at `tp_off_req` holds the new rule (every data access of a claim from then on goes to a retained way) and was seen to fail on a scan that ignores claims. Both Murphi models end FLUSH on relocation's own work and pass, and each fix's counterexample still returns ([doc/plan.rst](doc/plan.rst), Protocol models). The outline check was seen to fail on `tests/cases/check_floorplan/outline_moved.tcl` (`outline FAIL core is 2.16 2.16 209.736 140.94, frozen at 2.160 2.160 209.736 140.670, ...`, exit 1).
 
-**Open.** The strip revision `rpc_strip` and its ECO level `rpc_strip_eco1` have not been built and signed off with this RTL (`signoff/pending`, `flush_rule`), and no single `make signoff` of one commit has built and signed off the four levels (`release_1.1`). The strip revision's build in R16 (run R16s) routed with no violation but missed setup by 113.3 ps at SS after its ECO, on the base's worst path (from the update unit's `scan_read_grant[3]` into the enable of a lookup clock gate near the clock root, every cell already SLVT), which the strip script's placement of the band lengthens and which threshold-voltage swaps cannot close, and hold by 6.9 ps at FF. Its buffer step then stopped, since the slew report named the output port `lk_rsp_hit`. The databases of the earlier releases are rebuilt from their own commits: release 1.0 from cb8d1b0 and release 1.1 from 5f913ff, at which `eco/eco1.patch` and `flow/eco1.tcl` run as they stand there. Weaknesses:
+**Open.** No single `make signoff` of one commit has built and signed off the four levels (`signoff/pending`, `release_1.1`), and the base at this commit was not built from a clean checkout. In R16's folder at commit 8f1b865 (run R17b), make rebuilt the base's global route to a database with R16's content hash, so its detailed route and ECO did not run again, and ran its fill and buffer step again. The buffer step's data rounds equalled R16's, and its clock round placed its buffer on another site (10 nets routed again, not 16). That database gave `SIGNOFF PASS rpc: 28 passed` with the lock check passed (setup +1.6 ps, hold +3.8 ps at FF, clock slew 42.0 ps, IR drop 1.55%, 619,889 um of wire), and its own checks passed (utilization 50.92%, SLVT 8.56%, idle power 12.02%, scan shift 18 of 18 chains). The README's table and `runs/signoff.csv` keep R16's figures for the base. The strip levels of run R17s2 start from R16's base database, whose final database differs from R17b's only in that clock-round buffer's site and the nets routed around it. The databases of the earlier releases are rebuilt from their own commits: release 1.0 from cb8d1b0 and release 1.1 from 5f913ff, at which `eco/eco1.patch` and `flow/eco1.tcl` run as they stand there. Weaknesses:
 
-- The buffer step looks up every name in the slew report as a cell pin and stops with a Tcl error on an output port, and it does not split a net that drives a port (R16s).
-- The ECO session's own timing read -1,325.2 ps of setup after its hold rounds in R16s, where a fresh session on its database read -113.3 ps. The difference was not traced, and the ECO's report of its own result is therefore not to be trusted without a fresh timing.
-- Late change 1's rule check around the change now counts a marker between two rerouted nets as one left to sign-off's rule deck, as it does a marker on one rerouted net (R16e1: one corner-spacing marker between a new net and `u_regs/_020_`, rerouted together, where the router counted none). Sign-off's deck runs on sampled windows, and whether one held that spot was not read.
-- Setup closes by 1.4 ps at SS, below the ECO's aim of 5 ps, and the last setup swaps are on the lookup unit's clock gates, whose swaps move clock arrivals as well as data delays.
+- The strip revision's routed setup read -91.0 ps where its global route had read -13.4 ps (R17s2), and the ECO's threshold-voltage swaps took up the difference. Global route is still no safe estimate of the routed timing, and a worse miss on a path of SLVT cells would need another route.
+- The buffer step's split of a net that drives a port has not run on any database (R17s2 needed no split, and on R16s's database a driver swap sufficed for `lk_rsp_hit`).
+- The ECO session's own timing read -1,325.2 ps of setup after its hold rounds in R16s, where a fresh session on its database read -113.3 ps. The difference was not traced, and the ECO's report of its own result is therefore not to be trusted without a fresh timing. It did not recur in R17s or R17s2.
+- Late change 1's rule check around the change counts a marker between two rerouted nets as one left to sign-off's rule deck, as it does a marker on one rerouted net (R16e1: one corner-spacing marker between a new net and `u_regs/_020_`, rerouted together, where the router counted none; R17se1: one such marker). Sign-off's deck runs on sampled windows, and whether one held those spots was not read.
+- Setup closes by 1.4 ps at SS in the base, below the ECO's aim of 5 ps, and the last setup swaps are on the lookup unit's clock gates, whose swaps move clock arrivals as well as data delays.
 - The buffer step after fill reroutes every net that crosses a new buffer, clock nets among them, and such a reroute can lengthen a neighbouring net (run R15c: a net of bank 7 from under 300 ps to 323 ps of slew). It checks the rerouted design again on sign-off's parasitics, up to three rounds, but a miss left after them fails only at sign-off.
 - Global route put the slew of a 60-load net of bank 6 at 216 ps, and the routed wires gave 341 ps at SS. Global route's slew figures are not a safe estimate of the routed ones, and the buffer step repairs what they miss.
 - The clock round's timing session reads the new nets on the placement estimate and showed hold of -7.73 ps at TT in R16. The routed database with sign-off's parasitics gave +6.89 ps at TT, but the step does not check hold on routed wires itself.
+- The global-route stage tells a clock-round buffer from a tree level by the name that the buffer step gives it.
 - The bench's tag-pipeline model raises `tp_off_ack` only once every claim has ended, which the interface does not ask, so no run raises `pwr_req` while claims on retained ways are still open.
 - Only `exit_enter` has a gap of a read round trip with lock entries held and no commit in the update stages at the end of relocation. The workload run alone would not catch `moves_idle` ignoring the lock table.
 - The message model retries mark dirty only on a line that is not valid, not also on a way that is not retained as the interface states. After the scan every line in a way that is not retained is invalid, so FLUSH's rule is not affected.
 - The message model took 242 s on six threads beside a layout run, close to the five minutes allowed.
+
 
 ## Release 1.1, in progress
 
@@ -168,14 +176,14 @@ The test command is `make ci` (it is what `.ci/run` calls). It runs, in this ord
 | `make scan-shift` | `scripts/scan_shift.sh` | shift simulation of every chain on the final netlist, with lengths and inversions traced from the database |
 | `make four-state` | `tests/four_state/run.sh` | Icarus run of the RTL from unknown registers, with no control output unknown after each reset alone |
 
-After the base, `make signoff` builds the strip revision and the ECO levels of late change 1 (`rpc_eco1` after the base's sign-off, `rpc_strip_eco1` once the strip revision's final database exists), each with its sign-off and checks; `LEVELS` names the levels to build (`LEVELS=rpc` builds and signs off the base alone). Run R13 ran it once: its base chain passed, and its strip chain was finished outside the script after its router was killed for want of memory (run record). `make strip` builds it into `build/strip/`: `flow/strip.tcl` on the base's final database (the strip's rows, taps and hold buffers go, the south pins move up with the edge, the standard cells of a band up to 40 um above the old edge, or up to the lowest macro's halo, are placed again over that band less the strip, column by column in their vertical order at the band's mean density, then legalization and repair on the placement estimate), then global route, a detailed route of every net, ECO, fill and stream. The strip script and the global-route stage run on two threads (`STRIP_THREADS=2`, part of both stages' input hashes), the count on which run S15 made the strip database that was first signed off, and the rest of the strip's flow on fourteen, so that a release run repeats that database exactly (R12 did, stage by stage). With `STRIP_KEEP_WIRES=1`, `flow/strip_wires.tcl` copies the base's routed wires onto every net that the strip left unchanged after the global-route stage and routes the other nets globally again among them; it is off, since it did not shorten the route (runs S12 and S13). The grid is built again on the reduced core with its horizontal straps at the base's places in the chip's frame. Then come the strip revision's feed points, views and sign-off (`signoff/rpc_strip.toml`), and these checks on it:
+After the base, `make signoff` builds the strip revision and the ECO levels of late change 1 (`rpc_eco1` after the base's sign-off, `rpc_strip_eco1` once the strip revision's final database exists), each with its sign-off and checks; `LEVELS` names the levels to build (`LEVELS=rpc` builds and signs off the base alone). Run R13 ran it once: its base chain passed, and its strip chain was finished outside the script after its router was killed for want of memory (run record). `make strip` builds it into `build/strip/`: `flow/strip.tcl` on the base's final database (the strip's rows, taps and hold buffers go, the south pins move up with the edge, the standard cells of a band up to 40 um above the old edge, or up to the lowest macro's halo, are placed again over that band less the strip, column by column in their vertical order at the band's mean density, then legalization and repair on the placement estimate), then global route, a detailed route of every net, ECO, fill and stream. Its global route gives the router each net's slack on the placement estimate, so that the most critical tenth of the nets are routed first and their layers are chosen by resistance (`STRIP_CRITICAL_NETS=10`, part of the stage's input hash); without it the strip revision's global route sent the lookup clock gates' enable nets round detours and read -121.2 ps of setup (run R16s), and with it +4.3 ps (run R17s). The strip script and the global-route stage run on two threads (`STRIP_THREADS=2`, part of both stages' input hashes), the count on which run S15 made the strip database that was first signed off, and the rest of the strip's flow on fourteen, so that a release run repeats that database exactly (R12 did, stage by stage). With `STRIP_KEEP_WIRES=1`, `flow/strip_wires.tcl` copies the base's routed wires onto every net that the strip left unchanged after the global-route stage and routes the other nets globally again among them; it is off, since it did not shorten the route (runs S12 and S13). The grid is built again on the reduced core with its horizontal straps at the base's places in the chip's frame. Then come the strip revision's feed points, views and sign-off (`signoff/rpc_strip.toml`), and these checks on it:
 
 | target | script | checks |
 |---|---|---|
 | `make check-strip` | `scripts/check_strip.tcl` | strip height against 7% of the base's free area, macros at the base's positions and orientations, north, east and west pins unchanged, south pins moved up with the edge in the same order and pitch, no east or west pin in the southern 15% of the reduced edge |
 | `make strip-targets` | `scripts/check_targets.tcl` with `scripts/strip_targets.tcl` | utilization of the reduced free area (55% within 2 points) and SLVT share |
 
-The routed database's last timing misses are repaired by `make eco`: sign-off extracts the routed database (`signoff run --only parasitics -D stage=route`), and `flow/eco.tcl` repairs on those parasitics by threshold-voltage swaps alone, which keep every cell's outline and pins. Setup is repaired first by swaps to a faster threshold voltage, then hold by swaps to a slower one on the data paths that miss it (each kept only while the swapped cell's output keeps 20 ps of setup slack, and on the capturing register where the data path can give no more). Then the launching registers and the clock gates at the ends of the paths still within 5 ps of setup take a faster threshold voltage (`flow/edge_swaps.tcl`), a clock gate together with the copies that the clock-tree stage made of it, each kept only while hold stays above -3 ps, which the hold rounds that follow take up. `flow/eco_apply.tcl` puts the list of swaps on the routed database, so that every routed wire stands and no router runs. On R15's routed database it made 92 swaps and took setup at SS from -28.5 to +1.3 ps and hold from -6.3 to +2.8 ps in its report (run R16: +1.4 and +4.0 ps at sign-off). After fill, `flow/eco_buffer.tcl` repairs the slews that the routed wires put over the limit less 20 ps, on sign-off's parasitics: it first tries the net's driver in the next faster threshold voltage, and otherwise splits the net with a buffer for its farther loads and routes only the changed nets and those crossing the new cell, in a scratch session that holds every other net as an obstruction, followed by a rule check around the change. It runs again on sign-off's parasitics of its result, up to three rounds, and then once for clock nets against the clock slew limit at TT. In R16 it took 30 of the 60 loads of a bank 6 net to a new buffer (341 ps at SS before), swapped one driver in bank 7 to SLVT, and moved 2 of the 13 sinks of the always-on domain's leaf net to a new buffer (83.6 ps at TT before). `make views` writes the hand-off views of the base into `build/flow/views/` (see the integration notes).
+The routed database's last timing misses are repaired by `make eco`: sign-off extracts the routed database (`signoff run --only parasitics -D stage=route`), and `flow/eco.tcl` repairs on those parasitics by threshold-voltage swaps alone, which keep every cell's outline and pins. Setup is repaired first by swaps to a faster threshold voltage, then hold by swaps to a slower one on the data paths that miss it (each kept only while the swapped cell's output keeps 20 ps of setup slack, and on the capturing register where the data path can give no more). Then the launching registers and the clock gates at the ends of the paths still within 5 ps of setup take a faster threshold voltage (`flow/edge_swaps.tcl`), a clock gate together with the copies that the clock-tree stage made of it, each kept only while hold stays above -3 ps, which the hold rounds that follow take up. `flow/eco_apply.tcl` puts the list of swaps on the routed database, so that every routed wire stands and no router runs. On R15's routed database it made 92 swaps and took setup at SS from -28.5 to +1.3 ps and hold from -6.3 to +2.8 ps in its report (run R16: +1.4 and +4.0 ps at sign-off). After fill, `flow/eco_buffer.tcl` repairs the slews that the routed wires put over the limit less 20 ps, on sign-off's parasitics: a port in the slew report counts as an end of its net, and it first tries the net's driver in the next faster threshold voltage, and otherwise splits the net with a buffer for its farther loads and routes only the changed nets and those crossing the new cell, in a scratch session that holds every other net as an obstruction, followed by a rule check around the change. It runs again on sign-off's parasitics of its result, up to three rounds, and then once for clock nets against the clock slew limit at TT. In R16 it took 30 of the 60 loads of a bank 6 net to a new buffer (341 ps at SS before), swapped one driver in bank 7 to SLVT, and moved 2 of the 13 sinks of the always-on domain's leaf net to a new buffer (83.6 ps at TT before). `make views` writes the hand-off views of the base into `build/flow/views/` (see the integration notes).
 
 Each check was seen to fail on a bad input made by a script under `tests/cases/` (or, for the four-state check, by a copy of `rpc_seq.sv` without one register's reset). The strip check failed on `tests/cases/check_strip/macro_pin_moved.tcl`, which moves one record macro by one site and `wb_credit` by one track (`macros FAIL 17 of 18 macros at the base's position and orientation`, `pins FAIL ... 1 differ: wb_credit`, exit 1). The stages can be run one at a time: `make synth`, `floorplan`, `place`, `cts-tree`, `cts`, `groute`, `route`, `eco`, `finish` and `gds`. Every stage keeps its database under `build/flow/` (another folder with `BUILD=`, and `-D flow=` for `signoff`) and runs again only when the content of its inputs changes. `ROUTE_PASSES=N` stops the detailed router after pass N for a first look at a layout (run R5 used 1), and `make picture` writes the routed layout picture into `runs/`. `make bench` runs the testbench alone (`tests/run_bench.sh`, Verilator), and `make model` runs the Murphi models of the lock and update protocol (not in CI; needs Debian's `rumur`).
 
