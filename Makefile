@@ -19,7 +19,8 @@ CTS_REPAIR_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/
 GROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/global_route.tcl flow/rpc_func.sdc
 ROUTE_INPUTS := flow/config.tcl flow/corners.tcl flow/route.tcl flow/rpc_func.sdc
 ECO_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/eco.tcl flow/edge_swaps.tcl flow/eco_apply.tcl flow/rpc_func.sdc
-FINISH_INPUTS := flow/config.tcl flow/corners.tcl flow/finish.tcl flow/eco_buffer.tcl flow/rpc_func.sdc
+FINISH_INPUTS := flow/config.tcl flow/corners.tcl flow/finish.tcl flow/eco_buffer.tcl flow/clock_cells.tcl flow/eco.tcl \
+  flow/edge_swaps.tcl flow/eco_apply.tcl flow/rpc_func.sdc
 STRIP_INPUTS := flow/config.tcl flow/corners.tcl flow/clock_cells.tcl flow/strip.tcl flow/pdn.tcl flow/rpc_func.sdc
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -169,7 +170,9 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 else
 # then the last slew misses: a buffer for the farther loads of each net over the aim, and a route of only the changed
 # nets (flow/eco_buffer.tcl), again on sign-off's parasitics of the result until no pin is over, up to three rounds,
-# then one round for the clock nets against the clock slew limit
+# then one round for the clock nets against the clock slew limit. The new buffers and rerouted nets change delays
+# after the ECO, so the result is timed again on sign-off's parasitics, and a setup or hold miss gets the ECO's swaps
+# (flow/eco.tcl with ECO_DATABASE=final), with faster clock cells above a launching register as the last resort
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(OPENROAD) -log $(BUILD)/log/finish.log flow/finish.tcl
 	spef=$(BUILD)/eco_parasitics/parasitics; \
@@ -188,6 +191,11 @@ $(BUILD)/final.odb: $(BUILD)/final.hash
 	if [ -s $(BUILD)/buffer_nets.txt ]; then \
 	  BUFFER_KIND=clock ECO_STEP=route $(OPENROAD) -log $(BUILD)/log/buffer_route_clock.log flow/eco_buffer.tcl || exit 1; \
 	fi
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics -D flow=$(BUILD) -D stage=final \
+	  --out $(BUILD)/final_parasitics > $(BUILD)/log/final_parasitics.log 2>&1 || (tail $(BUILD)/log/final_parasitics.log; exit 1)
+	ECO_DATABASE=final ECO_SPEF_DIR=$(BUILD)/final_parasitics/parasitics $(OPENROAD) -log $(BUILD)/log/eco_final.log flow/eco.tcl
+	ECO_DATABASE=final $(OPENROAD) -log $(BUILD)/log/eco_final_apply.log flow/eco_apply.tcl
+	cat $(BUILD)/eco_final_timing.txt
 endif
 
 # the layer map's LEF paths count from the folder of the DEF

@@ -1,7 +1,10 @@
 source flow/corners.tcl
 
-# timing repair on the routed database, timed with the parasitics that sign-off extracts from it
-read_db $build_dir/route.odb
+# timing repair on the routed database, timed with the parasitics that sign-off extracts from it; ECO_DATABASE=final
+# repairs the final database in the same way, since the buffer step's new cells and rerouted nets come after this stage
+set database [expr {[info exists ::env(ECO_DATABASE)] ? $::env(ECO_DATABASE) : "route"}]
+set prefix [expr {$database eq "final" ? "eco_final" : "eco"}]
+read_db $build_dir/$database.odb
 set ::clock_tree_built 1
 read_sdc flow/rpc_func.sdc
 set_dont_use $dont_use_cells
@@ -12,11 +15,18 @@ set spef_dir $::env(ECO_SPEF_DIR)
 read_spef -corner ss $spef_dir/SS.spef
 read_spef -corner ff $spef_dir/FF.spef
 
-set report $build_dir/eco_timing.txt
+set report $build_dir/${prefix}_timing.txt
 puts "eco: before repair"
 report_worst_slack -max > $report
 report_tns >> $report
 report_worst_slack -min >> $report
+
+# the final database is changed only where it misses setup or hold
+if {$database eq "final" && [worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+  close [open $build_dir/${prefix}_swaps.txt w]
+  puts "eco: the final database meets setup and hold, nothing changed"
+  exit
+}
 
 set masters {}
 foreach inst [$block getInsts] {
@@ -174,6 +184,9 @@ puts "eco: $hold_swaps cells swapped to a slower threshold voltage for hold, $ho
 source flow/edge_swaps.tcl
 set edge_hold_floor -3.0
 edge_swaps $setup_margin $edge_hold_floor 1
+if {$database eq "final"} {
+  launch_clock_swaps $setup_margin $edge_hold_floor
+}
 
 hold_rounds
 puts "eco: $hold_swaps cells swapped to a slower threshold voltage for hold in all, $hold_reverted swaps undone for setup"
@@ -181,7 +194,7 @@ puts "eco: $hold_swaps cells swapped to a slower threshold voltage for hold in a
 
 # the swaps go to a list that flow/eco_apply.tcl puts on the routed database, since the repair's own updates of the
 # global routes destroy the routed wires of the nets that they touch (201 nets open in run R6)
-set swaps [open $build_dir/eco_swaps.txt w]
+set swaps [open $build_dir/${prefix}_swaps.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {

@@ -1,13 +1,19 @@
 source flow/corners.tcl
 
-# the ECO's threshold-voltage swaps, put on the routed database
-read_db $build_dir/route.odb
+# the ECO's threshold-voltage swaps, put on the routed database, or with ECO_DATABASE=final on the final one
+set database [expr {[info exists ::env(ECO_DATABASE)] ? $::env(ECO_DATABASE) : "route"}]
+set prefix [expr {$database eq "final" ? "eco_final" : "eco"}]
+if {$database eq "final" && [file size $build_dir/${prefix}_swaps.txt] == 0} {
+  puts "eco: no swap, the final database stands"
+  exit
+}
+read_db $build_dir/$database.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set block [ord::get_db_block]
 
 # the global router follows the swaps in incremental mode, which is never ended, so that no net is routed again
 global_route -start_incremental
-set file [open $build_dir/eco_swaps.txt]
+set file [open $build_dir/${prefix}_swaps.txt]
 set swapped 0
 while {[gets $file line] >= 0} {
   lassign $line name master_name
@@ -33,4 +39,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $swapped cells swapped to another threshold voltage"
 
-write_db $build_dir/eco.odb
+if {$database eq "final"} {
+  set fillers {}
+  foreach flavor {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+  }
+  write_db $build_dir/final.odb
+  write_def $build_dir/final.def
+  write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build_dir/final.v
+} else {
+  write_db $build_dir/eco.odb
+}

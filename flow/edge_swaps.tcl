@@ -32,9 +32,10 @@ proc gate_family {inst} {
   return $family
 }
 
-proc try_faster {inst endpoint hold_floor} {
+proc try_faster {inst endpoint hold_floor {clock 0}} {
   set gate [string match ICG* [[$inst getMaster] getName]]
   set cells [expr {$gate ? [gate_family $inst] : [list $inst]}]
+  set full [expr {$gate || $clock}]
   set swaps {}
   foreach cell $cells {
     set master [$cell getMaster]
@@ -48,12 +49,12 @@ proc try_faster {inst endpoint hold_floor} {
   # a clock gate's swap moves the clock arrivals of its registers, which the timer's incremental update did not
   # carry to their endpoints in run R15 (a gate kept for a worst slack of -14.7 ps read -36.6 ps once the round
   # ended), so its slacks are read after a full update
-  if {$gate} { sta::delays_invalid }
+  if {$full} { sta::delays_invalid }
   set worst [worst_slack -max]
   set hold [expr {$hold_floor ne "" ? [worst_slack -min] : 0.0}]
   set before [get_property $endpoint slack_max]
   foreach {cell master faster} $swaps { $cell swapMaster $faster }
-  if {$gate} { sta::delays_invalid }
+  if {$full} { sta::delays_invalid }
   if {[get_property $endpoint slack_max] > $before && [worst_slack -max] >= min($worst, $before)
       && ($hold_floor eq "" || [worst_slack -min] >= min($hold, $hold_floor))} {
     foreach {cell master faster} $swaps {
@@ -62,7 +63,7 @@ proc try_faster {inst endpoint hold_floor} {
     return [expr {[llength $swaps] / 3}]
   }
   foreach {cell master faster} $swaps { $cell swapMaster $master }
-  if {$gate} { sta::delays_invalid }
+  if {$full} { sta::delays_invalid }
   return 0
 }
 
@@ -94,6 +95,65 @@ proc edge_swaps {setup_margin hold_floor gates} {
       }
     }
     puts "edge swaps: round $round, [llength $ends] endpoints within $setup_margin ps, [expr {$swaps - $swaps_before}]\
+      swaps, worst setup slack [format %.2f [worst_slack -max]] ps"
+    if {$swaps == $swaps_before} break
+  }
+  return $swaps
+}
+
+# the clock buffers and gates that drive a register's clock pin, from the register up to the port
+proc clock_path_cells {inst} {
+  set cells {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$cell findITerm CLK]
+    } elseif {[string match BUF* $master]} {
+      set iterm [$cell findITerm A]
+    } else {
+      break
+    }
+    lappend cells $cell
+  }
+  return $cells
+}
+
+# a path whose cells are all in their fastest threshold voltage can still gain from an earlier launch: the clock cells
+# above its launching register take the next faster threshold voltage, nearest the register first, on the same terms
+# as the swaps above. Such a swap moves the clock of every register below the cell, so it is used only on the final
+# database and only where sign-off would otherwise fail
+proc launch_clock_swaps {setup_margin hold_floor} {
+  set swaps 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin]
+    set swaps_before $swaps
+    set path_pins [lmap end $ends { [$end path] pins }]
+    foreach pins $path_pins {
+      set endpoint [lindex $pins 0]
+      if {[get_property $endpoint slack_max] >= $setup_margin} continue
+      set launch NULL
+      foreach pin [lrange $pins 1 end] {
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+          set launch $inst
+          break
+        }
+      }
+      if {$launch eq "NULL" || [[$launch getMaster] isBlock]} continue
+      foreach cell [clock_path_cells $launch] {
+        if {[get_property $endpoint slack_max] >= $setup_margin} break
+        incr swaps [try_faster $cell $endpoint $hold_floor 1]
+      }
+    }
+    puts "launch clock swaps: round $round, [llength $ends] endpoints within $setup_margin ps, [expr {$swaps - $swaps_before}]\
       swaps, worst setup slack [format %.2f [worst_slack -max]] ps"
     if {$swaps == $swaps_before} break
   }
