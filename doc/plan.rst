@@ -116,6 +116,8 @@ The SRAM clock pins are taken off the tree before it is built, because the tree 
 
 Three further steps follow from run R5. A leaf buffer that the tree builder left more than 10 um from the centre of its registers is moved there before the balancing, since some leaves across a bank channel missed the 60 ps clock-pin slew limit at TT (118 buffers moved in run R6). Leaf nets with a register that captures an input port are balanced 25 ps ahead of the target, because an input path with a minimum delay of zero from the mean arrival otherwise needs hold buffers on the port, and the port window allows 53 ps either side of the mean. After the timing repair of each later stage, legalization keeps every clock-tree cell where the balancing left it, because in the first try of run R6 hold buffers pushed a macro's delay chain away from its clock pin and made that macro 54 ps later at FF.
 
+The enables of the unit gates are the tightest paths of the block, since a gate sits near the root and its enable comes from registers at the leaves: in the base, the update unit's registers are clocked about 607 ps after the port at SS and the lookup gates 229 to 250 ps, so such a path has about 360 ps less than a cycle. Where the final database still misses setup on such a path once every data cell is SLVT, the clock buffers above its launching register take a faster threshold voltage, which clocks that leaf a few picoseconds earlier. The flow's final timing round does this only where sign-off would otherwise fail, and keeps a swap only while hold stays above -3 ps, which the hold swaps that follow take up.
+
 clk_cfg gets its own small tree, which the same step delays to clk_core's target, because the AXI registers exchange data with clk_core every cycle. The constraints are read again after the tree is built, so that the port budgets count from the mean clock arrival at the registers.
 
 Floorplan

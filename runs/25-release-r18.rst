@@ -1,0 +1,53 @@
+Run R18: the strip levels' setup in a clean build
+=================================================
+
+``make signoff`` of commit 6b57675 from a clean checkout, run on two machines outside this project's runs, built all four levels and failed setup at SS on the two strip levels, on one endpoint each::
+
+    rpc_strip:slack:setup/func/SS: -0.001032 ns (at least 0), u_update/init_active$_SDFF_PN1_/QN to u_lookup/u_gate.u_cell_clone1_macro13/ENA; 1 of 19589 endpoints miss
+    rpc_strip_eco1:slack:setup/func/SS: -0.001073 ns (at least 0), u_update/init_active$_SDFF_PN1_/QN to u_lookup/u_gate.u_cell_clone1_macro13/ENA; 1 of 19597 endpoints miss
+
+Run R18 is the same ``make signoff`` of commit 6b57675 in a clean checkout on this machine (15 cores, 47 GB), started at 02:27 with the project's thread counts (``THREADS=14``, ``SIGNOFF_JOBS=8``), to rebuild that strip database. Once the base's stream was written, the run was stopped and the strip revision was built alone in the same folder, by the make target that ``make strip`` calls, told not to remake the base's final database, so that its router had the machine to itself.
+
+Base
+----
+
+================================ ========== ========================================================================
+Stage                            Ended      Figures
+================================ ========== ========================================================================
+synthesis                        02:29      52,116 cells, as R16
+clock tree and repair            02:51      ``cts.odb`` md5 8d4cb364..., as R16
+global route                     03:05      setup -31.19 ps, TNS -236.84 ps, hold +11.96 ps, as R16
+detailed route                   04:48      26,067, 4,434, 3,705, 147, 9, 2, 2 and none after pass 7, as R16 (1 h 43 min)
+ECO                              04:56      92 swaps, setup -28.46 to +1.30 ps, hold -6.26 to +2.80 ps, as R16
+fill, buffer step and stream     05:24      the changes of R17b: the same data rounds, and the clock round's buffer on R17b's site
+================================ ========== ========================================================================
+
+The detailed route took 1 hour 43 minutes here, against 68 minutes in R16 on another machine of the same kind, with the same counts after every pass. The base's sign-off was not run. Its final database was extracted by sign-off (``signoff run signoff/rpc.toml --only parasitics``) in a scratch folder and read in a timing session: setup +1.57 ps at SS and hold +3.76 ps at FF, R17b's sign-off figures (+1.566 and +3.763 ps). The worst path is R16's, ``u_update/scan_read_grant[3]`` into the enable of ``u_lookup/u_gate.u_cell_clone2``. Its launching register is clocked 607.2 ps after the port, below the update unit's clock gate and a balancing chain of eight buffers, and the lookup gate 249.5 ps after it, and every cell between them is SLVT. In the base, the paths from ``u_update/init_active`` have at least 20.2 ps, and the path into ``u_lookup/u_gate.u_cell_clone1_macro13`` at least 16.1 ps.
+
+Final timing round
+------------------
+
+Commit 772f6cd adds a round to the finish stage: sign-off extracts the final database, and where it misses setup or hold, ``flow/eco.tcl`` runs on it with ``ECO_DATABASE=final``, with the clock swaps of ``launch_clock_swaps`` after the edge swaps, and ``flow/eco_apply.tcl`` puts its list on the final database. It was run on a copy of R18's base final database:
+
+======================================= ===================================================================
+Round                                   Result
+======================================= ===================================================================
+as committed                            ``eco: the final database meets setup and hold, nothing changed``; the database stands byte for byte
+trigger raised to 5 ps (scratch copy)   data-path swaps 0, edge swaps 0, one clock swap, setup +1.57 to +5.17 ps, hold +3.76 ps unchanged
+======================================= ===================================================================
+
+::
+
+    eco: setup round 1, worst setup slack 1.57 ps, 0 cells held at their outline
+    edge swaps: round 1, 1 endpoints within 5 ps, 0 swaps, worst setup slack 1.57 ps
+    edge swaps: clkbuf_4_7__f_u_update\/gclk_regs takes BUFx12_ASAP7_75t_SL for setup
+    launch clock swaps: round 1, 1 endpoints within 5 ps, 1 swaps, worst setup slack 5.17 ps
+    eco: 1 cells swapped to another threshold voltage
+
+The swapped buffer is the leaf buffer of ``u_update/scan_read_grant[3]`` and 8 other registers of the update unit. The trigger of 5 ps was set in a copy of ``flow/eco.tcl`` in the scratch folder only.
+
+Not run or unchecked
+--------------------
+
+- The round has not run on a strip database that misses setup. R18's strip revision was still in its detailed route when commit 772f6cd was made, so whether its ECO reaches the same -1.03 ps, and whether the round then takes it above 0, is not known. ``signoff/pending`` keeps both strip items with the figures of the clean build.
+- The base's sign-off, checks, views and ``rpc_eco1`` were not run in R18.

@@ -6,13 +6,26 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipelines, cloc
 
 ![routed layout of rpc with the FLUSH rule (run R16): record macros in the north-west, staging macros in the east column](runs/route_r16.png)
 
-## This commit: FLUSH rule, frozen outline and the strip revision's global route
+## This commit: setup of the strip levels in a clean build
+
+`make signoff` of commit 6b57675 from a clean checkout, run on two machines, built all four levels and failed setup at SS on both strip levels, on one endpoint each, `u_update/init_active` into the enable of the lookup unit's clock-gate copy `u_lookup/u_gate.u_cell_clone1_macro13`:
+
+    rpc_strip:slack:setup/func/SS: -0.001032 ns (at least 0) ... 1 of 19589 endpoints miss
+    rpc_strip_eco1:slack:setup/func/SS: -0.001073 ns (at least 0) ... 1 of 19597 endpoints miss
+
+Both items stand in `signoff/pending` with these figures. No other failure outside `signoff/pending` was reported from that run. R16 and R17s2 had built the strip revision on R16's base database, whose clock-round buffer sits on another site than a clean build's, so its strip databases differ from the clean build's from the strip script on.
+
+Since commit 772f6cd the finish stage extracts the final database with sign-off once the buffer step has ended, and, where it misses setup or hold, repairs it with the ECO's threshold-voltage swaps (`flow/eco.tcl` with `ECO_DATABASE=final`, applied by `flow/eco_apply.tcl`). On the final database the clock buffers and gates above the launching register of a path that is still within 5 ps of setup then take the next faster threshold voltage, nearest the register first, each kept only if the path gains, the worst setup slack does not fall and hold stays above -3 ps, and the hold swaps run after them. Such a swap clocks every register below that cell earlier, so it is used only where sign-off would otherwise fail. A final database that meets setup and hold is left as it is, so the base builds as before.
+
+Run R18 ([runs/25-release-r18.rst](runs/25-release-r18.rst)) is `make signoff` of commit 6b57675 in a clean checkout on this machine. Its base stages equal R16's and R17b's (global route -31.19 ps, the router's counts, the ECO's +1.30 ps, the buffer step's changes), and on its final database, extracted by sign-off, the round changes nothing (setup +1.57 ps, hold +3.76 ps). With the round's trigger raised to 5 ps in a scratch copy, the data-path and edge swaps found nothing on the lookup gates' enable cone, whose cells are all SLVT, and one clock swap (`clkbuf_4_7__f_u_update/gclk_regs` to SLVT, above 9 registers of the update unit) took setup to +5.17 ps with hold unchanged. The round has not yet run on a strip database that misses: R18's strip chain had not finished its detailed route when this commit was made, so both strip items stay open.
+
+## FLUSH rule, frozen outline and the strip revision's global route
 
 Since commit 6c6023d the sequencer leaves FLUSH once relocation's own work is done: no lock entry, no move commit queued or in the update stages, no scan update in the update stages, and no relocation write waiting in a record bank's buffer ([doc/interface.rst](doc/interface.rst), Power-state sequence). Snoops and fills granted after ENTER no longer hold it. The change is in `rtl/rpc_update.sv` (8 flops that mark relocation writes in the bank buffers) and changes the RTL of all four revisions, and `eco/eco1.patch` applies to it with the same changes. The flow sets the core to the frozen 207.576 x 138.510 um (`core_size` in `flow/config.tcl`), and the floorplan check in CI fails when the core or die differs from the frozen figures in either direction.
 
 Since commit 29845c2 the strip revision's global route gives the router each net's slack on the placement estimate, routes the most critical tenth of the nets first and chooses their layers by resistance (`STRIP_CRITICAL_NETS`), and since commit 8f1b865 its global-route stage leaves registers on a leaf net that the buffer step's clock round has split. Neither changes what the base's global route does: the first applies to the strip revision alone, and the base's stage finds no such buffer, since its buffer step runs later.
 
-**Closed.** All four levels are signed off with this RTL, in runs R16, R16e1, R17s2 and R17se1. Run R16, `make signoff LEVELS=rpc` of commit 2a5ff9e in a clean checkout ([runs/23-release-r16.rst](runs/23-release-r16.rst)), built the base from synthesis and gave SIGNOFF PASS 2 hours 15 minutes after the start, and the project's own checks and views passed. `rpc_eco1` was then built in the same checkout by `make eco1`, with the `flow/eco1.tcl` of commit 5a0e2fc, and signed off with its checks by the steps of `scripts/signoff.sh` run by hand (run R16e1). Run R17s2 ([runs/24-strip-r17s.rst](runs/24-strip-r17s.rst)) built the strip revision by `make` at commit 8f1b865 on R16's base database, in a second checkout, and signed it off with its checks by the same steps run by hand, and `rpc_strip_eco1` was built on it by `make strip-eco1` in the same checkout and signed off the same way (run R17se1). None of the four is the product of one `make signoff`:
+**Closed.** All four levels are signed off with this RTL in separate runs, R16, R16e1, R17s2 and R17se1, though the strip levels missed setup in a clean build of commit 6b57675 (above). Run R16, `make signoff LEVELS=rpc` of commit 2a5ff9e in a clean checkout ([runs/23-release-r16.rst](runs/23-release-r16.rst)), built the base from synthesis and gave SIGNOFF PASS 2 hours 15 minutes after the start, and the project's own checks and views passed. `rpc_eco1` was then built in the same checkout by `make eco1`, with the `flow/eco1.tcl` of commit 5a0e2fc, and signed off with its checks by the steps of `scripts/signoff.sh` run by hand (run R16e1). Run R17s2 ([runs/24-strip-r17s.rst](runs/24-strip-r17s.rst)) built the strip revision by `make` at commit 8f1b865 on R16's base database, in a second checkout, and signed it off with its checks by the same steps run by hand, and `rpc_strip_eco1` was built on it by `make strip-eco1` in the same checkout and signed off the same way (run R17se1). None of the four is the product of one `make signoff`:
 
     SIGNOFF PASS rpc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS rpc_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -23,7 +36,7 @@ The base's lock check was not applicable because no locked limits stood beside t
 
 | Target | Limit | `rpc`, run R16 | `rpc_eco1`, run R16e1 | `rpc_strip`, run R17s2 | `rpc_strip_eco1`, run R17se1 |
 |---|---|---|---|---|---|
-| Setup at SS, 937.5 MHz, func and shift | slack at least 0 | +1.4 ps (TT +146.6, FF +216.3); -28.5 ps before the ECO's 92 swaps | +1.4 ps | +6.5 ps (TT +148.5, FF +206.8); -91.0 ps before the ECO's 35 swaps | +6.4 ps |
+| Setup at SS, 937.5 MHz, func and shift | slack at least 0 | +1.4 ps (TT +146.6, FF +216.3); -28.5 ps before the ECO's 92 swaps | +1.4 ps | +6.5 ps (TT +148.5, FF +206.8); -91.0 ps before the ECO's 35 swaps; -1.03 ps in `make signoff` of 6b57675 | +6.4 ps; -1.07 ps in `make signoff` of 6b57675 |
 | Hold at SS and FF | slack at least 0 | +4.0 ps at FF, +10.3 ps at SS | +2.6 ps at FF, +10.0 ps at SS | +3.3 ps at FF, +16.9 ps at SS | +3.3 ps at FF, +14.2 ps at SS |
 | Frozen against the start | as configured | | ports, pins, pin order, outline, placement: 32 cells added, 0 removed, moved or resized, 182 nets rerouted | ports, logic, pin order: 0 changes against `rpc` | as `rpc_eco1`: 33 cells added, 0 removed, moved or resized, 197 nets rerouted |
 | Strip check | strip, macros, pins | | | pass: 18 of 18 macros, 548 pins kept, 623 moved 5.670 um | pass, the same figures |
@@ -39,7 +52,7 @@ The base's lock check was not applicable because no locked limits stood beside t
 
 The bench's `exit_enter` run ends with back-to-back snoop probes to retained lines from ENTER, each done 8 to 12 cycles after its response, and requires `tp_off_req` within 5,000 cycles of ENTER while they continue. It fails on the RTL of commit 5f913ff (`tp_off_req still low 5001 cycles after ENTER, with 841 snoops on retained lines granted since`) and passes on this RTL (2,691 cycles). The bench's check of claims at `tp_off_req` holds the new rule (every data access of a claim from then on goes to a retained way) and was seen to fail on a scan that ignores claims. Both Murphi models end FLUSH on relocation's own work and pass, and each fix's counterexample still returns ([doc/plan.rst](doc/plan.rst), Protocol models). The outline check was seen to fail on `tests/cases/check_floorplan/outline_moved.tcl` (`outline FAIL core is 2.16 2.16 209.736 140.94, frozen at 2.160 2.160 209.736 140.670, ...`, exit 1).
 
-**Open.** No single `make signoff` of one commit has built and signed off the four levels (`signoff/pending`, `release_1.1`), and the base at this commit was not built from a clean checkout. In R16's folder at commit 8f1b865 (run R17b), make rebuilt the base's global route to a database with R16's content hash, so its detailed route and ECO did not run again, and ran its fill and buffer step again. The buffer step's data rounds equalled R16's, and its clock round placed its buffer on another site (10 nets routed again, not 16). That database gave `SIGNOFF PASS rpc: 28 passed` with the lock check passed (setup +1.6 ps, hold +3.8 ps at FF, clock slew 42.0 ps, IR drop 1.55%, 619,889 um of wire), and its own checks passed (utilization 50.92%, SLVT 8.56%, idle power 12.02%, scan shift 18 of 18 chains). The README's table and `runs/signoff.csv` keep R16's figures for the base. The strip levels of run R17s2 start from R16's base database, whose final database differs from R17b's only in that clock-round buffer's site and the nets routed around it. The databases of the earlier releases are rebuilt from their own commits: release 1.0 from cb8d1b0 and release 1.1 from 5f913ff, at which `eco/eco1.patch` and `flow/eco1.tcl` run as they stand there. Weaknesses:
+**Open.** No single `make signoff` of one commit has signed off the four levels (`signoff/pending`, `release_1.1`), and the strip levels' setup in a clean build is open (above). In R16's folder at commit 8f1b865 (run R17b), make rebuilt the base's global route to a database with R16's content hash, so its detailed route and ECO did not run again, and ran its fill and buffer step again. The buffer step's data rounds equalled R16's, and its clock round placed its buffer on another site (10 nets routed again, not 16). That database gave `SIGNOFF PASS rpc: 28 passed` with the lock check passed (setup +1.6 ps, hold +3.8 ps at FF, clock slew 42.0 ps, IR drop 1.55%, 619,889 um of wire), and its own checks passed (utilization 50.92%, SLVT 8.56%, idle power 12.02%, scan shift 18 of 18 chains). The README's table and `runs/signoff.csv` keep R16's figures for the base. The strip levels of run R17s2 start from R16's base database, whose final database differs from R17b's only in that clock-round buffer's site and the nets routed around it. The databases of the earlier releases are rebuilt from their own commits: release 1.0 from cb8d1b0 and release 1.1 from 5f913ff, at which `eco/eco1.patch` and `flow/eco1.tcl` run as they stand there. Weaknesses:
 
 - The strip revision's routed setup read -91.0 ps where its global route had read -13.4 ps (R17s2), and the ECO's threshold-voltage swaps took up the difference. Global route is still no safe estimate of the routed timing, and a worse miss on a path of SLVT cells would need another route.
 - The buffer step's split of a net that drives a port has not run on any database (R17s2 needed no split, and on R16s's database a driver swap sufficed for `lk_rsp_hit`).
@@ -166,7 +179,7 @@ The test command is `make ci` (it is what `.ci/run` calls). It runs, in this ord
 | early | `signoff run signoff/rpc.toml --early build/flow/place.odb` |
 | floorplan | `make check-floorplan`: outline against the frozen core and die, utilization of the free area (scaled to the routed design), keep-outs, pin sides and zones, macro orientation, scan chains, routing layers |
 
-`make signoff` (`scripts/signoff.sh`) is the full sign-off and runs outside CI, with fourteen threads in every multi-threaded flow step and eight in `signoff`. It builds every stage into `build/flow/` (`make gds`: synthesis, floorplan, placement, clock tree, global route, detailed route, ECO, fill, buffer step, stream), writes the power feed points into `signoff/power_sources.toml`, runs `signoff run signoff/rpc.toml --record` in both modes at every corner, then the project's own checks on the final database, and last the views:
+`make signoff` (`scripts/signoff.sh`) is the full sign-off and runs outside CI, with fourteen threads in every multi-threaded flow step and eight in `signoff`. It builds every stage into `build/flow/` (`make gds`: synthesis, floorplan, placement, clock tree, global route, detailed route, ECO, fill, buffer step, final timing round, stream), writes the power feed points into `signoff/power_sources.toml`, runs `signoff run signoff/rpc.toml --record` in both modes at every corner, then the project's own checks on the final database, and last the views:
 
 | target | script | checks |
 |---|---|---|
@@ -183,7 +196,7 @@ After the base, `make signoff` builds the strip revision and the ECO levels of l
 | `make check-strip` | `scripts/check_strip.tcl` | strip height against 7% of the base's free area, macros at the base's positions and orientations, north, east and west pins unchanged, south pins moved up with the edge in the same order and pitch, no east or west pin in the southern 15% of the reduced edge |
 | `make strip-targets` | `scripts/check_targets.tcl` with `scripts/strip_targets.tcl` | utilization of the reduced free area (55% within 2 points) and SLVT share |
 
-The routed database's last timing misses are repaired by `make eco`: sign-off extracts the routed database (`signoff run --only parasitics -D stage=route`), and `flow/eco.tcl` repairs on those parasitics by threshold-voltage swaps alone, which keep every cell's outline and pins. Setup is repaired first by swaps to a faster threshold voltage, then hold by swaps to a slower one on the data paths that miss it (each kept only while the swapped cell's output keeps 20 ps of setup slack, and on the capturing register where the data path can give no more). Then the launching registers and the clock gates at the ends of the paths still within 5 ps of setup take a faster threshold voltage (`flow/edge_swaps.tcl`), a clock gate together with the copies that the clock-tree stage made of it, each kept only while hold stays above -3 ps, which the hold rounds that follow take up. `flow/eco_apply.tcl` puts the list of swaps on the routed database, so that every routed wire stands and no router runs. On R15's routed database it made 92 swaps and took setup at SS from -28.5 to +1.3 ps and hold from -6.3 to +2.8 ps in its report (run R16: +1.4 and +4.0 ps at sign-off). After fill, `flow/eco_buffer.tcl` repairs the slews that the routed wires put over the limit less 20 ps, on sign-off's parasitics: a port in the slew report counts as an end of its net, and it first tries the net's driver in the next faster threshold voltage, and otherwise splits the net with a buffer for its farther loads and routes only the changed nets and those crossing the new cell, in a scratch session that holds every other net as an obstruction, followed by a rule check around the change. It runs again on sign-off's parasitics of its result, up to three rounds, and then once for clock nets against the clock slew limit at TT. In R16 it took 30 of the 60 loads of a bank 6 net to a new buffer (341 ps at SS before), swapped one driver in bank 7 to SLVT, and moved 2 of the 13 sinks of the always-on domain's leaf net to a new buffer (83.6 ps at TT before). `make views` writes the hand-off views of the base into `build/flow/views/` (see the integration notes).
+The routed database's last timing misses are repaired by `make eco`: sign-off extracts the routed database (`signoff run --only parasitics -D stage=route`), and `flow/eco.tcl` repairs on those parasitics by threshold-voltage swaps alone, which keep every cell's outline and pins. Setup is repaired first by swaps to a faster threshold voltage, then hold by swaps to a slower one on the data paths that miss it (each kept only while the swapped cell's output keeps 20 ps of setup slack, and on the capturing register where the data path can give no more). Then the launching registers and the clock gates at the ends of the paths still within 5 ps of setup take a faster threshold voltage (`flow/edge_swaps.tcl`), a clock gate together with the copies that the clock-tree stage made of it, each kept only while hold stays above -3 ps, which the hold rounds that follow take up. `flow/eco_apply.tcl` puts the list of swaps on the routed database, so that every routed wire stands and no router runs. On R15's routed database it made 92 swaps and took setup at SS from -28.5 to +1.3 ps and hold from -6.3 to +2.8 ps in its report (run R16: +1.4 and +4.0 ps at sign-off). After fill, `flow/eco_buffer.tcl` repairs the slews that the routed wires put over the limit less 20 ps, on sign-off's parasitics: a port in the slew report counts as an end of its net, and it first tries the net's driver in the next faster threshold voltage, and otherwise splits the net with a buffer for its farther loads and routes only the changed nets and those crossing the new cell, in a scratch session that holds every other net as an obstruction, followed by a rule check around the change. It runs again on sign-off's parasitics of its result, up to three rounds, and then once for clock nets against the clock slew limit at TT. In R16 it took 30 of the 60 loads of a bank 6 net to a new buffer (341 ps at SS before), swapped one driver in bank 7 to SLVT, and moved 2 of the 13 sinks of the always-on domain's leaf net to a new buffer (83.6 ps at TT before). Sign-off then extracts the final database again, and where it misses setup or hold, `flow/eco.tcl` repairs it as it did the routed database (`ECO_DATABASE=final`), with one more kind of swap after the edge swaps: the clock buffers and gates above the launching register of a path still within 5 ps take the next faster threshold voltage, nearest the register first, on the same terms (`launch_clock_swaps` in `flow/edge_swaps.tcl`). `make views` writes the hand-off views of the base into `build/flow/views/` (see the integration notes).
 
 Each check was seen to fail on a bad input made by a script under `tests/cases/` (or, for the four-state check, by a copy of `rpc_seq.sv` without one register's reset). The strip check failed on `tests/cases/check_strip/macro_pin_moved.tcl`, which moves one record macro by one site and `wb_credit` by one track (`macros FAIL 17 of 18 macros at the base's position and orientation`, `pins FAIL ... 1 differ: wb_credit`, exit 1). The stages can be run one at a time: `make synth`, `floorplan`, `place`, `cts-tree`, `cts`, `groute`, `route`, `eco`, `finish` and `gds`. Every stage keeps its database under `build/flow/` (another folder with `BUILD=`, and `-D flow=` for `signoff`) and runs again only when the content of its inputs changes. `ROUTE_PASSES=N` stops the detailed router after pass N for a first look at a layout (run R5 used 1), and `make picture` writes the routed layout picture into `runs/`. `make bench` runs the testbench alone (`tests/run_bench.sh`, Verilator), and `make model` runs the Murphi models of the lock and update protocol (not in CI; needs Debian's `rumur`).
 
