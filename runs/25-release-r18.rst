@@ -46,6 +46,14 @@ trigger raised to 5 ps (scratch copy)   data-path swaps 0, edge swaps 0, one clo
 
 The swapped buffer is the leaf buffer of ``u_update/scan_read_grant[3]`` and 8 other registers of the update unit. The trigger of 5 ps was set in a copy of ``flow/eco.tcl`` in the scratch folder only.
 
+Sign-off's timing and clock checks on that scratch database (``signoff run signoff/rpc.toml -j 3 --only parasitics,slack,clocks``) agreed with the round's report::
+
+    PASS  slack        42 of 42 items passed, 411 s
+    PASS  clocks       22 of 22 items passed, 2646 s
+    figures: period_ns=1.0667 setup_slack_ns=0.005174 hold_slack_ns=0.003763
+
+The clock slew stayed at 42.0 ps at TT, and the clk_core port registers at 43.8 ps of the 53.3 ps window at SS, R17b's figures.
+
 Not run or unchecked
 --------------------
 
