@@ -98,7 +98,7 @@ Release 1.1 adds late change 1, an interrupt for dropped read beats (IRQ_STATUS 
 
 **What is closed for release 1.1.** The change itself: the patched RTL and bench (each kind of drop, back-to-back drops, a drop in the clearing write's cycle, enable and `cfg_irq`, the ID, each reset alone), the layout change on both revisions with no existing cell, macro or pin moved, and the sign-off of each ECO level against the patched RTL's synthesis. The route trial (review row E1) held the router to the touched nets: the ECO levels route 183 nets in about 12 minutes (R13). The layout change's own rule check around the change stops on any marker between the change and other metal; five router-check markers that name one rerouted net alone (`u_regs/_108_`) are reported and not counted, since the signed-off base shows the same kind at seven spots in the same box and sign-off's rule deck, which ran on the window that holds them, finds nothing there (run record, ECO level `rpc_eco1`). The views of every level were written in R13 (`rpc_strip_eco1`'s by the same steps, outside the script, as its sign-off).
 
-**What is open for release 1.1.** One `make signoff` of one commit that builds and signs off the four levels (`signoff/pending`, `release_1.1`); on this machine the four levels need about 4 hours 30 minutes (R13's stage times less the route that was lost; estimated, not run), which fits a working day only if it starts at the day's beginning and nothing else runs beside it: in R14 other work beside it stretched the base's stages from 1 hour 29 minutes to 3 hours 29 minutes. `signoff/pending` also keeps two rows starting 'tool:' for the ECO levels' early runs on the synthesized netlist, which count the scan-port exceptions as matching no path while the chains are not yet stitched (tried again with signoff 1.6d: the same). The patched bench's changed-logic mutants: 3 drawn over 15 seeds in run E1, all caught, and six further faults made by hand in the changed lines, all caught; seeds 8, 9 and 10 miss the mutant bar on unchanged logic with release 1.0's bench too. Weaknesses of the change:
+**What is open for release 1.1.** One `make signoff` of one commit that builds and signs off the four levels (`signoff/pending`, `release_1.1`); on this machine the four levels need about 4 hours 30 minutes (R13's stage times less the route that was lost; estimated, not run), which fits a working day only if it starts at the day's beginning and nothing else runs beside it: in R14 other work beside it stretched the base's stages from 1 hour 29 minutes to 3 hours 29 minutes. `signoff/pending` also keeps two rows starting 'tool:' for the ECO levels' early runs on the synthesized netlist, which count the scan-port exceptions as matching no path while the chains are not yet stitched (tried again with signoff 1.6d in the CI run of commit e7f3a12: the same). The patched bench's changed-logic mutants: 3 drawn over 15 seeds in run E1, all caught, and six further faults made by hand in the changed lines, all caught; seeds 8, 9 and 10 miss the mutant bar on unchanged logic with release 1.0's bench too. Weaknesses of the change:
 
 - `drt::check_drc` reports different markers for the same layout depending on the box it is given (no marker at the `u_regs/_108_` spot in a 4 by 3.5 um box, five in the change's box), so the layout change's own rule check is only as good as that command on the change's box; sign-off's sampled deck is the judge.
 - The scratch route holds every other net as an obstruction, so a rerouted net can only go around them; a change whose nets cannot be routed so fails the step, with no fallback but a full detailed route.
