@@ -54,8 +54,37 @@ Sign-off's timing and clock checks on that scratch database (``signoff run signo
 
 The clock slew stayed at 42.0 ps at TT, and the clk_core port registers at 43.8 ps of the 53.3 ps window at SS, R17b's figures.
 
+Strip revision
+--------------
+
+The strip revision was built by ``make -o build/flow/final.odb BUILD=build/strip STRIP_BASE=build/flow SIGNOFF_CONFIG=signoff/rpc_strip.toml build/strip/final.odb`` at commit 6b57675 in the same folder, with the same thread counts, and nothing else heavy beside it.
+
+================================ ========== ========================================================================
+Stage                            Ended      Figures
+================================ ========== ========================================================================
+strip script                     05:28      setup +3.15 ps, hold +9.16 ps, as R16s
+global route (two threads)       05:45      setup +2.28 ps, hold +10.76 ps, 246 and 42 hold buffers (R17s2: -13.35 ps)
+detailed route                   07:39      28,788, 5,632, 5,061, 879, ..., 5, 5 and none after pass 12 (1 h 54 min), 645,088 um
+ECO                              07:48      76 swaps, setup -38.35 to -1.03 ps, TNS -1.03 ps, hold +4.03 ps
+================================ ========== ========================================================================
+
+The ECO ended at the clean build's figure, on its one endpoint, with its swaps spent: each of its four setup rounds ended at -1.03 ps, the three cells that the repair had resized to another outline were held at theirs (``place8700``, ``u_update/_4478_``, ``u_update/place9185``), and the edge swaps found no swap that kept the worst slack::
+
+    eco: setup round 4, worst setup slack -1.03 ps, 0 cells held at their outline
+    edge swaps: round 1, 3 endpoints within 5 ps, 0 swaps, worst setup slack -1.03 ps
+
+So the miss is the ECO's and not the buffer step's, whose first round then split a lookup net (``u_lookup/_0356_``) and read -1.03 ps again on its estimate.
+
+The final timing round of commit b885ff0 was run on a copy of this ECO database, as the final database, with the ECO's parasitics (the wires are the same). The data-path and edge swaps again found nothing, and two clock buffers above ``u_update/init_active``'s register took SLVT::
+
+    edge swaps: clkbuf_4_10__f_u_update\/gclk_regs takes BUFx12_ASAP7_75t_SL for setup
+    edge swaps: clkbuf_3_5_0_u_update\/gclk_regs takes BUFx12_ASAP7_75t_SL for setup
+    launch clock swaps: round 1, 3 endpoints within 5 ps, 2 swaps, worst setup slack 7.11 ps
+
+Setup went from -1.03 to +7.11 ps, and hold stayed at +4.03 ps.
+
 Not run or unchecked
 --------------------
 
-- The round has not run on a strip database that misses setup. R18's strip revision was still in its detailed route when commit 772f6cd was made, so whether its ECO reaches the same -1.03 ps, and whether the round then takes it above 0, is not known. ``signoff/pending`` keeps both strip items with the figures of the clean build.
-- The base's sign-off, checks, views and ``rpc_eco1`` were not run in R18.
+- The round has run on the strip's ECO database, not on its final database after the buffer step, and its result was not signed off. The buffer step of commit 6b57675 was still running when this record was written. ``signoff/pending`` keeps both strip items with the figures of the clean build until a ``make signoff`` shows them met.
+- ``rpc_strip_eco1`` was not built in R18, and the base's sign-off, checks, views and ``rpc_eco1`` were not run.
