@@ -6,7 +6,7 @@ Run R18: the strip levels' setup in a clean build
     rpc_strip:slack:setup/func/SS: -0.001032 ns (at least 0), u_update/init_active$_SDFF_PN1_/QN to u_lookup/u_gate.u_cell_clone1_macro13/ENA; 1 of 19589 endpoints miss
     rpc_strip_eco1:slack:setup/func/SS: -0.001073 ns (at least 0), u_update/init_active$_SDFF_PN1_/QN to u_lookup/u_gate.u_cell_clone1_macro13/ENA; 1 of 19597 endpoints miss
 
-Run R18 is the same ``make signoff`` of commit 6b57675 in a clean checkout on this machine (15 cores, 47 GB), started at 02:27 with the project's thread counts (``THREADS=14``, ``SIGNOFF_JOBS=8``), to rebuild that strip database. Once the base's stream was written, the run was stopped and the strip revision was built alone in the same folder, by the make target that ``make strip`` calls, told not to remake the base's final database, so that its router had the machine to itself.
+Run R18 is the same ``make signoff`` of commit 6b57675 in a clean checkout on this machine (15 cores, 47 GB), started at 02:27 with the project's thread counts (``THREADS=14``, ``SIGNOFF_JOBS=8``), to rebuild that strip database. Once the base's stream was written, the run was stopped and the strip revision was built alone in the same folder, by the make target that ``make strip`` calls, told not to remake the base's final database, so that its router had the machine to itself. Lines of the run are in ``r18_excerpts.txt``.
 
 Base
 ----
@@ -83,8 +83,15 @@ The final timing round of commit b885ff0 was run on a copy of this ECO database,
 
 Setup went from -1.03 to +7.11 ps, and hold stayed at +4.03 ps.
 
+The buffer step of commit 6b57675 then wrote the strip's final database at 07:55, which a clean build at that commit signs off with the miss. Sign-off extracted that final database in a scratch folder (``--only parasitics``), and the round of commit b885ff0, run on it as the finish stage runs it, gave the same two swaps and put them on the database::
+
+    launch clock swaps: round 1, 3 endpoints within 5 ps, 2 swaps, worst setup slack 7.10 ps
+    eco: 2 cells swapped to another threshold voltage
+
+Setup went from -1.03 to +7.10 ps on the final database, with hold unchanged at +4.03 ps.
+
 Not run or unchecked
 --------------------
 
-- The round has run on the strip's ECO database, not on its final database after the buffer step, and its result was not signed off. The buffer step of commit 6b57675 was still running when this record was written. ``signoff/pending`` keeps both strip items with the figures of the clean build until a ``make signoff`` shows them met.
+- The round ran on the strip's final database by hand, in a scratch folder, and not inside a ``make signoff``, so ``signoff/pending`` keeps both strip items with the figures of the clean build until a ``make signoff`` shows them met. Sign-off's full run of the repaired strip database was not made.
 - ``rpc_strip_eco1`` was not built in R18, and the base's sign-off, checks, views and ``rpc_eco1`` were not run.

@@ -17,7 +17,7 @@ Both items stand in `signoff/pending` with these figures. No other failure outsi
 
 Since commit 772f6cd the finish stage extracts the final database with sign-off once the buffer step has ended, and, where it misses setup or hold, repairs it with the ECO's threshold-voltage swaps (`flow/eco.tcl` with `ECO_DATABASE=final`, applied by `flow/eco_apply.tcl`). On the final database the clock buffers and gates above the launching register of a path that is still within 5 ps of setup then take the next faster threshold voltage, nearest the register first, each kept only if the path gains, the worst setup slack does not fall and hold stays above -3 ps, and the hold swaps run after them. Such a swap clocks every register below that cell earlier, so it is used only where sign-off would otherwise fail. A final database that meets setup and hold is left as it is, so the base builds as before.
 
-Run R18 ([runs/25-release-r18.rst](runs/25-release-r18.rst)) is `make signoff` of commit 6b57675 in a clean checkout on this machine. Its base stages equal R16's and R17b's (global route -31.19 ps, the router's counts, the ECO's +1.30 ps, the buffer step's changes), and on its final database, extracted by sign-off, the round changes nothing (setup +1.57 ps, hold +3.76 ps). With the round's trigger raised to 5 ps in a scratch copy, the data-path and edge swaps found nothing on the lookup gates' enable cone, whose cells are all SLVT, and one clock swap (`clkbuf_4_7__f_u_update/gclk_regs` to SLVT, above 9 registers of the update unit) took setup to +5.17 ps with hold unchanged. R18's strip revision, built at 6b57675 in the same folder, reached the clean build's figure in its ECO (setup -38.35 to -1.03 ps, with its swaps spent), so the miss is the ECO's and not the buffer step's. The round, run on a copy of that ECO database, gave two clock buffers above `u_update/init_active`'s register SLVT and took setup to +7.11 ps, with hold unchanged at +4.03 ps. It has not run on the strip's final database, nor been signed off, so both strip items stay open.
+Run R18 ([runs/25-release-r18.rst](runs/25-release-r18.rst)) is `make signoff` of commit 6b57675 in a clean checkout on this machine. Its base stages equal R16's and R17b's (global route -31.19 ps, the router's counts, the ECO's +1.30 ps, the buffer step's changes), and on its final database, extracted by sign-off, the round changes nothing (setup +1.57 ps, hold +3.76 ps). With the round's trigger raised to 5 ps in a scratch copy, the data-path and edge swaps found nothing on the lookup gates' enable cone, whose cells are all SLVT, and one clock swap (`clkbuf_4_7__f_u_update/gclk_regs` to SLVT, above 9 registers of the update unit) took setup to +5.17 ps with hold unchanged. R18's strip revision, built at 6b57675 in the same folder, reached the clean build's figure in its ECO (setup -38.35 to -1.03 ps, with its swaps spent), so the miss is the ECO's and not the buffer step's. The round, run by hand on R18's strip final database (the buffer step's output at 6b57675, which carries the miss), gave two clock buffers above `u_update/init_active`'s register SLVT and took setup to +7.10 ps, with hold unchanged at +4.03 ps. It has not yet run inside a `make signoff`, and the repaired strip database has had no full sign-off, so both strip items stay open.
 
 ## FLUSH rule, frozen outline and the strip revision's global route
 
