@@ -13,11 +13,11 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipelines, cloc
     rpc_strip:slack:setup/func/SS: -0.001032 ns (at least 0) ... 1 of 19589 endpoints miss
     rpc_strip_eco1:slack:setup/func/SS: -0.001073 ns (at least 0) ... 1 of 19597 endpoints miss
 
-Both items stand in `signoff/pending` with these figures. No other failure outside `signoff/pending` was reported from that run. R16 and R17s2 had built the strip revision on R16's base database, whose clock-round buffer sits on another site than a clean build's, so its strip databases differ from the clean build's from the strip script on.
+No other failure outside `signoff/pending` was reported from that run. R16 and R17s2 had built the strip revision on R16's base database, whose clock-round buffer sits on another site than a clean build's, so its strip databases differ from the clean build's from the strip script on.
 
 Since commit 772f6cd the finish stage extracts the final database with sign-off once the buffer step has ended, and, where it misses setup or hold, repairs it with the ECO's threshold-voltage swaps (`flow/eco.tcl` with `ECO_DATABASE=final`, applied by `flow/eco_apply.tcl`). On the final database the clock buffers and gates above the launching register of a path that is still within 5 ps of setup then take the next faster threshold voltage, nearest the register first, each kept only if the path gains, the worst setup slack does not fall and hold stays above -3 ps, and the hold swaps run after them. Such a swap clocks every register below that cell earlier, so it is used only where sign-off would otherwise fail. A final database that meets setup and hold is left as it is, so the base builds as before.
 
-Run R18 ([runs/25-release-r18.rst](runs/25-release-r18.rst)) is `make signoff` of commit 6b57675 in a clean checkout on this machine. Its base stages equal R16's and R17b's (global route -31.19 ps, the router's counts, the ECO's +1.30 ps, the buffer step's changes), and on its final database, extracted by sign-off, the round changes nothing (setup +1.57 ps, hold +3.76 ps). With the round's trigger raised to 5 ps in a scratch copy, the data-path and edge swaps found nothing on the lookup gates' enable cone, whose cells are all SLVT, and one clock swap (`clkbuf_4_7__f_u_update/gclk_regs` to SLVT, above 9 registers of the update unit) took setup to +5.17 ps with hold unchanged. R18's strip revision, built at 6b57675 in the same folder, reached the clean build's figure in its ECO (setup -38.35 to -1.03 ps, with its swaps spent), so the miss is the ECO's and not the buffer step's. The round, run by hand on R18's strip final database (the buffer step's output at 6b57675, which carries the miss), gave two clock buffers above `u_update/init_active`'s register SLVT and took setup to +7.10 ps, with hold unchanged at +4.03 ps. It has not yet run inside a `make signoff`, and the repaired strip database has had no full sign-off, so both strip items stay open.
+Run R18 ([runs/25-release-r18.rst](runs/25-release-r18.rst)) is `make signoff` of commit 6b57675 in a clean checkout on this machine. Its base stages equal R16's and R17b's (global route -31.19 ps, the router's counts, the ECO's +1.30 ps, the buffer step's changes), and on its final database, extracted by sign-off, the round changes nothing (setup +1.57 ps, hold +3.76 ps). With the round's trigger raised to 5 ps in a scratch copy, the data-path and edge swaps found nothing on the lookup gates' enable cone, whose cells are all SLVT, and one clock swap (`clkbuf_4_7__f_u_update/gclk_regs` to SLVT, above 9 registers of the update unit) took setup to +5.17 ps with hold unchanged. R18's strip revision, built at 6b57675 in the same folder, reached the clean build's figure in its ECO (setup -38.35 to -1.03 ps, with its swaps spent), so the miss is the ECO's and not the buffer step's. The round, run by hand on R18's strip final database (the buffer step's output at 6b57675, which carries the miss), gave two clock buffers above `u_update/init_active`'s register SLVT and took setup to +7.10 ps, with hold unchanged at +4.03 ps. Sign-off's timing check on the repaired database passed every setup and hold item (`setup_slack_ns=0.007104 hold_slack_ns=0.004032`), and failed only on the pending rows of the strip items, which it asks to be removed, since nothing failed under them; they are removed. The round has not yet run inside a `make signoff`, the repaired strip database has had no full sign-off, and `rpc_strip_eco1` was not rebuilt on it, so whether its miss, the same path 0.04 ps worse, is gone is expected but not shown. Both stay open under `release_1.1` in `signoff/pending`.
 
 ## FLUSH rule, frozen outline and the strip revision's global route
 
@@ -52,7 +52,7 @@ The base's lock check was not applicable because no locked limits stood beside t
 
 The bench's `exit_enter` run ends with back-to-back snoop probes to retained lines from ENTER, each done 8 to 12 cycles after its response, and requires `tp_off_req` within 5,000 cycles of ENTER while they continue. It fails on the RTL of commit 5f913ff (`tp_off_req still low 5001 cycles after ENTER, with 841 snoops on retained lines granted since`) and passes on this RTL (2,691 cycles). The bench's check of claims at `tp_off_req` holds the new rule (every data access of a claim from then on goes to a retained way) and was seen to fail on a scan that ignores claims. Both Murphi models end FLUSH on relocation's own work and pass, and each fix's counterexample still returns ([doc/plan.rst](doc/plan.rst), Protocol models). The outline check was seen to fail on `tests/cases/check_floorplan/outline_moved.tcl` (`outline FAIL core is 2.16 2.16 209.736 140.94, frozen at 2.160 2.160 209.736 140.670, ...`, exit 1).
 
-**Open.** No single `make signoff` of one commit has signed off the four levels (`signoff/pending`, `release_1.1`), and the strip levels' setup in a clean build is open (above). In R16's folder at commit 8f1b865 (run R17b), make rebuilt the base's global route to a database with R16's content hash, so its detailed route and ECO did not run again, and ran its fill and buffer step again. The buffer step's data rounds equalled R16's, and its clock round placed its buffer on another site (10 nets routed again, not 16). That database gave `SIGNOFF PASS rpc: 28 passed` with the lock check passed (setup +1.6 ps, hold +3.8 ps at FF, clock slew 42.0 ps, IR drop 1.55%, 619,889 um of wire), and its own checks passed (utilization 50.92%, SLVT 8.56%, idle power 12.02%, scan shift 18 of 18 chains). The README's table and `runs/signoff.csv` keep R16's figures for the base. The strip levels of run R17s2 start from R16's base database, whose final database differs from R17b's only in that clock-round buffer's site and the nets routed around it. The databases of the earlier releases are rebuilt from their own commits: release 1.0 from cb8d1b0 and release 1.1 from 5f913ff, at which `eco/eco1.patch` and `flow/eco1.tcl` run as they stand there. Weaknesses:
+**Open.** No single `make signoff` of one commit has signed off the four levels (`signoff/pending`, `release_1.1`), and the strip levels' setup in a clean build is shown met only by hand (above). In R16's folder at commit 8f1b865 (run R17b), make rebuilt the base's global route to a database with R16's content hash, so its detailed route and ECO did not run again, and ran its fill and buffer step again. The buffer step's data rounds equalled R16's, and its clock round placed its buffer on another site (10 nets routed again, not 16). That database gave `SIGNOFF PASS rpc: 28 passed` with the lock check passed (setup +1.6 ps, hold +3.8 ps at FF, clock slew 42.0 ps, IR drop 1.55%, 619,889 um of wire), and its own checks passed (utilization 50.92%, SLVT 8.56%, idle power 12.02%, scan shift 18 of 18 chains). The README's table and `runs/signoff.csv` keep R16's figures for the base. The strip levels of run R17s2 start from R16's base database, whose final database differs from R17b's only in that clock-round buffer's site and the nets routed around it. The databases of the earlier releases are rebuilt from their own commits: release 1.0 from cb8d1b0 and release 1.1 from 5f913ff, at which `eco/eco1.patch` and `flow/eco1.tcl` run as they stand there. Weaknesses:
 
 - The strip revision's routed setup read -91.0 ps where its global route had read -13.4 ps (R17s2), and the ECO's threshold-voltage swaps took up the difference. Global route is still no safe estimate of the routed timing, and a worse miss on a path of SLVT cells would need another route.
 - The buffer step's split of a net that drives a port has not run on any database (R17s2 needed no split, and on R16s's database a driver swap sufficed for `lk_rsp_hit`).
